@@ -1,0 +1,491 @@
+Peacock-SCE plan
+================
+
+Peacock-SCE proves one matrix product C = AB over the field of p = 2^31 - 1
+for the inference-proof accelerator. It folds operand A against the row
+equality weights and operand B against the column weights as they stream in,
+then runs sumcheck over the inner index with the transcript unit, 11 rounds
+at the full length.
+The engine (module ``peacock_engine``, level ``engine``) holds eight copies
+``u_tile0`` to ``u_tile7`` of one logic-only tile (module ``peacock_tile``,
+level ``tile``), all 26 SRAMs and about 15,000 cells of its own logic, about
+223,000 cells in all. It runs at 1.0 GHz in ASAP7.
+
+What is seen at the ports and registers, the job sequence, the operand layout
+and the tile's pass commands are given in the Peacock-SCE interface
+specification. This note gives the design behind them and derives its sizes
+and margins.
+
+Arithmetic
+----------
+
+Every element is canonical, in [0, p-1]. Because 2^31 = 1 (mod p), a value
+reduces by adding its 31-bit fields, with no division. This is the
+division-free reduction for a Mersenne-like prime listed in The design space
+of ECC hardware (slide 14, Algorithms for ECC). The accumulators follow the
+multiply-accumulate datapath of An ECDSA Processor for RFID Authentication
+(slide 8, 16-bit Datapath), whose 40-bit accumulator is wider than its 32-bit
+products. We use a 64-bit accumulator for 62-bit products and defer the
+reduction to the end of a sum.
+
+- A product of two 31-bit values is below 2^62 and is added to a 64-bit
+  accumulator unreduced. When the 64-bit add carries out, 4 is added back,
+  since 2^64 = 4 (mod p). After a carry the wrapped sum is below 2^62, so
+  the +4 never carries again. The add and the select on the carry are the
+  accumulator's one-cycle loop.
+- An accumulator is reduced only at the end of a fold row or a round, in two
+  stages. Stage 1 adds bits 30:0, 61:31 and 63:62 into a 33-bit value.
+  Stage 2 adds that value's bits 30:0 and 32:31, then subtracts p once if
+  the result is p or more. The multiplier's reduced output for binding uses
+  the same two stages.
+- Every 32-bit value that enters (operand elements, table writes, challenges)
+  is reduced on entry: bits 30:0 plus bit 31, then p subtracted once if
+  needed.
+
+Units
+-----
+
+.. table:: Tile units
+
+   ====================  ========================================================
+   unit                  content
+   ====================  ========================================================
+   multiplier            ``MULTIPLIERS`` copies (2 to 4, planned 3) of a pipelined
+                         31 x 31 multiplier, with a raw 62-bit product for
+                         accumulation and a reduced result for binding
+   accumulators          G0 to G2, 64 bits with +4 on carry (G0 and G1 take
+                         lanes 0 and 1 in a fold)
+   reduce                the two-stage reduction and the entry reduction
+   staging               lane and broadcast input registers, register-file read
+                         registers, a1 - a0 and 2a1 - a0, bind add, multiplier
+                         operand select
+   tile control          the passes of the interface specification, with a
+                         static product schedule for each ``MULTIPLIERS`` value
+   ring node             TILE_STATUS, TILE_PRODUCTS and TILE_FLAGS
+   register-file ports   addresses and write masks for RF_A and RF_B
+   clock gates           one gate for each datapath group
+   ====================  ========================================================
+
+.. table:: Engine units
+
+   ====================  ========================================================
+   unit                  content
+   ====================  ========================================================
+   feeder                stream port, entry reduction, landing writes, bank
+                         control, readout, the 2,048 flops of lane staging
+   eq broadcast          u_eq_row and u_eq_col with their ring access, the weight
+                         broadcast delayed by g cycles for lane group g, the
+                         challenge broadcast
+   round adder tree      three sums of eight tiles modulo p, registered at each
+                         level
+   round sequencer       job phases, rounds, challenges, gather, final word, ERROR
+   ring master           chip ring node, the crossing, the register file, the
+                         internal ring
+   wrappers              SRAMs, synchronizers (``peacock_sync``), clock gates
+                         (``peacock_clock_gate``)
+   ====================  ========================================================
+
+Fold datapath
+-------------
+
+A group is 16 operand rows, one for each fold lane L = 2t + l (tile t,
+lane l), so group q is stream rows 16q to 16q + 15. It fills one landing
+bank of four 256x128 SRAMs, four elements a word. Banks A (u_land0 to
+u_land3) and B (u_land4 to u_land7) alternate, group q landing in bank
+q mod 2.
+
+Landing writes one beat a cycle. Word w (w = 0 to 63) of lane L is stored in
+SRAM (w + L) mod 4 of the bank at address 16L + w/4 (integer division). Beat
+j of a row carries words 4j to 4j + 3, so its four words go to four
+different SRAMs at one address.
+
+Readout of a group starts on the cycle after its last beat is written and
+runs 256 cycles without a gap. Readout cycle 4w + g serves lane group g
+(lanes 4g to 4g + 3, tiles 2g and 2g + 1) with word w of its four lanes,
+which stand in four different SRAMs, so group g runs one cycle behind group
+g - 1. Each lane holds one staged word and uses its four elements in the
+four cycles before the next word arrives. In its own cycle i every lane
+multiplies element i of its row by EQ[i], read once from the table and
+delayed by g cycles for group g.
+
+Landing takes all four ports of one bank every beat and readout all four of
+the other every cycle, so the eight single-port macros are fully booked.
+The bank takes the group after next only after the last read of the current
+readout. With the last write of group q in cycle W, its readout occupies
+cycles W + 1 to W + 256, group q + 1 lands in the other bank in the same
+cycles, and group q + 2 writes its first beat at W + 257 at the earliest.
+At the full stream rate that is exactly the next beat, so there is no spare
+cycle. A gap in the stream only delays landing, because readout never
+waits, and s_axis_tready stays high through a fold at any stream rate.
+
+A block of 2^(n+4) beats therefore takes 2^(n+4) cycles at the full rate,
+32,768 at n = 11, against the specification's limit of 32,800 for the
+testbench figure ``fold_cycles``. The fold ends about 270 cycles after the
+last beat: 256 readout cycles, the three-cycle stagger, the multiplier, the
+two reduction stages and the register-file write. Each tile lane
+accumulates its 256 products in G0 or G1, and the two lanes' results of row
+q are written together as word q of RF_A (RF_B for operand B).
+
+Round datapath
+--------------
+
+Each tile keeps its slice of a and b in its two 128x64 register files, word
+m holding entries 2m and 2m + 1. Round 0 is the EVAL pass, which reads one
+word of each file a cycle and starts the three products of the pair, so it
+takes 128 cycles at n = 11.
+
+Rounds r = 1 to n - 4 are BIND_EVAL passes of G = 2^(n-4-r) groups. Group u
+reads words 2u and 2u + 1 of both files (two read cycles), starts four bind
+products, writes the bound pair as word u of each file (one write cycle) and
+starts the three evaluation products of the new pair. That is seven products
+a group. With three multipliers the schedule is static and
+software-pipelined over three groups in seven cycles:
+
+- In each of the six read cycles two bind products start, together with one
+  evaluation product of an earlier group.
+- In the seventh cycle three evaluation products start.
+- The three writes fall in three of the seven cycles.
+
+This gives 21 products in 21 multiplier slots. The 127 groups of rounds 1 to
+7 at n = 11 take about 297 cycles. With two multipliers the schedule is two
+groups in seven cycles, and with four it is one group every two cycles,
+limited by the read ports.
+
+The pass is in place without a hazard. Word x is read by group x/2 (rounded
+down) and written by group x, and groups are read in order, so every word is
+read before it is overwritten. In a cycle with both a read and a write, the
+write address u is below the read address, so a register file is never read
+and written at one address in one cycle.
+
+A tile's reduced sums reach sum_g0 to sum_g2 within three cycles of its
+final accumulator update. The adder tree adds the two tiles of each column
+in the spine, then the columns, and registers the word at the east end in at
+most five more cycles, so round_data follows in eight cycles (nine are
+allowed).
+
+After the challenge of round n - 4 every tile runs BIND_LAST and returns
+(a_t, b_t). The engine gathers the eight pairs into tile 0 (about 20
+cycles), which runs round n - 3 as EVAL on four words and rounds n - 2 and
+n - 1 as BIND_EVAL with two and one groups (about 40 cycles in all). The
+final BIND_LAST (about 10 cycles) gives the word {0, b(rho), a(rho)}.
+
+Job control and errors
+----------------------
+
+The round sequencer steps through the phases of STATUS.PHASE: idle, fold A,
+fold B, round, gather, final. It starts the tile passes with cmd_valid, waits
+for cmd_done from all eight tiles, raises round_valid with the tree's word
+and raises chal_ready only while it waits for the challenge of the word it
+has sent. It latches CTRL.LENGTH at the start.
+
+The rules for refused accesses, tlast errors and the drain, and for resets,
+are given in the Peacock-SCE interface specification (sections Stream rules,
+Where accesses meet and Resets). In short, a refused access never changes the
+job, and only a tlast error or a reset of clk returns the engine to idle.
+
+Memories
+--------
+
+==================================  ===================  =======================  ================  =====================
+instances                           macro                use                      ports             wrapper
+==================================  ===================  =======================  ================  =====================
+u_land0 to u_land7                  fakeram_256x128      landing banks A (0 to    1RW               ``peacock_land_ram``
+                                                         3) and B (4 to 7)
+u_rfa0 to u_rfa7, u_rfb0 to u_rfb7  fakeregfile_128x64   RF_A and RF_B of tile t  1R1W, write mask  ``peacock_rf_ram``
+u_eq_row, u_eq_col                  fakeram7_256x32      row and column weights   1RW               ``peacock_table_ram``
+==================================  ===================  =======================  ================  =====================
+
+Every macro sits behind a wrapper, and simulation uses our own behavioural
+model of each macro, because the kit has no register-file model with these
+ports and its RAM models OR the written data into the old word. The tile
+gives two mask bits, which the wrapper widens to the macro's bit mask. The
+macros have typical timing views only, so every figure that rests on them is
+an estimate.
+
+Clocks and modes
+----------------
+
+========  ======  ============  ==========================  ===============================================
+clock     period  shift period  uncertainty setup / hold    reaches
+========  ======  ============  ==========================  ===============================================
+clk       1.0 ns  10 ns         30 / 8 ps                   everything but the ring side of the ring master
+ring_clk  5.0 ns  10 ns         150 / 8 ps                  the ring side of the ring master
+========  ======  ============  ==========================  ===============================================
+
+The tile has only clk. The two clocks are asynchronous. The only crossings
+are the ring master's two 4-entry FIFOs with Gray pointers (requests and
+responses), the two reset synchronizers and the reset notifications. Paths
+between the clocks are held to 1.0 ns, one period of the faster clock, so
+that the bits of a Gray pointer change within one sampling period.
+
+The modes are ``func`` (scan_en = 0) and ``shift`` (scan_en = 1, both clocks
+at 100 MHz). Clock gating is used throughout. Each gate's enable is ORed with
+its domain's synchronized reset, so that gated registers take the reset, and
+its test enable is scan_en.
+
+Clock tree
+~~~~~~~~~~
+
+clk enters in the feeder column at the south edge. A balanced trunk runs up
+the column to the spine and along the spine to the eight tile clock pins,
+which sit at the middle of each tile's pin edge, with branches to the
+engine's own registers. ring_clk has a small tree at the west end, held to
+the same limits.
+
+The specification allows 595 ps from the clk pin to any register and 350 ps
+inside a tile, so the trunk must reach every tile pin within
+595 - 350 = 245 ps. Every register of the engine must also fall within a
+100 ps window. We build the tile tree for 310 to 350 ps, half of the tile's
+80 ps skew limit, so the window is
+
+  (T_max + 350) - (T_min + 310) = T_max - T_min + 40 ps,
+
+and the tile pins may differ by up to 60 ps. We aim the trunk at 200 to
+245 ps, which leaves 15 ps for variation. Tile registers then arrive between
+510 and 595 ps, and the engine's own registers are balanced into that window.
+
+SRAM clock pins are reported apart from the register skew, and each is
+placed ahead of the registers that drive it:
+
+- Hold into a macro needs 50 ps in its typical view, which we derate by 10%
+  to 55 ps and add the 8 ps hold uncertainty, 63 ps in all. A flop's
+  clock-to-output at FF is only about 30 ps (the kit's LVT view at light
+  load), so without hold buffers the macro clock must arrive over 33 ps
+  early. We ask for at least 45 ps at FF to leave room for OCV and for the
+  clock's own variation.
+- The kit's cells are about 1.9 times slower at SS than at FF (the same
+  flop takes about 55 ps), so the advance is about 85 ps at SS. An advance
+  set at SS instead (40 to 60 ps) would shrink to 22 to 32 ps at FF and fail
+  hold.
+- At SS a write path then has 1,000 - 85 - 55 - 30 = 830 ps. The landing
+  and table writes start at registers beside the macro pins and keep over
+  700 ps of setup slack, so even a path of a few hundred ps has room for the
+  advance.
+- The advance helps the macros' read paths, and their clock-to-output
+  (0.22 ns typical) is far above the advance plus a register's hold.
+
+Resets
+------
+
+rst_n and ring_rst_n are synchronized in their own domains by three flops.
+Every flop is reset synchronously, because the kit's scan flops have no
+asynchronous reset. In the clk domain the engine's logic and the clk side
+of the ring master take the synchronizer's output. Two register stages later
+it reaches the tiles' rst_n pins, and each tile registers it once more.
+
+Each domain sends its synchronized reset to the other through a 3-stage
+synchronizer. The receiving side clears its halves of both FIFOs from that
+synchronizer's output, keeps its FIFO ports closed while it is asserted, and
+returns the same level as its reset-done through a 3-stage synchronizer. The
+side in reset opens its FIFO ports only after its reset has ended and the
+reset-done has come back and fallen again. A ring request in that time gets
+a retry. Requests carry an epoch bit that toggles on every ring reset, and a
+response of an old epoch is dropped. A 3-stage synchronizer takes at most
+four periods of its clock, one to the first edge after the change and three
+stages. The minimum length covers the whole assertion half of the handshake,
+with clk at 1 ns and ring_clk at 5 ns.
+
+.. table:: rst_n (clk 1 ns)
+
+   =============================================================  ==========
+   step                                                           worst case
+   =============================================================  ==========
+   rst_n to the clk synchronizer output, 1 + 3 clk                4 ns
+   notification to the ring side, 1 + 3 ring, where it clears     20 ns
+   reset-done back to clk, 1 + 3 clk                              4 ns
+   total                                                          28 ns
+   =============================================================  ==========
+
+rst_n must be low for at least 32 clk cycles, which leaves four cycles of
+margin. The ring side's clear takes effect one ring edge after its
+synchronizer's output, by 29 ns, still inside the reset. The clk domain's
+own pipeline is shorter and runs at the same time: the synchronizer (4), two
+engine stages, the tile's input register, the clock-gate latch and the first
+gated edge make 9 cycles. A reset of clk that is shorter than a ring period
+could be missed by ring_clk entirely. At 32 cycles the synchronized reset
+lasts at least 31 ns, so the ring side sees it on at least five of its
+edges, where one is enough to clear its halves.
+
+.. table:: ring_rst_n (ring_clk 5 ns)
+
+   =============================================================  ===================
+   step                                                           worst case
+   =============================================================  ===================
+   ring_rst_n to the ring synchronizer output, 1 + 3 ring         20 ns
+   notification to the clk side, 1 + 3 clk, where it clears       4 ns
+   reset-done back to ring_clk, 1 + 3 ring                        20 ns
+   total                                                          44 ns, 9 ring cycles
+   =============================================================  ===================
+
+ring_rst_n must be low for at least 12 ring_clk cycles (60 ns), three cycles
+of margin, and the clk side then sees it for at least 54 of its cycles. The
+ring side has no reset stages beyond its synchronizer and one clock-gate
+latch. In shift mode, with both clocks at 10 ns, each handshake takes 12
+cycles, so 32 clk cycles are ample and 12 ring cycles are just enough.
+
+Power
+-----
+
+- The tile grid is M1 rails with M5 and M6 straps, and its supply pins are
+  on M6.
+- The engine's own cell areas use the same pattern. The engine adds M7
+  straps that drop onto the tiles' M6 pins, then M8 and M9 straps, which
+  carry power only. M5 straps cross the SRAMs' M4 supply bars.
+- The chip feeds each rail from bumps on a 50 um grid, the VDD and VSS grids
+  offset by 25 um, so the M9 straps alternate VDD and VSS at a 25 um pitch
+  and every bump lands on a strap of its rail. Each bump is a 16 um pad on
+  the M9 straps, and the sign-off feed points are the strap segments under
+  it.
+- Static drops add across the hierarchy, so the 3% limit is divided: 1.0%
+  of the supply inside a tile and 2.0% at the engine.
+- Macro power for analysis is 4.0 mW for each 256x128, 2.0 mW for each
+  128x64 and 1.2 mW for each 256x32, 66.4 mW for the 26 macros. These are
+  estimates.
+- SLVT is at most 28% of the cells at each level. Synthesis and repair use
+  LVT first and SLVT only where timing needs it.
+
+Floorplan
+---------
+
+::
+
+  275 +--------+--+--------+---------------+--------+--+--------+
+      |   T4   |c |   T5   |    bank B     |   T6   |c |   T7   |  MX
+  206 +--------+--+--------+  u_land4-7    +--------+--+--------+
+      | RF RF     RF RF    |   eq tables   | RF RF     RF RF    |
+ ring | ring master        | feeder logic  |         adder tree | chal
+ west |     lane staging and broadcast delays along the spine    | round
+      | RF RF     RF RF    |    bank A     | RF RF     RF RF    | east
+   69 +--------+--+--------+  u_land0-3    +--------+--+--------+
+      |   T0   |c |   T1   |               |   T2   |c |   T3   |  R0
+    0 +--------+--+--------+---------------+--------+--+--------+
+      0        80 90      170      ^      270      350 360     440 um
+                             stream, clk
+
+- Tiles of 80 x 69 um stand in two rows of four facing the spine, the south
+  row at R0 with its pins on its north edge and the north row mirrored
+  (MX). The channels c between tiles of a row are plain (routing, grid,
+  repeaters) and 10 um wide.
+- The feeder column is 100 um wide and runs from the south edge to the north
+  edge between tiles 1 and 2 (5 and 6). Bank A stands in its south half and
+  bank B in its north half, each as two pairs of macros whose pin edges face
+  a logic channel. A band along the south edge holds the stream port
+  registers, the entry reduction and the clk reset synchronizer. The eq
+  tables sit at the column's centre, where the broadcast starts.
+- Each tile's two register files stand in the spine in front of its pins,
+  their pin edges facing each other across a short channel. The lane staging
+  and the broadcast delay registers lie along the spine. The adder tree and
+  the challenge and round registers are at the east end, the ring master at
+  the west end.
+- Pins: the stream, clk, rst_n and scan_en on the south edge inside the
+  feeder column, the challenge and round ports on the east edge, the ring,
+  ring_clk and ring_rst_n on the west edge, and scan_in and scan_out on the
+  north edge inside the feeder column.
+- Tiles route on M1 to M6 and the engine on M1 to M7. A tile has 555
+  pins on its 80 um edge, placed on M3 and M5 at four tracks' pitch
+  (0.144 um and 0.192 um), which gives room for about 970.
+
+Utilization is the placed netlist's cell area, with scan flops swapped in and
+before the clock tree and repair, plus the macro and tile outlines, over the
+core:
+
+  U = (A_cells + A_macros + A_tiles) / A_core
+
+For the first estimate a scan flop (SDFHx1) is 0.3645 um2 and the other
+cells average 0.085 um2, about one NAND2x1.
+
+.. table:: Outline
+
+   ================================================================  ==========================================
+   item                                                              estimate
+   ================================================================  ==========================================
+   tile cells, 3,500 scan flops and 22,500 others                    1,276 + 1,913 = 3,189 um2
+   tile core at 58%                                                  5,498 um2, outline 80 x 69 um (57.8%)
+   engine tiles, 8 x 5,520 um2                                       44,160 um2
+   engine macros, 8 x 1,404.5 + 16 x 280.9 + 2 x 351.1 um2           16,432 um2
+   engine cells, 3,500 scan flops and 11,500 others                  1,276 + 978 = 2,253 um2
+   engine core at 52%                                                120,857 um2, outline 440 x 275 um (51.9%)
+   ================================================================  ==========================================
+
+The outline is recomputed from the synthesized and placed netlist, and the
+measured figures are added to this table from those runs. The width is the
+four tiles, two channels and the feeder column (4 x 80 + 2 x 10 + 100 um),
+and the spine is what remains of the height (275 - 2 x 69 = 137 um).
+
+Tile port budgets
+-----------------
+
+The engine's port budgets (400 ps on the stream, 500 ps on the challenge
+and round ports, 2.25 ns on the ring, counted from the mean clock arrival)
+apply at the engine pins, and every engine pin is registered next to it. A
+tile port therefore sees only register-to-register paths inside the engine,
+and we split the 1,000 ps period at each tile port group as below. The
+budgets also count from the mean clock arrival, the minimum delays are 0,
+and hold across the boundary is checked on the flat engine. These figures go
+into the tile's sign-off configuration.
+
+============================  ==============================  =======  =======  ==============================================
+group                         ports                           input    output   reason
+============================  ==============================  =======  =======  ==============================================
+register-fed inputs           ``op_*``, ``bc_data``,          350 ps            An engine register's clock-to-output, the
+                              ``cmd_*``, ``node_id``,                           spine wire and up to 100 ps of skew take about
+                              ``node_in_*``, ``rst_n``                          300 ps, and the tile keeps 620 ps to its input
+                                                                                register.
+register-file read data       ``rfa_rdata``, ``rfb_rdata``    450 ps            The macro's clock-to-output of 0.22 ns typical
+                                                                                (0.24 ns derated by 10%), the short wire and
+                                                                                the skew need about 400 ps.
+outputs to engine registers   ``cmd_done``, ``sum_*``,                 350 ps   The wire, the engine register's setup and the
+                              ``node_out_*``                                    skew mirror the register-fed inputs.
+register-file outputs         ``rfa_ren``, ``rfa_raddr``,              400 ps   The wire and mask widening, the macro's setup
+                              ``rfa_wen``, ``rfa_waddr``,                       (0.05 ns, 0.055 ns derated) and its clock
+                              ``rfa_wdata``, ``rfa_wmask``,                     advance of about 85 ps at SS add up to about
+                              the same on ``rfb_*``                             340 ps.
+scan (shift mode)             ``scan_en``, ``scan_in``,       2.0 ns   2.0 ns   These are the engine's shift budgets.
+                              ``scan_out``
+============================  ==============================  =======  =======  ==============================================
+
+Scan
+----
+
+- Full scan, with chains of at most 400 flops that never mix clocks.
+- The tile has 10 chains (scan_in[9:0]), 350 flops each at the estimated
+  3,500.
+- The engine brings all 80 tile chains and its own 11 clk chains and one
+  ring_clk chain to scan_in and scan_out[91:0]. Index 10t + c is chain c of
+  tile t, indices 80 to 90 are the engine's clk chains and 91 is the
+  ring_clk chain.
+- Flops are swapped to scan flops after the floorplan and stitched by
+  location after the first global placement. scan_en gets a buffer tree.
+- Each synchronizer's stages stay together on a chain, and no chain ends on
+  a first stage, so that a possibly metastable flop never drives a scan_out
+  pin.
+
+Sizes
+-----
+
+===========  ================  ===================================  ======
+level        cells (estimate)  flops (estimate)                     SRAMs
+===========  ================  ===================================  ======
+tile         26,000            3,500                                none
+engine, own  15,000            3,500, of which 2,048 lane staging   26
+total        223,000           31,500                               26
+===========  ================  ===================================  ======
+
+``MULTIPLIERS`` (2 to 4) is set after the first synthesis to the value that
+brings the tile nearest 26,000 cells. The table below is filled from that
+first synthesis run.
+
+.. table:: Synthesis results
+
+   ===========  ==========  ==========  ======================  ===
+   MULTIPLIERS  tile cells  tile flops  tile cell area (um2)    run
+   ===========  ==========  ==========  ======================  ===
+
+Slice placement
+---------------
+
+The flow places each tile's multiplier pipeline, accumulator and staging
+registers in bit-ordered slice columns, bit i on row i, and fixes them before
+global placement. The rest of the logic is placed around them. Our own check
+then holds every scripted register within 1 um of its site after
+legalization, with bit order monotonic along each slice.
