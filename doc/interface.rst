@@ -200,6 +200,9 @@ Stream rules
   the last beat of block B) and a landing bank is free for the beat, or
   while the engine drains the stream after a tlast error. At the full
   stream rate no bank is ever full, so one block takes 2^(n+4) cycles.
+  Near the end of block B, s_axis_tready can fall for single cycles while
+  the sender pauses with two beats or fewer left, because the engine counts
+  a beat as soon as it offers tready for it.
 - s_axis_tlast must be high on beat 2^(n+4) - 1 of each block and low on
   every other beat. A beat that breaks this rule (tlast early, or missing on
   the last beat) sets ERROR.STREAM and aborts the job: the engine stops the
@@ -216,14 +219,20 @@ Round and challenge rules
 - round_valid rises with a new word and stays high, with the word unchanged,
   until round_ready is seen high. round_ready may be low for any number of
   cycles.
-- chal_ready is high only from the cycle after a round word (rounds 0 to
-  n-1) was accepted until a challenge is accepted. A challenge offered
-  earlier waits, since chal_ready is low.
-- With MULTIPLIERS = 3, the word of round r (1 to n-4) follows the
-  acceptance of rho_(r-1) by at most ceil(7G/3) + 40 cycles, where
-  G = 2^(n-4-r) is the number of bind-and-evaluate groups in each tile. A
-  round of G groups (G at least 8) takes at most ceil(7G/6) + 2 cycles more
-  than a round of G/2 groups.
+- chal_ready is high only in the window from the cycle after a round word
+  (rounds 0 to n-1) was accepted until a challenge is accepted. A challenge
+  offered earlier waits, since chal_ready is low. Within the window
+  chal_ready is high every other cycle, because the challenge is taken
+  through its input register and a second challenge must never be taken.
+- round_valid falls in the cycle after the transfer. round_ready therefore
+  feeds the output register's next state as well as its own input register.
+- With MULTIPLIERS = 4 (the value set for this design), the word of round r
+  (1 to n-4) follows the acceptance of rho_(r-1) by at most 2G + 40 cycles,
+  where G = 2^(n-4-r) is the number of bind-and-evaluate groups in each
+  tile. A round of G groups (G at least 8) takes at most G + 2 cycles more
+  than a round of G/2 groups, since the schedule starts one group every two
+  cycles. With MULTIPLIERS = 3 the bounds are ceil(7G/3) + 40 and
+  ceil(7G/6) + 2.
 
 Register ring
 -------------
