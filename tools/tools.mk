@@ -1,0 +1,104 @@
+# TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+TCLSH ?= tclsh
+
+# The stock flow runs on the router through OPENROAD_EXE
+LAYOUT_EXE := $(shell command -v $(LAYPNR))
+
+SYNTH_THREADS ?= 4
+LAYOUT_THREADS ?= 2
+SIM_SEED ?= 1
+
+# LIBRARIES
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LVT_SS_LIBS := $(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib*))
+SLVT_SS_LIBS := $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_SLVT_SS_nldm_*.lib*))
+MACRO_LIBS := $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeram7_256x32,$(ASAP7_LIB_DIR)/$(macro).lib)
+
+# LEVELS
+tile_TOP ?= peacock_tile
+tile_RTL ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/tile/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/tile/*.sv))
+tile_SDC ?= constraints/tile_func.sdc
+tile_CLOCKS ?= clk
+tile_VT ?= LVT
+
+# The tile is hardened apart, so the engine reads only its declaration and
+# leaves u_tile0 to u_tile7 as instances
+engine_TOP ?= peacock_engine
+engine_RTL ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/memory/*.sv) $(wildcard rtl/engine/*.sv) \
+  rtl/tile/peacock_tile_pkg.sv rtl/tile/peacock_tile.sv
+engine_SDC ?= constraints/engine_func.sdc
+engine_BLACKBOX ?= peacock_tile
+engine_CLOCKS ?= clk ring_clk
+engine_VT ?= LVT
+
+vt_libs = $(LVT_SS_LIBS) $(if $(filter SLVT,$($(1)_VT)),$(SLVT_SS_LIBS)) $(MACRO_LIBS)
+
+.SECONDEXPANSION:
+.PHONY: tools-force
+.PRECIOUS: build/%/rtl.f build/%/synth.v
+
+# FILE LISTS
+# Rewritten only when the list changes, so an added file triggers synthesis
+# and an unchanged one does not.
+build/%/rtl.f: tools-force
+	@mkdir -p $(@D)
+	@printf '%s\n' $($*_RTL) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# SYNTHESIS
+build/%/synth.v: build/%/rtl.f $$($$*_RTL) $$($$*_SDC) tools/synth.tcl
+	SYNTH_BLACKBOX='$($*_BLACKBOX)' SYNTH_VT='$($*_VT)' SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_PARAMETERS='$($*_PARAMETERS)' \
+	$(GATESYN) --run-record build/$*/synth.run.json tools/synth.tcl \
+	  $* $($*_TOP) build/$*/rtl.f $($*_SDC) build/$* > build/$*/synth.log 2>&1
+
+synth-%: build/%/synth.v
+	@grep -h 'FLOW-040' build/$*/synth.log
+	@cat build/$*/reports/synth_counts.txt | grep -v '^cell '
+
+# EQUIVALENCE
+# The checker refuses symbolic links and inputs in its own folder, so it runs
+# in the real path of build/LEVEL/equivalence with its inputs in in/.
+build/%/equivalence.pass: build/%/synth.v tools/eqcheck_job.tcl
+	rm -rf build/$*/equivalence $@
+	mkdir -p build/$*/equivalence/in
+	$(GATESYN) ref --top $($*_TOP) $(foreach lib,$(call vt_libs,$*),--lib $(lib)) \
+	  $(foreach module,$($*_BLACKBOX),--blackbox $(module)) \
+	  $(foreach parameter,$($*_PARAMETERS),-G $(parameter)) \
+	  -o build/$*/equivalence/in/ref.v --findings build/$*/equivalence/in/ref.findings \
+	  -f build/$*/rtl.f > build/$*/equivalence/ref.log 2>&1
+	cp build/$*/synth.v build/$*/equivalence/in/netlist.v
+	cp -r build/$*/synth_stages build/$*/equivalence/in/stages
+	$(TCLSH) tools/eqcheck_job.tcl $($*_TOP) '$($*_CLOCKS)' '$($*_CONSTANTS)' \
+	  build/$*/equivalence/in/ref.findings $(call vt_libs,$*) > build/$*/equivalence/job.yaml
+	cd $$(realpath build/$*/equivalence) && $(EQCHECK) --config job.yaml > run.log 2>&1
+	touch $@
+
+# SIMULATION
+# build/sim/NAME.pass runs the file list tb/NAME.f with its top SIM_TOP
+SIM_TOP ?= tb
+build/sim/%.pass: tb/%.f
+	@mkdir -p $(@D)
+	$(POPPY) sim -f tb/$*.f --top $(SIM_TOP) --seed $(SIM_SEED) $(SIM_ARGS) > build/sim/$*.log 2>&1
+	touch $@
+
+# $(call simulate,FILE_LIST,TOP,SEED,LOG)
+simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) $(SIM_ARGS) > $(4) 2>&1
+
+# $(call verilate,OPTIONS) builds a Verilator model through the simulator
+verilate = $(POPPY) verilate $(1)
+
+# LAYOUT
+# build/LEVEL/STEP.layout.log runs flow/STEP.tcl with LEVEL set
+LAYOUT_SCRIPT_DIR ?= flow
+build/%.layout.log: $(LAYOUT_SCRIPT_DIR)/$$(notdir $$*).tcl
+	@mkdir -p $(@D)
+	LEVEL=$(patsubst %/,%,$(dir $*)) $(LAYPNR) -no_init -no_splash -exit -threads $(LAYOUT_THREADS) \
+	  -log $@.part $< && mv $@.part $@
+
+# $(call layout,SCRIPT,LOG)
+layout = $(LAYPNR) -no_init -no_splash -exit -threads $(LAYOUT_THREADS) -log $(2) $(1)
