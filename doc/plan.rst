@@ -418,31 +418,39 @@ Tile port budgets
 The engine's port budgets (400 ps on the stream, 500 ps on the challenge
 and round ports, 2.25 ns on the ring, counted from the mean clock arrival)
 apply at the engine pins, and every engine pin is registered next to it. A
-tile port therefore sees only register-to-register paths inside the engine,
-and we split the 1,000 ps period at each tile port group as below. The
-budgets also count from the mean clock arrival, the minimum delays are 0,
-and hold across the boundary is checked on the flat engine. These figures go
-into the tile's sign-off configuration.
+tile port therefore sees only paths between engine registers or macros and
+tile registers, and we split the 1,000 ps period at each tile port group as
+below. The budgets count from the mean clock arrival and go into the tile's
+sign-off configuration. Hold across the boundary is checked on the flat
+engine.
 
-============================  ==============================  =======  =======  ==============================================
-group                         ports                           input    output   reason
-============================  ==============================  =======  =======  ==============================================
-register-fed inputs           ``op_*``, ``bc_data``,          350 ps            An engine register's clock-to-output, the
-                              ``cmd_*``, ``node_id``,                           spine wire and up to 100 ps of skew take about
-                              ``node_in_*``, ``rst_n``                          300 ps, and the tile keeps 620 ps to its input
-                                                                                register.
-register-file read data       ``rfa_rdata``, ``rfb_rdata``    450 ps            The macro's clock-to-output of 0.22 ns typical
-                                                                                (0.24 ns derated by 10%), the short wire and
-                                                                                the skew need about 400 ps.
-outputs to engine registers   ``cmd_done``, ``sum_*``,                 350 ps   The wire, the engine register's setup and the
-                              ``node_out_*``                                    skew mirror the register-fed inputs.
-register-file outputs         ``rfa_ren``, ``rfa_raddr``,              400 ps   The wire and mask widening, the macro's setup
-                              ``rfa_wen``, ``rfa_waddr``,                       (0.05 ns, 0.055 ns derated) and its clock
-                              ``rfa_wdata``, ``rfa_wmask``,                     advance of about 85 ps at SS add up to about
-                              the same on ``rfb_*``                             340 ps.
-scan (shift mode)             ``scan_en``, ``scan_in``,       2.0 ns   2.0 ns   These are the engine's shift budgets.
-                              ``scan_out``
-============================  ==============================  =======  =======  ==============================================
+=====================================  =========  ==========  =====================================================
+ports                                  input      output      reason
+=====================================  =========  ==========  =====================================================
+``op_*``, ``bc_data``, ``cmd_*``,      600 ps                 An engine register's clock-to-output (60 ps) and up
+``node_id``                                                   to 450 ps of spine wire and buffering; the tile keeps
+                                                              about 370 ps to its input registers.
+``rst_n``                              400 ps                 Not registered on entry and fanned out to every flop,
+                                                              so it keeps about 570 ps for the tile's reset tree.
+``cmd_done``, ``sum_*``                           600 ps      The outputs are registered and use about 80 ps.
+``rfa_rdata``, ``rfb_rdata``           350 ps                 The macro's 0.227 ns clock-to-output derated by 10%
+                                                              (0.25 ns), 50 ps of wire and 50 ps for the macro's
+                                                              clock advance.
+``rfa_*``, ``rfb_*`` addresses,                   300 ps,     The macro's setup (55 ps derated), its clock advance
+enables, write data and masks                     min -20 ps  of 85 ps at SS and 50 ps of wire, with margin. For
+                                                              hold, 55 ps plus 8 ps uncertainty less the 45 ps
+                                                              advance at FF leaves 20 ps to keep at the pin.
+``node_in_*``                          400 ps                 Decoded before its first register in the ring node.
+``node_out_*``                                    700 ps      Registered; the hop to the next tile keeps 130 ps
+                                                              for the wire.
+``scan_*``                             500 ps     500 ps      The engine's budget for other ports.
+every port, shift mode                 2.0 ns     2.0 ns      The engine's shift budgets; the register-file outputs
+                                                              keep their -20 ps minimum.
+=====================================  =========  ==========  =====================================================
+
+Minimum delays are 0 except where the table says otherwise. ``rst_n`` and
+``node_in_*`` are the two tile inputs that reach logic before a register;
+every other tile input is registered on entry.
 
 Scan
 ----
@@ -475,11 +483,24 @@ total        223,000           31,500                               26
 brings the tile nearest 26,000 cells. The table below is filled from that
 first synthesis run.
 
-.. table:: Synthesis results
+.. table:: Synthesis results (run ``synth-1``, slow corner, LVT, ideal clocks)
 
-   ===========  ==========  ==========  ======================  ===
-   MULTIPLIERS  tile cells  tile flops  tile cell area (um2)    run
-   ===========  ==========  ==========  ======================  ===
+   ===============  ============  =======  ===============  ==============
+   netlist          cells         flops    cell area (um2)  worst slack
+   ===============  ============  =======  ===============  ==============
+   tile, M = 2      15,199        2,163    2,118            -21.8 ps
+   tile, M = 3      17,960        2,439    2,441            -8.2 ps
+   tile, M = 4      20,203        2,679    2,760            -26.5 ps
+   engine, own      24,327        5,070    3,322            -82.5 ps
+   total, M = 4     185,951       26,502   25,402
+   ===============  ============  =======  ===============  ==============
+
+``MULTIPLIERS`` is set to 4, the value nearest 26,000 cells. Even so the
+tile is 5,800 cells (22%) under the estimate, and the engine's own logic
+is 9,300 cells over it, mostly in the feeder (11,800 cells, 3,100 flops) and
+the adder tree (6,200 cells). The total is 17% under 223,000. We neither pad
+nor cut function to reach the estimate. The engine's total counts the eight
+tiles at their own synthesis.
 
 Slice placement
 ---------------
