@@ -276,7 +276,9 @@ frames with idle words (frame low, data 0).
    * - 2
      - retry: the request queue was full, nothing was done
    * - 3
-     - error: refused, unmapped, or lost to a reset of clk; nothing was done
+     - error: refused or unmapped, and nothing was done; or lost to a reset
+       of clk, in which case a request that had already been executed (a
+       table write, for instance) may have taken effect
 
 - A read or write request whose hop count is not zero is forwarded with its
   hop count less one.
@@ -390,8 +392,10 @@ rst_n.
      - the ring node's pipeline, the outstanding request list, both ring
        FIFOs on both sides
      - the job, the tables and every register
-     - ring_out_frame low and ring_out_data 0 while in reset; a request being
-       executed is completed, and its response is discarded
+     - ring_out_frame low and ring_out_data 0 from the fourth ring_clk edge
+       after ring_rst_n falls (the synchronizer's three stages) until the
+       reset ends, so a frame that was leaving can be cut short; a request
+       being executed is completed, and its response is discarded
    * - both
      - both of the above
      - the tables' contents
