@@ -274,54 +274,48 @@ of the ring master take the synchronizer's output. Two register stages later
 it reaches the tiles' rst_n pins, and each tile registers it once more.
 
 Each domain sends its synchronized reset to the other through a 3-stage
-synchronizer. The receiving side clears its halves of both FIFOs from that
-synchronizer's output, keeps its FIFO ports closed while it is asserted, and
-returns the same level as its reset-done through a 3-stage synchronizer. The
-side in reset opens its FIFO ports only after its reset has ended and the
-reset-done has come back and fallen again. A ring request in that time gets
-a retry. Requests carry an epoch bit that toggles on every ring reset, and a
-response of an old epoch is dropped. A 3-stage synchronizer takes at most
-four periods of its clock, one to the first edge after the change and three
-stages. The minimum length covers the whole assertion half of the handshake,
-with clk at 1 ns and ring_clk at 5 ns.
+synchronizer. A side closes its FIFO ports while either its own reset or the
+other side's notification is asserted, and the other side's reset-done must
+come back through its synchronizer before the ports open again. A ring
+request in that time gets a retry. Requests carry an epoch bit that toggles
+on every ring reset, and a response of an old epoch is dropped. The clk
+side's pointer clear is held back by eight clk cycles, because that clear is
+not Gray coded and the ring side, whose notification can arrive one ring
+cycle late, must have closed its port before it happens.
 
-.. table:: rst_n (clk 1 ns)
+The stage counts below are those of the RTL, in edges of each clock; each
+synchronizer can take one destination edge more in silicon.
 
-   =============================================================  ==========
-   step                                                           worst case
-   =============================================================  ==========
-   rst_n to the clk synchronizer output, 1 + 3 clk                4 ns
-   notification to the ring side, 1 + 3 ring, where it clears     20 ns
-   reset-done back to clk, 1 + 3 clk                              4 ns
-   total                                                          28 ns
-   =============================================================  ==========
+.. table:: Reset handshake of the ring crossing
 
-rst_n must be low for at least 32 clk cycles, which leaves four cycles of
-margin. The ring side's clear takes effect one ring edge after its
-synchronizer's output, by 29 ns, still inside the reset. The clk domain's
-own pipeline is shorter and runs at the same time: the synchronizer (4), two
-engine stages, the tile's input register, the clock-gate latch and the first
-gated edge make 9 cycles. A reset of clk that is shorter than a ring period
-could be missed by ring_clk entirely. At 32 cycles the synchronized reset
-lasts at least 31 ns, so the ring side sees it on at least five of its
-edges, where one is enough to clear its halves.
+   ======================  =====================================  ===========================================
+   event                   ring side (ring_clk edges)              clk side (clk edges)
+   ======================  =====================================  ===========================================
+   rst_n falls             closed, answering errors, after 3;      closed at once; pointers cleared 8 later
+                           pointers cleared at the 4th
+   rst_n rises             open after 3                            open after 8
+   ring_rst_n falls        in reset after 3; cleared, outputs      closed 3 after the ring side; cleared at
+                           idle at the 4th                         the next edge
+   ring_rst_n rises        open after 3                            open 3 after the ring side
+   ======================  =====================================  ===========================================
 
-.. table:: ring_rst_n (ring_clk 5 ns)
+A clk reset must last until the ring side has seen it and the delayed clk
+pointer clear has happened inside it. With the clk synchronizer (3 cycles,
+4 worst case), the 8-cycle delayed clear and the ring side's notification
+(up to 4 ring edges, 20 ns, which runs at the same time) this needs 17 clk
+cycles. The clk domain's own pipeline is shorter and runs at the same time:
+the synchronizer, two engine stages, the tile's input register, the
+clock-gate latch and the first gated edge make 9 cycles. rst_n must be low
+for at least 32 clk cycles, which leaves 15 cycles of margin.
 
-   =============================================================  ===================
-   step                                                           worst case
-   =============================================================  ===================
-   ring_rst_n to the ring synchronizer output, 1 + 3 ring         20 ns
-   notification to the clk side, 1 + 3 clk, where it clears       4 ns
-   reset-done back to ring_clk, 1 + 3 ring                        20 ns
-   total                                                          44 ns, 9 ring cycles
-   =============================================================  ===================
-
-ring_rst_n must be low for at least 12 ring_clk cycles (60 ns), three cycles
-of margin, and the clk side then sees it for at least 54 of its cycles. The
-ring side has no reset stages beyond its synchronizer and one clock-gate
-latch. In shift mode, with both clocks at 10 ns, each handshake takes 12
-cycles, so 32 clk cycles are ample and 12 ring cycles are just enough.
+A ring reset needs its synchronizer to see it on one edge, and the clk side
+then sees the notification for at least one ring period, five clk cycles,
+which is enough for its 3-stage synchronizer. This needs 2 ring_clk cycles.
+ring_rst_n must be low for at least 12 ring_clk cycles (60 ns), so the
+margin is 10 cycles, and the whole assertion half of the handshake (3 ring
+edges, 3 clk edges and the ring side's reset-done back, about 44 ns) lies
+inside the reset. In shift mode, with both clocks at 10 ns, the 32 and 12
+cycles keep the same margins in cycles.
 
 Power
 -----
