@@ -1,0 +1,203 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $::env(NETLIST)
+link_design $design
+read_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc snap {value grid} {
+  return [expr {$grid * floor($value / $grid + 1e-9)}]
+}
+
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+proc macro_named {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macro pattern $pattern matches [llength $found] instances"
+  }
+  return [lindex $found 0]
+}
+
+# CORE SIZE
+# Utilization counts the cells with their scan flops and the macro and tile outlines.
+set utilization 0.52
+set aspect 1.6
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQNx([1-3])_(.*)$} [$master getName] -> drive suffix]} {
+    set master [[ord::get_db] findMaster SDFHx${drive}_$suffix]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+
+# Tile origins sit on 0.432 um in x, a common multiple of the site and of the M5 track
+# pitch, so that the tiles' M5 pins stay on the engine's tracks.
+set tile_grid 0.432
+set row_height 0.270
+set margin 1.08
+set core_width [snap [expr {sqrt($core_area * $aspect)}] $tile_grid]
+set core_height [expr {$row_height * ceil($core_area / $core_width / $row_height)}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+lassign [master_size peacock_tile] tile_width tile_height
+set channel 8.64
+set feeder_width [expr {$core_width - 4 * $tile_width - 2 * $channel}]
+lassign [master_size fakeram_256x128] land_width land_height
+if {$feeder_width < 4 * $land_width + 28} {
+  error [format "feeder column of %.1f um cannot hold the landing banks" $feeder_width]
+}
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um (%.2f:1), feeder %.1f um" \
+  $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] $feeder_width]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $kit_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set left $margin
+set right [expr {$margin + $core_width}]
+set bottom $margin
+set top [expr {$margin + $core_height}]
+
+# TILES
+# Two rows of four face the spine: the south row at R0 with its pins on the north edge,
+# the north row mirrored.
+set tile_x [list $left \
+  [snap [expr {$left + $tile_width + $channel}] $tile_grid] \
+  [snap [expr {$right - 2 * $tile_width - $channel}] $tile_grid] \
+  [snap [expr {$right - $tile_width}] $tile_grid]]
+set north_y [snap [expr {$top - $tile_height}] $row_height]
+for {set column 0} {$column < 4} {incr column} {
+  set x [lindex $tile_x $column]
+  place_macro -macro_name u_tile$column -location [list $x $bottom] -orientation R0
+  place_macro -macro_name u_tile[expr {$column + 4}] -location [list $x $north_y] -orientation MX
+}
+set feeder_west [expr {[lindex $tile_x 1] + $tile_width}]
+set feeder_east [lindex $tile_x 2]
+
+# REGISTER FILES
+# Each tile's two files stand in the spine in front of its pin edge, RF_A at the west end
+# and RF_B at the east end, with their pins turned towards the middle of the tile.
+lassign [master_size fakeregfile_128x64] file_width file_height
+set file_gap 4.32
+set south_file_y [snap [expr {$bottom + $tile_height + $file_gap}] 0.048]
+set north_file_y [snap [expr {$north_y - $file_gap - $file_height}] 0.048]
+for {set tile 0} {$tile < 8} {incr tile} {
+  set x [lindex $tile_x [expr {$tile % 4}]]
+  set south [expr {$tile < 4}]
+  set y [expr {$south ? $south_file_y : $north_file_y}]
+  place_macro -macro_name [macro_named u_rfa$tile.*] -location [list [snap [expr {$x + 2}] 0.054] $y] \
+    -orientation [expr {$south ? "MY" : "R180"}]
+  place_macro -macro_name [macro_named u_rfb$tile.*] \
+    -location [list [snap [expr {$x + $tile_width - 2 - $file_width}] 0.054] $y] \
+    -orientation [expr {$south ? "R0" : "MX"}]
+}
+
+# LANDING BANKS
+# Bank A stands above the stream input strip at the south edge and bank B flush with the
+# north edge. In each bank two pairs of macros face a logic channel between them.
+set strip 15.12
+set bank_channel 14.04
+set bank_margin [expr {($feeder_width - 4 * $land_width - 2 * $bank_channel) / 3}]
+set bank_a_y [snap [expr {$bottom + $strip}] 0.048]
+set bank_b_y [snap [expr {$top - $land_height}] 0.048]
+set pair_x [list [expr {$feeder_west + $bank_margin}] \
+  [expr {$feeder_west + 2 * $bank_margin + 2 * $land_width + $bank_channel}]]
+foreach {bank y} [list 0 $bank_a_y 4 $bank_b_y] {
+  for {set pair 0} {$pair < 2} {incr pair} {
+    set x [lindex $pair_x $pair]
+    set first [expr {$bank + 2 * $pair}]
+    place_macro -macro_name [macro_named u_land$first.*] -location [list [snap $x 0.054] $y] -orientation MY
+    place_macro -macro_name [macro_named u_land[expr {$first + 1}].*] \
+      -location [list [snap [expr {$x + $land_width + $bank_channel}] 0.054] $y] -orientation R0
+  }
+}
+
+# EQUALITY TABLES
+# Both tables stand back to back at the centre of the feeder column, where the weight
+# broadcast starts, with their pins facing east and west.
+lassign [master_size fakeram7_256x32] table_width table_height
+set centre_x [expr {($feeder_west + $feeder_east) / 2}]
+set table_y [snap [expr {($bottom + $top - $table_height) / 2}] 0.048]
+place_macro -macro_name [macro_named u_eq_row.*] \
+  -location [list [snap [expr {$centre_x - $table_width - 0.54}] 0.054] $table_y] -orientation R0
+place_macro -macro_name [macro_named u_eq_col.*] \
+  -location [list [snap [expr {$centre_x + 0.54}] 0.054] $table_y] -orientation MY
+
+# TAPS
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Short row pieces between macros get no tap from tapcell, so each gets one at its start.
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set tapped {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    lassign [$inst getLocation] x y
+    dict lappend tapped $y $x
+  }
+}
+set added 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set covered 0
+  if {[dict exists $tapped [$box yMin]]} {
+    foreach x [dict get $tapped [$box yMin]] {
+      if {$x >= [$box xMin] && $x < [$box xMax]} {
+        set covered 1
+        break
+      }
+    }
+  }
+  if {!$covered && [$box getDX] >= [$tap_master getWidth]} {
+    set tap [odb::dbInst_create $block $tap_master short_row_tap_$added]
+    $tap setOrient [$row getOrient]
+    $tap setLocation [$box xMin] [$box yMin]
+    $tap setPlacementStatus FIRM
+    incr added
+  }
+}
+puts "taps: $added added in short rows"
+
+# PINS
+# The stream and clk enter in the feeder column on the south edge, the challenge and
+# round ports on the east edge beside the adder tree, and the ring and scan ports on the
+# west edge beside the ring master.
+set spine_low [expr {$bottom + $tile_height}]
+set spine_high $north_y
+place_pin -pin_name clk -layer M5 -location [list [snap $centre_x 0.048] 0] \
+  -pin_size {0.024 0.192} -force_to_die_boundary
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$feeder_west + 2}] [expr {$feeder_east - 2}]] \
+  -pin_names [concat [get_ports s_axis_*] [get_ports rst_n]]
+set_io_pin_constraint -region [format "right:%.3f-%.3f" $spine_low $spine_high] \
+  -pin_names [concat [get_ports chal_*] [get_ports round_*]]
+set_io_pin_constraint -region [format "left:%.3f-%.3f" $spine_low $spine_high] \
+  -pin_names [concat [get_ports ring_*] [get_ports scan_*]]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# SCAN FLOPS
+scan_swap_flops scan_en
+
+save_stage 1_floorplan

@@ -1,0 +1,15 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 2_power
+set_dont_use $placement_dont_use
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density 0.68
+
+# SCAN CHAINS
+scan_stitch $scan_chains $scan_max_length $sync_first_stage
+
+# TIE CELLS
+repair_tie_fanout -separation 2 [join $tie_low /]
+repair_tie_fanout -separation 2 [join $tie_high /]
+
+save_stage 3_place_global

@@ -1,0 +1,49 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 1_floorplan
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+# M1 rails (doubled on M2) and M5 and M6 straps serve the cells as in the tile. M7 straps
+# run north to south over the tiles, M8 and M9 carry the supply from the bumps, which
+# stand on a 50 um grid with VDD and VSS 25 um apart. The M9 pair pitch matches them.
+define_pdn_grid -name engine_grid -pins $supply_pin_layer
+add_pdn_stripe -grid engine_grid -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid engine_grid -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid engine_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3
+add_pdn_stripe -grid engine_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
+add_pdn_stripe -grid engine_grid -layer M7 -width 0.544 -spacing 0.544 -pitch 8.64 -offset 1.0
+add_pdn_stripe -grid engine_grid -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid engine_grid -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
+
+# V6 and V8 cuts need more room than the technology LEF gives, or the sign-off deck's via
+# spacing and GDS wire checks fail.
+add_pdn_connect -grid engine_grid -layers {M1 M2}
+add_pdn_connect -grid engine_grid -layers {M2 M5}
+add_pdn_connect -grid engine_grid -layers {M5 M6}
+add_pdn_connect -grid engine_grid -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid engine_grid -layers {M7 M8}
+add_pdn_connect -grid engine_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# TILE GRID
+# The M7 straps drop onto the tiles' M6 supply pins.
+define_pdn_grid -name tile_grid -macro -cells peacock_tile -halo {0 0 0 0}
+add_pdn_connect -grid tile_grid -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# SRAM GRID
+# The M5 straps cross the macros' M4 supply bars.
+define_pdn_grid -name sram_grid -macro -cells $sram_masters -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid sram_grid -layers {M4 M5}
+add_pdn_connect -grid sram_grid -layers {M5 M6}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 2_power

@@ -1,0 +1,62 @@
+set design peacock_engine
+set tile_views $::env(TILE_VIEWS)
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set kit_macros [expr {[info exists ::env(ASAP7_KIT)] ? $::env(ASAP7_KIT) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set sram_masters {fakeram_256x128 fakeregfile_128x64 fakeram7_256x32}
+set macro_lefs [concat [lmap sram $sram_masters {string cat $kit_macros/lef/$sram.lef}] [list $tile_views/peacock_tile.lef]]
+set macro_libs [lmap sram $sram_masters {string cat $kit_macros/lib/NLDM/$sram.lib}]
+source $flow_dir/common/kit.tcl
+source $flow_dir/common/stage.tcl
+source $flow_dir/common/scan.tcl
+
+# The tile's timing view is per corner, so it is read into each corner on its own.
+foreach corner {ss ff} {
+  read_liberty -corner $corner $tile_views/peacock_tile_$corner.lib
+}
+
+set_thread_count 4
+
+# LAYERS
+# M8 and M9 carry power only.
+set top_layer M7
+set signal_layers M2-$top_layer
+set clock_layers M4-$top_layer
+set supply_pin_layer M9
+set supply_top_layer M9
+
+# FLOORPLAN TARGETS
+set utilization_target 0.52
+set utilization_limit 0.65
+set macro_halo 1.08
+set centred_pins {}
+set macro_orients {
+  u_tile0 R0 u_tile1 R0 u_tile2 R0 u_tile3 R0
+  u_tile4 MX u_tile5 MX u_tile6 MX u_tile7 MX
+  u_rfa0.* MY u_rfa1.* MY u_rfa2.* MY u_rfa3.* MY
+  u_rfb0.* R0 u_rfb1.* R0 u_rfb2.* R0 u_rfb3.* R0
+  u_rfa4.* R180 u_rfa5.* R180 u_rfa6.* R180 u_rfa7.* R180
+  u_rfb4.* MX u_rfb5.* MX u_rfb6.* MX u_rfb7.* MX
+  u_land0.* MY u_land1.* R0 u_land2.* MY u_land3.* R0
+  u_land4.* MY u_land5.* R0 u_land6.* MY u_land7.* R0
+  u_eq_row.* R0 u_eq_col.* MY
+}
+
+# SCAN
+set scan_chains {clk {80 81 82 83 84 85 86 87 88 89 90} ring_clk {91}}
+set scan_max_length 400
+set sync_first_stage {_sync\.stage\\?\[0\\?\]}
+
+# PIN SIDES
+# The stream pins stand between the two middle tiles of the south row.
+proc feeder_span {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set west [[[$block findInst u_tile1] getBBox] xMax]
+  set east [[[$block findInst u_tile2] getBBox] xMin]
+  return [list [expr {double($west) / $dbu}] [expr {double($east) / $dbu}]]
+}
+set pin_sides {
+  {s_axis_* south feeder_span} {clk south feeder_span} {rst_n south feeder_span}
+  {chal_* east} {round_* east}
+  {ring_* west} {scan_* west}
+}
