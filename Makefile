@@ -1,0 +1,71 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+
+include tools/tools.mk
+include flow/flow.mk
+
+SIGNOFF ?= signoff
+LEVELS := tile engine
+
+.PHONY: ci model bench mutants early synth layout equivalence checks signoff clean
+
+# MODEL AND CASES
+model:
+	python3 model/peacock_model.py write
+	python3 model/peacock_model.py check tests/cases/*
+
+# FUNCTION
+# Each sign-off run empties its own folder, so every run gets a folder of its own.
+bench: $(LEVELS:%=build/signoff-runs/bench-%.done)
+
+build/signoff-runs/bench-%.done: designs/%.json signoff/%.toml
+	@mkdir -p $(@D)
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench > build/signoff-runs/bench-$*.log 2>&1; \
+	  status=$$?; tail -n 25 build/signoff-runs/bench-$*.log; exit $$status
+	touch $@
+
+mutants: $(LEVELS:%=build/signoff-runs/mutants-%.done)
+
+build/signoff-runs/mutants-%.done: designs/%.json signoff/%.toml
+	@mkdir -p $(@D)
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants > build/signoff-runs/mutants-$*.log 2>&1; \
+	  status=$$?; tail -n 40 build/signoff-runs/mutants-$*.log; exit $$status
+	touch $@
+
+# SYNTHESIS AND LAYOUT
+synth: $(LEVELS:%=synth-%)
+
+layout: layout-tile layout-engine
+
+equivalence: build/tile/equivalence.pass
+
+# EARLY SIGN-OFF
+# The tile is judged on its placed DEF, the engine on its placed DEF when it
+# exists and on its synthesized netlist otherwise.
+early: build/signoff-runs/early-tile.done build/signoff-runs/early-engine.done
+
+build/signoff-runs/early-tile.done: build/tile/4_place_detail.odb
+	@mkdir -p $(@D)
+	$(SIGNOFF) run signoff/tile.toml --early build/tile/4_place_detail.def > build/signoff-runs/early-tile.log 2>&1; \
+	  status=$$?; tail -n 25 build/signoff-runs/early-tile.log; exit $$status
+	touch $@
+
+build/signoff-runs/early-engine.done: build/engine/synth.v
+	@mkdir -p $(@D)
+	$(SIGNOFF) run signoff/engine.toml --early build/engine/synth.v > build/signoff-runs/early-engine.log 2>&1; \
+	  status=$$?; tail -n 25 build/signoff-runs/early-engine.log; exit $$status
+	touch $@
+
+# OWN CHECKS
+checks: check-layout-tile check-slices check-bad
+
+# CONTINUOUS INTEGRATION
+ci: model bench mutants synth-tile layout-tile equivalence checks early
+
+# FULL RUN
+signoff: ci layout-engine check-layout-engine pictures
+	$(SIGNOFF) run signoff/tile.toml > build/signoff-runs/signoff-tile.log 2>&1 || true
+	tail -n 40 build/signoff-runs/signoff-tile.log
+
+clean:
+	rm -rf build/*
