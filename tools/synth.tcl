@@ -93,6 +93,13 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# LAYOUT ESTIMATE
+# The estimate leaves out the constraints' 5% late derate and aims at the whole
+# period, so a netlist sized to it misses by 15 to 55 ps in the path report.
+# Aim at 94% of the period with the derate counted, to keep margin for
+# placement.
+set_layout_estimate -figures {derate 0.05 aim 0.94}
+
 # SYNTHESIS
 file delete -force $out/synth_stages
 synthesize -stages $out/synth_stages
