@@ -108,8 +108,8 @@ scan_swap_flops scan_en
 
 # SLICE COLUMNS
 source $flow_dir/common/slices.tcl
-# The stage-1 product packs four partial products, eight bits of weight apart.
-set slice_fields {product_stage1 {{0 38 0} {39 77 8} {78 116 16} {117 154 24}}}
+# The stage-1 product packs five partial products, at weights 0, 7, 13, 19 and 25.
+set slice_fields {product_stage1 {{0 37 0} {38 74 7} {75 111 13} {112 148 19} {149 185 25}}}
 
 # The multipliers, each followed by the accumulator of the same index, share the two lower
 # bands, and the staging registers take the upper one.

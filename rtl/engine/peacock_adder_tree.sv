@@ -32,6 +32,21 @@ module peacock_adder_tree (
     return sum_plus_one[31] ? sum_plus_one[30:0] : sum[30:0];
   endfunction
 
+  // First half of add_mod_p: the low bits of the plain sum, and in bit 31
+  // whether the sum reaches p
+  function automatic logic [31:0] add_split(input logic [30:0] a, input logic [30:0] b);
+    logic [31:0] sum;
+    logic [31:0] sum_plus_one;
+    sum = {1'b0, a} + {1'b0, b};
+    sum_plus_one = {1'b0, a} + {1'b0, b} + 32'd1;
+    return {sum_plus_one[31], sum[30:0]};
+  endfunction
+
+  // Second half, where subtracting p is adding 1 and dropping bit 31
+  function automatic logic [30:0] add_finish(input logic [31:0] split);
+    return split[30:0] + {30'd0, split[31]};
+  endfunction
+
   // TILE MASK
   // A tile takes part when its sum_valid pulses, or, while gathering, when it
   // is the selected tile.
@@ -50,21 +65,24 @@ module peacock_adder_tree (
 
   // VALID PIPELINE
   logic spine_valid;
+  logic column_raw_valid;
   logic column_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spine_valid <= 1'b0;
+      column_raw_valid <= 1'b0;
       column_valid <= 1'b0;
       total_valid <= 1'b0;
     end else begin
       spine_valid <= input_valid;
-      column_valid <= spine_valid;
+      column_raw_valid <= spine_valid;
+      column_valid <= column_raw_valid;
       total_valid <= column_valid;
     end
   end
 
-  assign active = spine_valid | column_valid | total_valid;
+  assign active = spine_valid | column_raw_valid | column_valid | total_valid;
 
   // SPINE LEVEL, TILES t AND t + 4 OF ONE COLUMN
   logic                  spine_clk;
@@ -87,12 +105,24 @@ module peacock_adder_tree (
   end
 
   // COLUMN LEVEL, WEST AND EAST PAIRS
+  // The column add takes two cycles, the plain sum and the compare with p in
+  // the first, the subtraction of p in the second.
+  logic                  column_raw_clk;
+  logic [2:0][1:0][31:0] column_raw;
   logic                  column_clk;
   logic [2:0][1:0][30:0] column_sum;
 
-  peacock_clock_gate u_column_gate (
+  peacock_clock_gate u_column_raw_gate (
     .clk         (clk),
     .enable      (spine_valid),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (column_raw_clk)
+  );
+
+  peacock_clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (column_raw_valid),
     .rst_n       (rst_n),
     .test_enable (scan_en),
     .gated_clk   (column_clk)
@@ -100,8 +130,12 @@ module peacock_adder_tree (
 
   for (genvar lane = 0; lane < 3; lane++) begin : gen_column_pair
     for (genvar h = 0; h < 2; h++) begin : gen_half
+      always_ff @(posedge column_raw_clk) begin
+        column_raw[lane][h] <= add_split(spine_sum[lane][2 * h], spine_sum[lane][2 * h + 1]);
+      end
+
       always_ff @(posedge column_clk) begin
-        column_sum[lane][h] <= add_mod_p(spine_sum[lane][2 * h], spine_sum[lane][2 * h + 1]);
+        column_sum[lane][h] <= add_finish(column_raw[lane][h]);
       end
     end
   end

@@ -35,8 +35,8 @@ module peacock_engine (
 
   // RESET
   logic       reset_sync_n;
-  logic [1:0] tile_reset_pipe;
-  logic       tile_rst_n;
+  logic       tile_reset_stage;
+  logic [7:0] tile_rst_n;        // one last stage a tile
 
   peacock_sync #(
     .WIDTH  (1),
@@ -48,11 +48,15 @@ module peacock_engine (
     .q     (reset_sync_n)
   );
 
+  // TILE RESET
+  // Every tile gets its own copy of the last stage, so the register can be
+  // placed beside the tile instead of driving all eight across the die. The
+  // copies are equal and must not be merged, which the synthesis register
+  // policy ensures.
   always_ff @(posedge clk) begin
-    tile_reset_pipe <= {tile_reset_pipe[0], reset_sync_n};
+    tile_reset_stage <= reset_sync_n;
+    tile_rst_n <= {8{tile_reset_stage}};
   end
-
-  assign tile_rst_n = tile_reset_pipe[1];
 
   // TILE BUSES
   logic [7:0]        tile_op_valid;
@@ -592,7 +596,7 @@ module peacock_engine (
   // TILES
   peacock_tile u_tile0 (
     .clk            (clk),
-    .rst_n          (tile_rst_n),
+    .rst_n          (tile_rst_n[0]),
     .op_valid       (tile_op_valid[0]),
     .op_first       (tile_op_first[0]),
     .op_last        (tile_op_last[0]),
@@ -633,7 +637,7 @@ module peacock_engine (
 
   peacock_tile u_tile1 (
     .clk            (clk),
-    .rst_n          (tile_rst_n),
+    .rst_n          (tile_rst_n[1]),
     .op_valid       (tile_op_valid[1]),
     .op_first       (tile_op_first[1]),
     .op_last        (tile_op_last[1]),
@@ -674,7 +678,7 @@ module peacock_engine (
 
   peacock_tile u_tile2 (
     .clk            (clk),
-    .rst_n          (tile_rst_n),
+    .rst_n          (tile_rst_n[2]),
     .op_valid       (tile_op_valid[2]),
     .op_first       (tile_op_first[2]),
     .op_last        (tile_op_last[2]),
@@ -715,7 +719,7 @@ module peacock_engine (
 
   peacock_tile u_tile3 (
     .clk            (clk),
-    .rst_n          (tile_rst_n),
+    .rst_n          (tile_rst_n[3]),
     .op_valid       (tile_op_valid[3]),
     .op_first       (tile_op_first[3]),
     .op_last        (tile_op_last[3]),
@@ -756,7 +760,7 @@ module peacock_engine (
 
   peacock_tile u_tile4 (
     .clk            (clk),
-    .rst_n          (tile_rst_n),
+    .rst_n          (tile_rst_n[4]),
     .op_valid       (tile_op_valid[4]),
     .op_first       (tile_op_first[4]),
     .op_last        (tile_op_last[4]),
@@ -797,7 +801,7 @@ module peacock_engine (
 
   peacock_tile u_tile5 (
     .clk            (clk),
-    .rst_n          (tile_rst_n),
+    .rst_n          (tile_rst_n[5]),
     .op_valid       (tile_op_valid[5]),
     .op_first       (tile_op_first[5]),
     .op_last        (tile_op_last[5]),
@@ -838,7 +842,7 @@ module peacock_engine (
 
   peacock_tile u_tile6 (
     .clk            (clk),
-    .rst_n          (tile_rst_n),
+    .rst_n          (tile_rst_n[6]),
     .op_valid       (tile_op_valid[6]),
     .op_first       (tile_op_first[6]),
     .op_last        (tile_op_last[6]),
@@ -879,7 +883,7 @@ module peacock_engine (
 
   peacock_tile u_tile7 (
     .clk            (clk),
-    .rst_n          (tile_rst_n),
+    .rst_n          (tile_rst_n[7]),
     .op_valid       (tile_op_valid[7]),
     .op_first       (tile_op_first[7]),
     .op_last        (tile_op_last[7]),

@@ -126,6 +126,18 @@ module peacock_round_sequencer (
     .residue (chal_residue)
   );
 
+  // The reduction has a cycle of its own. chal_data_q holds the accepted
+  // challenge from the transfer until the next round word, because chal_ready
+  // stays low, so the residue is ready when SETTLE copies it to the
+  // broadcast registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      challenge <= 31'd0;
+    end else begin
+      challenge <= chal_residue;
+    end
+  end
+
   // round_ready is the one input that also reaches logic beside its input
   // register. The word must leave round_valid in the cycle after the
   // transfer, which the registered copy is one cycle too late for.
@@ -176,7 +188,7 @@ module peacock_round_sequencer (
   end
 
   // PASS SEQUENCE
-  // The challenge is loaded in WAIT_CHALLENGE, copied to the broadcast
+  // The challenge is taken in WAIT_CHALLENGE, copied to the broadcast
   // registers in SETTLE, and the next pass is issued at the end of SETTLE,
   // so bc_data is stable when cmd_valid reaches the tiles.
   assign fold_mode = (state == FOLD);
@@ -192,7 +204,6 @@ module peacock_round_sequencer (
       cmd_pass <= PASS_FOLD;
       cmd_count <= 8'd0;
       chal_ready <= 1'b0;
-      challenge <= 31'd0;
       select_valid <= 1'b0;
       select_index <= 3'd0;
       select_count <= 4'd0;
@@ -259,7 +270,6 @@ module peacock_round_sequencer (
           if (chal_taken) begin
             state <= SETTLE;
             chal_ready <= 1'b0;
-            challenge <= chal_residue;
           end else begin
             chal_ready <= ~chal_ready;
           end

@@ -47,32 +47,35 @@ module peacock_multiplier
     operand_b <= operand_b_next;
   end
 
-  // STAGE 1: FOUR PARTIAL PRODUCTS
-  // Operand b is cut into bytes, so each partial product is a 31 x 8 array
-  // with its own carry network.
-  logic [38:0] partial0;
-  logic [38:0] partial1;
-  logic [38:0] partial2;
-  logic [37:0] partial3;
-  logic [154:0] product_stage1;
+  // STAGE 1: FIVE PARTIAL PRODUCTS
+  // Operand b is cut into a 7-bit and four 6-bit pieces, so each partial
+  // product is an array of at most 31 x 7 with its own carry network.
+  logic [37:0]  partial0;
+  logic [36:0]  partial1;
+  logic [36:0]  partial2;
+  logic [36:0]  partial3;
+  logic [36:0]  partial4;
+  logic [185:0] product_stage1;
 
-  assign partial0 = operand_a * operand_b[7:0];
-  assign partial1 = operand_a * operand_b[15:8];
-  assign partial2 = operand_a * operand_b[23:16];
-  assign partial3 = operand_a * operand_b[30:24];
+  assign partial0 = operand_a * operand_b[6:0];
+  assign partial1 = operand_a * operand_b[12:7];
+  assign partial2 = operand_a * operand_b[18:13];
+  assign partial3 = operand_a * operand_b[24:19];
+  assign partial4 = operand_a * operand_b[30:25];
 
   always_ff @(posedge gated_clk) begin
-    product_stage1 <= {partial3, partial2, partial1, partial0};
+    product_stage1 <= {partial4, partial3, partial2, partial1, partial0};
   end
 
   // STAGE 2: RAW PRODUCT
   logic [61:0] product_sum;
   logic [61:0] product_stage2;
 
-  assign product_sum = {23'd0, product_stage1[38:0]}
-                     + {15'd0, product_stage1[77:39], 8'd0}
-                     + {7'd0, product_stage1[116:78], 16'd0}
-                     + {product_stage1[154:117], 24'd0};
+  assign product_sum = {24'd0, product_stage1[37:0]}
+                     + {18'd0, product_stage1[74:38], 7'd0}
+                     + {12'd0, product_stage1[111:75], 13'd0}
+                     + {6'd0, product_stage1[148:112], 19'd0}
+                     + {product_stage1[185:149], 25'd0};
 
   always_ff @(posedge gated_clk) begin
     product_stage2 <= product_sum;
