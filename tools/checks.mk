@@ -1,0 +1,9 @@
+# GATE-LEVEL SIMULATION
+# $(call simulate_netlist,FILE_LIST,TOP,SEED,LOG) runs a netlist from X with the
+# cell models' specify blocks left out, since the shift checks need no timing
+simulate_netlist = $(POPPY) sim -nospecify -f $(1) --top $(2) --seed $(3) $(SIM_ARGS) > $(4) 2>&1
+
+# $(call simulate_random_start,FILE_LIST,TOP,SEED,LOG,MODULE) starts every
+# register under MODULE at a value drawn from SEED, in two states
+simulate_random_start = $(POPPY) sim --two-state=random:$(3) --two-state-module $(5) -f $(1) --top $(2) \
+  --seed $(3) $(SIM_ARGS) > $(4) 2>&1
