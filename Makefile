@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include tests/tests.mk
 
 SIGNOFF ?= signoff
 LEVELS := tile engine

@@ -405,19 +405,19 @@ module peacock_feeder (
 `ifndef SYNTHESIS
   // LANDING AND STAGING ASSERTIONS
   for (genvar b = 0; b < 2; b++) begin : gen_bank_check
-    bank_read_and_write : assert property (@(posedge clk) disable iff (!rst_n)
+    bank_read_and_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(write_bank_next[b] && read_bank_next[b]))
       else $error("landing bank %0d read and written in one cycle", b);
   end
 
   for (genvar s = 0; s < 8; s++) begin : gen_macro_check
-    macro_written_while_needed : assert property (@(posedge clk) disable iff (!rst_n)
+    macro_written_while_needed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(land_ce[s] && land_we[s] && read_valid_x && read_bank_x == 1'(s / 4)))
       else $error("landing macro %0d written while its readout runs", s);
   end
 
   for (genvar g = 0; g < 4; g++) begin : gen_stage_check
-    word_used_in_full : assert property (@(posedge clk) disable iff (!rst_n)
+    word_used_in_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       group_load[g] |-> (!group_valid[g] || group_phase[g] == 2'd3))
       else $error("lane group %0d word overwritten before all four elements were used", g);
   end

@@ -234,13 +234,15 @@ module peacock_ring_node (
 
   // ASSERTIONS
   fifo_reply_outstanding : assert property (
-    @(posedge ring_clk) disable iff (!ring_reset_n)
+    @(posedge ring_clk) disable iff (ring_reset_n !== 1'b1)
     !(insert && reply_fifo) || pending_count != 3'd0
   );
 
+  // The guard sits inside the property, because the full flag is sampled in
+  // the cycle where the reset ends while disable iff reads the new values.
   full_only_at_four : assert property (
-    @(posedge ring_clk) disable iff (!ring_reset_n || !clk_done)
-    !request_full || pending_count == 3'd4
+    @(posedge ring_clk) disable iff (ring_reset_n !== 1'b1)
+    !(ring_reset_n && clk_done) || !request_full || pending_count == 3'd4
   );
 
 endmodule

@@ -348,11 +348,11 @@ module peacock_round_sequencer (
 
 `ifndef SYNTHESIS
   // SEQUENCE ASSERTIONS
-  sums_arrive_together : assert property (@(posedge clk) disable iff (!rst_n)
+  sums_arrive_together : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (state == PASS && |cmd_done) |-> ((pending & ~cmd_done) == 8'd0))
     else $error("tiles of one round pass ended in different cycles");
 
-  done_without_pass : assert property (@(posedge clk) disable iff (!rst_n)
+  done_without_pass : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (cmd_done & ~pending) == 8'd0)
     else $error("cmd_done from a tile without a pass");
 `endif

@@ -70,6 +70,6 @@ module peacock_rf_port
   end
 
   // One address is never read and written in one cycle
-  assert property (@(posedge clk) disable iff (!rst_n) !(ren && wen && raddr == waddr));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(ren && wen && raddr == waddr));
 
 endmodule

@@ -280,7 +280,7 @@ module peacock_tile_control
   end
 
   // Two tokens never claim one multiplier, accumulator, slot or port
-  assert property (@(posedge clk) disable iff (!rst_n) !schedule_conflict);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !schedule_conflict);
 
   // ACTION REGISTERS
   logic                                     load_even_q;

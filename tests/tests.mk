@@ -1,0 +1,117 @@
+include tools/checks.mk
+
+OPENROAD ?= openroad
+CHECK_DIR := build/own_checks
+
+.PHONY: reset-xcheck reset-xcheck-random scan-flush-bad
+.PRECIOUS: $(CHECK_DIR)/%/netlist.v $(CHECK_DIR)/%/scan_flush.pass
+.SECONDEXPANSION:
+
+# RESET X-CHECK
+reset_xcheck_files := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/engine.json"))["files"]))') \
+  $(wildcard models/*.sv) $(wildcard models/cells/*.sv) tests/reset_xcheck_tb.sv
+
+reset-xcheck: $(CHECK_DIR)/reset_xcheck.pass
+
+$(CHECK_DIR)/reset_xcheck.pass: $(reset_xcheck_files) designs/engine.json
+	@mkdir -p $(@D)
+	@rm -f $@
+	@printf '%s\n' $(reset_xcheck_files) > $(CHECK_DIR)/reset_xcheck.f
+	@$(call simulate,$(CHECK_DIR)/reset_xcheck.f,reset_xcheck_tb,$(SIM_SEED),$(CHECK_DIR)/reset_xcheck.log); \
+	  status=$$?; grep -h 'reset_xcheck: ' $(CHECK_DIR)/reset_xcheck.log; \
+	  if [ $$status -ne 0 ]; then tail -n 30 $(CHECK_DIR)/reset_xcheck.log; \
+	    echo "reset-xcheck: FAIL, the simulator exited $$status (log $(CHECK_DIR)/reset_xcheck.log)"; fi; \
+	  exit $$status
+	@echo "reset-xcheck: PASS"
+	@touch $@
+
+# The same bench from random register values, which close the clock gates that
+# an unknown start leaves passing edges.
+RESET_RANDOM_SEEDS ?= 1 2 3
+
+reset-xcheck-random: $(RESET_RANDOM_SEEDS:%=$(CHECK_DIR)/reset_random_%.pass)
+
+$(CHECK_DIR)/reset_random_%.pass: $(reset_xcheck_files) designs/engine.json
+	@mkdir -p $(@D)
+	@rm -f $@
+	@printf '%s\n' $(reset_xcheck_files) +random_start > $(CHECK_DIR)/reset_random.f
+	@$(call simulate_random_start,$(CHECK_DIR)/reset_random.f,reset_xcheck_tb,$*,$(CHECK_DIR)/reset_random_$*.log,peacock_engine); \
+	  status=$$?; grep -h 'reset_xcheck: ' $(CHECK_DIR)/reset_random_$*.log; \
+	  if [ $$status -ne 0 ]; then tail -n 30 $(CHECK_DIR)/reset_random_$*.log; \
+	    echo "reset-xcheck-random: FAIL at seed $*, the simulator exited $$status"; fi; \
+	  exit $$status
+	@echo "reset-xcheck-random: PASS at seed $*"
+	@touch $@
+
+# SCAN FLUSH
+# The kit ships RVT models only, so the flush runs on a copy renamed to the
+# flavours that the netlists use.
+kit_verilog := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+kit_lefs := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+sram_models := models/fakeram_256x128.sv models/fakeregfile_128x64.sv models/fakeram7_256x32.sv
+
+tile_SCAN_CLOCKS := clk
+tile_SCAN_HIGH := rst_n
+engine_SCAN_CLOCKS := clk ring_clk
+engine_SCAN_HIGH := rst_n ring_rst_n
+engine_SCAN_LEFS := $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
+  build/tile/peacock_tile.lef
+engine_SCAN_PARTS := $(CHECK_DIR)/tile/netlist.v
+engine_SCAN_MODELS := $(sram_models)
+
+# Chains are stitched after global placement, so the latest stage from 3 on is
+# the stitched layout of a level.
+scan_def = $(lastword $(sort $(wildcard build/$(1)/[3-9]_*.def)))
+
+# $(call scan_flush,TOP,DIR,CLOCKS,HIGH_INPUTS,MODELS,NETLISTS)
+define scan_flush
+python3 tests/scan_flush.py bench --top $(1) --out $(2) $(foreach port,$(3),--clock $(port)) \
+  $(foreach port,$(4),--high $(port)) --models $(CHECK_DIR)/cells.v $(foreach model,$(5),--models $(model)) \
+  $(6) > $(2)/scan_trace.log; status=$$?; cat $(2)/scan_trace.log; exit $$status
+printf '%s\n' $(CHECK_DIR)/cells.v $(5) $(6) $(2)/scan_flush_chains.sv $(2)/scan_flush_dut.sv \
+  tests/scan_flush_tb.sv > $(2)/scan_flush.f
+endef
+
+$(CHECK_DIR)/cells.v: tests/scan_flush.py
+	@mkdir -p $(@D)
+	python3 tests/scan_flush.py cells --out $@ --flavour L --flavour SL \
+	  $(wildcard $(kit_verilog)/asap7sc7p5t_*_RVT_TT_*.v) $(kit_verilog)/empty.v
+
+$(CHECK_DIR)/%/netlist.v: $$(call scan_def,$$*) tests/scan_netlist.tcl
+	@mkdir -p $(@D)
+	@test -n "$(call scan_def,$*)" || { echo "scan-flush-$*: FAIL, build/$* has no stitched DEF"; exit 1; }
+	SCAN_LEFS='$(kit_lefs) $($*_SCAN_LEFS)' SCAN_DEF=$(call scan_def,$*) SCAN_NETLIST=$@ \
+	  $(OPENROAD) -no_splash -exit tests/scan_netlist.tcl > $(@D)/netlist.log 2>&1
+	@ls -l --time-style=+%F.%T $(call scan_def,$*) | awk '{print $$7, $$6}' > $(@D)/netlist.source
+
+scan-flush-%: $(CHECK_DIR)/%/scan_flush.pass
+	@echo "scan-flush-$*: passed on $$(cat $(CHECK_DIR)/$*/netlist.source)"
+
+$(CHECK_DIR)/%/scan_flush.pass: $(CHECK_DIR)/%/netlist.v $$($$*_SCAN_PARTS) $(CHECK_DIR)/cells.v \
+    tests/scan_flush.py tests/scan_flush_tb.sv
+	@rm -f $@
+	@$(call scan_flush,$($*_TOP),$(@D),$($*_SCAN_CLOCKS),$($*_SCAN_HIGH),$($*_SCAN_MODELS),$< $($*_SCAN_PARTS))
+	@$(call simulate_netlist,$(@D)/scan_flush.f,scan_flush_tb,$(SIM_SEED),$(@D)/scan_flush.log); \
+	  status=$$?; grep -h 'scan_flush: ' $(@D)/scan_flush.log; exit $$status
+	@touch $@
+
+# BAD INPUT
+# Chain 1 of the fixture has a flop that cannot shift. The trace must pass and
+# the flush must fail on chain 1 alone.
+scan-flush-bad: $(CHECK_DIR)/scan_broken/scan_flush.caught
+
+$(CHECK_DIR)/scan_broken/scan_flush.caught: tests/fixtures/scan_broken/netlist.v $(CHECK_DIR)/cells.v \
+    tests/scan_flush.py tests/scan_flush_tb.sv
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(call scan_flush,scan_case,$(@D),clk,,,$<)
+	@-$(call simulate_netlist,$(@D)/scan_flush.f,scan_flush_tb,$(SIM_SEED),$(@D)/scan_flush.log)
+	@grep -h 'scan_flush: ' $(@D)/scan_flush.log
+	@grep -q 'chain 0, 6 flops, inverted output, 0 of 22 bits wrong' $(@D)/scan_flush.log
+	@grep -q 'chain 1, 6 flops, true output, [1-9][0-9]* of 22 bits wrong' $(@D)/scan_flush.log
+	@grep -q 'chain 2, 5 flops, inverted output, 0 of 21 bits wrong' $(@D)/scan_flush.log
+	@grep -q 'scan_flush: FAIL, 1 of 3 chains wrong' $(@D)/scan_flush.log
+	@echo "scan-flush-bad: the flush failed on the broken chain 1 alone"
+	@touch $@
