@@ -13,7 +13,7 @@ LEVELS := tile engine
 # MODEL AND CASES
 model:
 	python3 model/peacock_model.py write
-	python3 model/peacock_model.py check tests/cases/*
+	python3 model/peacock_model.py check $(patsubst %/job.hex,%,$(wildcard tests/cases/*/job.hex))
 
 # FUNCTION
 # Each sign-off run empties its own folder, so every run gets a folder of its own.

@@ -102,7 +102,7 @@ $(CHECK_DIR)/%/scan_flush.pass: $(CHECK_DIR)/%/netlist.v $$($$*_SCAN_PARTS) $(CH
 # the flush must fail on chain 1 alone.
 scan-flush-bad: $(CHECK_DIR)/scan_broken/scan_flush.caught
 
-$(CHECK_DIR)/scan_broken/scan_flush.caught: tests/fixtures/scan_broken/netlist.v $(CHECK_DIR)/cells.v \
+$(CHECK_DIR)/scan_broken/scan_flush.caught: tests/cases/scan_broken/netlist.v $(CHECK_DIR)/cells.v \
     tests/scan_flush.py tests/scan_flush_tb.sv
 	@mkdir -p $(@D)
 	@rm -f $@
