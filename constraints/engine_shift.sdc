@@ -48,19 +48,19 @@ set ring_out [get_ports {ring_out_data ring_out_frame}]
 set_output_delay {*}$ring -max 2000 $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
-# Scan chains 0 to 90 run on clk and chain 91 on ring_clk
+# Scan chains 0 to 95 run on clk and chain 96 on ring_clk
 set compute_chains {}
-for {set chain 0} {$chain < 91} {incr chain} {
+for {set chain 0} {$chain < 96} {incr chain} {
     lappend compute_chains "scan_in\[$chain\]"
 }
 set_input_delay {*}$compute -max 2000 [get_ports $compute_chains]
 set_input_delay {*}$compute -min 0 [get_ports $compute_chains]
 set_output_delay {*}$compute -max 2000 [get_ports [string map {scan_in scan_out} $compute_chains]]
 set_output_delay {*}$compute -min 0 [get_ports [string map {scan_in scan_out} $compute_chains]]
-set_input_delay {*}$ring -max 2000 [get_ports {scan_in[91]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[91]}]
-set_output_delay {*}$ring -max 2000 [get_ports {scan_out[91]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[91]}]
+set_input_delay {*}$ring -max 2000 [get_ports {scan_in[96]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[96]}]
+set_output_delay {*}$ring -max 2000 [get_ports {scan_out[96]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[96]}]
 set_input_delay {*}$compute -max 2000 [get_ports scan_en]
 set_input_delay {*}$compute -min 0 [get_ports scan_en]
 

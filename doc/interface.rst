@@ -123,12 +123,12 @@ Engine ports
      - scan shift enable, also the test enable of every clock gate
    * - scan_in
      - in
-     - 92
+     - 97
      - clk, ring_clk
      - scan chain inputs
    * - scan_out
      - out
-     - 92
+     - 97
      - clk, ring_clk
      - scan chain outputs
 
@@ -138,7 +138,7 @@ its data unchanged until the transfer. Every port is registered next to its
 pin.
 
 Scan chain index 10t + c (t = 0 to 7, c = 0 to 9) is chain c of tile t.
-Indices 80 to 90 are the engine's own clk chains and index 91 is the
+Indices 80 to 95 are the engine's own clk chains and index 96 is the
 ring_clk chain. In functional mode scan_en is 0 and scan_out is not
 defined.
 

@@ -452,10 +452,13 @@ Scan
 - Full scan, with chains of at most 400 flops that never mix clocks.
 - The tile has 10 chains (scan_in[9:0]), 350 flops each at the estimated
   3,500.
-- The engine brings all 80 tile chains and its own 11 clk chains and one
-  ring_clk chain to scan_in and scan_out[91:0]. Index 10t + c is chain c of
-  tile t, indices 80 to 90 are the engine's clk chains and 91 is the
-  ring_clk chain.
+- The engine brings all 80 tile chains and its own 16 clk chains and one
+  ring_clk chain to scan_in and scan_out[96:0]. Index 10t + c is chain c of
+  tile t, indices 80 to 95 are the engine's clk chains and 96 is the
+  ring_clk chain. The engine's own logic has about 5,100 clk flops after
+  synthesis (run synth-1 counted 5,070 in all), which 11 chains could not
+  hold under 400 flops each, so 16 chains leave room for the pipeline
+  stages that timing closure adds.
 - Flops are swapped to scan flops after the floorplan and stitched by
   location after the first global placement. scan_en gets a buffer tree.
 - Each synchronizer's stages stay together on a chain, and no chain ends on

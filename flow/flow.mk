@@ -63,7 +63,7 @@ expected_scan_enable := FAIL scan_enable
 expected_keep_out := FAIL keep_outs
 expected_macro_orient := FAIL macro_orientation
 expected_scan_clock := scan_chains: chain 80 has clocks {clk ring_clk}
-damage_chains := 80 91
+damage_chains := 80 96
 
 check-bad: $(TILE_DAMAGE:%=build/tile/damage/%.caught) $(ENGINE_DAMAGE:%=build/engine/damage/%.caught)
 

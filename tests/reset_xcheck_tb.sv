@@ -32,8 +32,8 @@ module reset_xcheck_tb;
   logic [15:0]   ring_out_data;
   logic          ring_out_frame;
   logic          scan_en;
-  logic [91:0]   scan_in;
-  logic [91:0]   scan_out;
+  logic [96:0]   scan_in;
+  logic [96:0]   scan_out;
 
   peacock_engine dut (.*);
 

@@ -42,7 +42,7 @@ set macro_orients {
 }
 
 # SCAN
-set scan_chains {clk {80 81 82 83 84 85 86 87 88 89 90} ring_clk {91}}
+set scan_chains {clk {80 81 82 83 84 85 86 87 88 89 90 91 92 93 94 95} ring_clk {96}}
 set scan_max_length 400
 set sync_first_stage {_sync\.stage\\?\[0\\?\]}
 

@@ -29,8 +29,8 @@ module peacock_engine (
 
   // SCAN
   input  logic          scan_en,
-  input  logic [91:0]   scan_in,
-  output logic [91:0]   scan_out
+  input  logic [96:0]   scan_in,
+  output logic [96:0]   scan_out
 );
 
   // RESET
@@ -922,7 +922,7 @@ module peacock_engine (
     .scan_out       (scan_out[79:70])
   );
 
-  // Chains 80 to 91 of the engine's own flops are stitched after placement.
-  assign scan_out[91:80] = 12'd0;
+  // Chains 80 to 96 of the engine's own flops are stitched after placement.
+  assign scan_out[96:80] = 17'd0;
 
 endmodule
