@@ -219,13 +219,12 @@ Round and challenge rules
 - round_valid rises with a new word and stays high, with the word unchanged,
   until round_ready is seen high. round_ready may be low for any number of
   cycles.
-- chal_ready is high only in the window from the cycle after a round word
-  (rounds 0 to n-1) was accepted until a challenge is accepted. A challenge
-  offered earlier waits, since chal_ready is low. Within the window
-  chal_ready is high every other cycle, because the challenge is taken
-  through its input register and a second challenge must never be taken.
-- round_valid falls in the cycle after the transfer. round_ready therefore
-  feeds the output register's next state as well as its own input register.
+- chal_ready is high only from the second cycle after a round word (rounds
+  0 to n-1) was accepted until a challenge is accepted, and without a gap in
+  that window. A challenge offered earlier waits, since chal_ready is low.
+- round_valid and chal_ready fall in the cycle after their transfer.
+  round_ready and chal_valid therefore feed the handshake logic as well as
+  their own input registers.
 - With MULTIPLIERS = 4 (the value set for this design), the word of round r
   (1 to n-4) follows the acceptance of rho_(r-1) by at most 2G + 40 cycles,
   where G = 2^(n-4-r) is the number of bind-and-evaluate groups in each

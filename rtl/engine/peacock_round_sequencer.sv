@@ -80,10 +80,9 @@ module peacock_round_sequencer (
   assign group_shift = last_tile_round - next_round;
 
   // CHALLENGE AND ROUND PORT REGISTERS
-  logic        chal_valid_q;
   logic [31:0] chal_data_q;
-  logic        chal_ready_d;
   logic        chal_taken;
+  logic        chal_taken_q;
   logic [30:0] chal_residue;
   logic        chal_clk;
   logic        round_ready_q;
@@ -106,19 +105,20 @@ module peacock_round_sequencer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chal_valid_q <= 1'b0;
-      chal_ready_d <= 1'b0;
+      chal_taken_q <= 1'b0;
       round_ready_q <= 1'b0;
       round_valid_d <= 1'b0;
     end else begin
-      chal_valid_q <= chal_valid;
-      chal_ready_d <= chal_ready;
+      chal_taken_q <= chal_taken;
       round_ready_q <= round_ready;
       round_valid_d <= round_valid;
     end
   end
 
-  assign chal_taken = chal_valid_q & chal_ready_d;
+  // chal_valid, like round_ready, reaches the handshake logic beside its input
+  // register, so chal_ready falls in the cycle after the transfer and stays
+  // high without a gap while the engine waits.
+  assign chal_taken = chal_valid & chal_ready;
   assign word_accepted = round_valid_d & round_ready_q;
 
   peacock_entry_reduce u_chal_reduce (
@@ -264,14 +264,12 @@ module peacock_round_sequencer (
           end
         end
 
-        // chal_ready is raised every other cycle, because the input register
-        // shows a transfer one cycle late and a second one must never be taken.
         WAIT_CHALLENGE: begin
-          if (chal_taken) begin
+          if (chal_taken_q) begin
             state <= SETTLE;
+          end
+          if (chal_taken) begin
             chal_ready <= 1'b0;
-          end else begin
-            chal_ready <= ~chal_ready;
           end
         end
 
