@@ -102,3 +102,44 @@ build/%.layout.log: $(LAYOUT_SCRIPT_DIR)/$$(notdir $$*).tcl
 
 # $(call layout,SCRIPT,LOG)
 layout = $(LAYPNR) -no_init -no_splash -exit -threads $(LAYOUT_THREADS) -log $(2) $(1)
+
+# PLACED EQUIVALENCE
+# The netlist written after global placement carries the stitched scan chains, so
+# scan_en is held low and the scan outputs come off both sides. The folder may
+# hold a copy of a level's results (build/DIR/LEVEL), so the level is its last name.
+placed_level = $(notdir $(1))
+placed_ports = scan_out
+placed_constants = scan_en 0
+
+# $(call placed_equivalence,DIR,NETLIST,FOLDER) proves NETLIST against the RTL of DIR's level
+placed_equivalence = ( \
+  rm -rf $(3) && mkdir -p $(3)/in && \
+  $(GATESYN) ref --top $($(call placed_level,$(1))_TOP) $(foreach lib,$(call vt_libs,$(call placed_level,$(1))),--lib $(lib)) \
+    $(foreach module,$($(call placed_level,$(1))_BLACKBOX),--blackbox $(module)) \
+    $(foreach parameter,$($(call placed_level,$(1))_PARAMETERS),-G $(parameter)) \
+    $(foreach port,$(placed_ports),--remove-port $(port)) \
+    -o $(3)/in/ref.v --findings $(3)/in/ref.findings \
+    -f build/$(call placed_level,$(1))/rtl.f > $(3)/ref.log 2>&1 && \
+  $(TCLSH) tools/remove_ports.tcl $(2) $(3)/in/netlist.v $($(call placed_level,$(1))_TOP) $(placed_ports) && \
+  cp -r build/$(1)/synth_stages $(3)/in/stages && \
+  $(TCLSH) tools/eqcheck_job.tcl $($(call placed_level,$(1))_TOP) '$($(call placed_level,$(1))_CLOCKS)' \
+    '$($(call placed_level,$(1))_CONSTANTS) $(placed_constants)' $(3)/in/ref.findings \
+    $(call vt_libs,$(call placed_level,$(1))) > $(3)/job.yaml && \
+  cd $$(realpath $(3)) && $(EQCHECK) --config job.yaml > run.log 2>&1 )
+
+build/%/equivalence_placed.pass: build/%/3_place_global.v build/$$(notdir $$*)/rtl.f $$($$(notdir $$*)_RTL) \
+    tools/eqcheck_job.tcl tools/remove_ports.tcl
+	rm -f $@
+	$(call placed_equivalence,$*,$<,build/$*/equivalence_placed); \
+	  status=$$?; tail -n 3 build/$*/equivalence_placed/run.log; exit $$status
+	touch $@
+
+# A copy of the placed netlist with one gate changed must be refused as not
+# equivalent (exit 1), not merely left without an answer.
+build/%/equivalence_placed_bad.pass: build/%/3_place_global.v build/$$(notdir $$*)/rtl.f $$($$(notdir $$*)_RTL) \
+    tools/eqcheck_job.tcl tools/remove_ports.tcl
+	sed '0,/^ AND2x2_ASAP7_75t_L /s// OR2x2_ASAP7_75t_L /' $< > build/$*/3_place_global_bad.v
+	! cmp -s $< build/$*/3_place_global_bad.v
+	$(call placed_equivalence,$*,build/$*/3_place_global_bad.v,build/$*/equivalence_placed_bad); \
+	  status=$$?; tail -n 3 build/$*/equivalence_placed_bad/run.log; test $$status -eq 1
+	touch $@
