@@ -33,9 +33,19 @@ module fakeregfile_128x64 (
   end
 
   // The macro gives no defined result for a read and a write of one address
-  // in one cycle. This check assumes rclk and wclk are the same clock.
+  // in one cycle. This check assumes rclk and wclk are the same clock, and it
+  // starts once both ports have been idle, so a random power-up state of the
+  // driving registers is not judged before their reset.
+  logic ports_seen_idle = 1'b0;
+
+  always @(posedge rclk) begin
+    if (ren_in === 1'b0 && wen_in === 1'b0) begin
+      ports_seen_idle <= 1'b1;
+    end
+  end
+
   read_write_collision : assert property (
-    @(posedge rclk) !(ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in)
+    @(posedge rclk) !(ports_seen_idle && ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in)
   );
 
 endmodule

@@ -403,21 +403,31 @@ module peacock_feeder (
   end
 
 `ifndef SYNTHESIS
+  // Checks start once the reset has been seen low, because a random start
+  // can leave the synchronized reset high before the reset has arrived.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // LANDING AND STAGING ASSERTIONS
   for (genvar b = 0; b < 2; b++) begin : gen_bank_check
-    bank_read_and_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    bank_read_and_write : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       !(write_bank_next[b] && read_bank_next[b]))
       else $error("landing bank %0d read and written in one cycle", b);
   end
 
   for (genvar s = 0; s < 8; s++) begin : gen_macro_check
-    macro_written_while_needed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    macro_written_while_needed : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       !(land_ce[s] && land_we[s] && read_valid_x && read_bank_x == 1'(s / 4)))
       else $error("landing macro %0d written while its readout runs", s);
   end
 
   for (genvar g = 0; g < 4; g++) begin : gen_stage_check
-    word_used_in_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    word_used_in_full : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       group_load[g] |-> (!group_valid[g] || group_phase[g] == 2'd3))
       else $error("lane group %0d word overwritten before all four elements were used", g);
   end

@@ -232,17 +232,29 @@ module peacock_ring_node (
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start once the reset has been seen low, because a random start
+  // can leave the synchronized reset high before the reset has arrived.
+  logic checks_armed = 1'b0;
+
+  always @(posedge ring_clk) begin
+    if (ring_reset_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ASSERTIONS
   fifo_reply_outstanding : assert property (
-    @(posedge ring_clk) disable iff (ring_reset_n !== 1'b1)
+    @(posedge ring_clk) disable iff (!checks_armed || ring_reset_n !== 1'b1)
     !(insert && reply_fifo) || pending_count != 3'd0
   );
 
   // The guard sits inside the property, because the full flag is sampled in
   // the cycle where the reset ends while disable iff reads the new values.
   full_only_at_four : assert property (
-    @(posedge ring_clk) disable iff (ring_reset_n !== 1'b1)
+    @(posedge ring_clk) disable iff (!checks_armed || ring_reset_n !== 1'b1)
     !(ring_reset_n && clk_done) || !request_full || pending_count == 3'd4
   );
+`endif
 
 endmodule

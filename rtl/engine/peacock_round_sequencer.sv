@@ -345,12 +345,22 @@ module peacock_round_sequencer (
   end
 
 `ifndef SYNTHESIS
+  // Checks start once the reset has been seen low, because a random start
+  // can leave the synchronized reset high before the reset has arrived.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // SEQUENCE ASSERTIONS
-  sums_arrive_together : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  sums_arrive_together : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (state == PASS && |cmd_done) |-> ((pending & ~cmd_done) == 8'd0))
     else $error("tiles of one round pass ended in different cycles");
 
-  done_without_pass : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  done_without_pass : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (cmd_done & ~pending) == 8'd0)
     else $error("cmd_done from a tile without a pass");
 `endif

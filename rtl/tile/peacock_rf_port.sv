@@ -69,7 +69,19 @@ module peacock_rf_port
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start once the reset has been seen low, because a random start
+  // can leave the synchronized reset high before the reset has arrived.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // One address is never read and written in one cycle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(ren && wen && raddr == waddr));
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(ren && wen && raddr == waddr));
+`endif
 
 endmodule

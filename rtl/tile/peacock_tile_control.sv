@@ -279,8 +279,20 @@ module peacock_tile_control
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start once the reset has been seen low, because a random start
+  // can leave the synchronized reset high before the reset has arrived.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Two tokens never claim one multiplier, accumulator, slot or port
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !schedule_conflict);
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !schedule_conflict);
+`endif
 
   // ACTION REGISTERS
   logic                                     load_even_q;
