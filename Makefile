@@ -8,7 +8,7 @@ include tests/tests.mk
 SIGNOFF ?= signoff
 LEVELS := tile engine
 
-.PHONY: ci model bench mutants early synth layout equivalence checks signoff clean
+.PHONY: ci model bench mutants early synth layout equivalence equivalence-placed gates checks signoff clean
 
 # MODEL AND CASES
 model:
@@ -40,28 +40,36 @@ layout: layout-tile layout-engine
 
 equivalence: build/tile/equivalence.pass
 
+# PLACEMENT GATES AND PLACED EQUIVALENCE
+# The tile is held after global placement, and each gate and the equivalence check
+# must also be seen to fail on a damaged copy.
+gates: gates-tile gates-bad
+
+equivalence-placed: build/tile/equivalence_placed.pass build/tile/equivalence_placed_bad.pass
+
 # EARLY SIGN-OFF
 # The tile is judged on its placed DEF, the engine on its placed DEF when it
 # exists and on its synthesized netlist otherwise.
 early: build/signoff-runs/early-tile.done build/signoff-runs/early-engine.done
 
-build/signoff-runs/early-tile.done: build/tile/4_place_detail.odb
-	@mkdir -p $(@D)
-	$(SIGNOFF) run signoff/tile.toml --early build/tile/4_place_detail.def > build/signoff-runs/early-tile.log 2>&1; \
-	  status=$$?; tail -n 25 build/signoff-runs/early-tile.log; exit $$status
-	touch $@
+early_tile_input := build/tile/4_place_detail.def
+early_engine_input := $(or $(wildcard build/engine/4_place_detail.def),build/engine/synth.v)
 
-build/signoff-runs/early-engine.done: build/engine/synth.v
+build/signoff-runs/early-tile.done: build/tile/4_place_detail.odb
+build/signoff-runs/early-engine.done: $(if $(filter %.def,$(early_engine_input)),build/engine/4_place_detail.odb,build/engine/synth.v)
+
+build/signoff-runs/early-%.done: signoff/%.toml
 	@mkdir -p $(@D)
-	$(SIGNOFF) run signoff/engine.toml --early build/engine/synth.v > build/signoff-runs/early-engine.log 2>&1; \
-	  status=$$?; tail -n 25 build/signoff-runs/early-engine.log; exit $$status
+	rm -f $@
+	$(SIGNOFF) run signoff/$*.toml --early $(early_$*_input) > build/signoff-runs/early-$*.log 2>&1; \
+	  status=$$?; tail -n 25 build/signoff-runs/early-$*.log; exit $$status
 	touch $@
 
 # OWN CHECKS
 checks: check-layout-tile check-slices check-bad
 
 # CONTINUOUS INTEGRATION
-ci: model bench mutants synth-tile layout-tile equivalence checks early
+ci: model bench mutants synth-tile layout-tile gates equivalence equivalence-placed checks early
 
 # FULL RUN
 signoff: ci layout-engine check-layout-engine pictures

@@ -8,8 +8,9 @@ LAYOUT_LEVELS := tile engine
 
 flow_env = FLOW_HOME=$(FLOW_HOME) NETLIST=build/$(1)/synth.v SDC=$($(1)_SDC) RESULTS=build/$(1) TILE_VIEWS=build/tile
 
-.PHONY: check-slices check-bad pictures
-.PRECIOUS: build/%/1_floorplan.odb build/%/2_power.odb build/%/3_place_global.odb build/%/4_place_detail.odb
+.PHONY: check-slices check-bad pictures tile-views check-engine-clock
+.PRECIOUS: build/%/1_floorplan.odb build/%/2_power.odb build/%/3_place_global.odb build/%/4_place_detail.odb \
+  build/%/5_clock.odb build/%/7_route.odb build/%/final.odb
 
 layout-%: build/%/4_place_detail.odb
 	@grep -h "worst slack\|tns\|Design area" build/$*/4_place_detail.rpt
@@ -26,24 +27,92 @@ build/%/3_place_global.odb: build/%/2_power.odb flow/%/place.tcl
 build/%/4_place_detail.odb: build/%/3_place_global.odb flow/%/detail.tcl
 	$(call flow_env,$*) $(call layout,flow/$*/detail.tcl,build/$*/4_place_detail.log)
 
-# The clock tree stage stands for the tile alone so far.
+# The clock tree, routing and finishing stages stand for the tile alone so far.
 build/%/5_clock.odb: build/%/4_place_detail.odb flow/%/clock.tcl
 	$(call flow_env,$*) $(call layout,flow/$*/clock.tcl,build/$*/5_clock.log)
 
+# Routing writes the global routes (6_global_route) and stops there unless they are free
+# of overflow and near timing closure.
+build/%/7_route.odb: build/%/5_clock.odb flow/%/route.tcl
+	$(call flow_env,$*) $(call layout,flow/$*/route.tcl,build/$*/6_route.log)
+
+# The ECO stage takes the routed database only where violations are left on it, and a
+# level names it in LEVEL_ROUTED.
+tile_ROUTED ?= 7_route
+build/%/7_eco.odb: build/%/7_route.odb flow/%/eco.tcl
+	$(call flow_env,$*) $(call layout,flow/$*/eco.tcl,build/$*/7_eco.log)
+
+build/%/final.odb: build/%/$$($$*_ROUTED).odb flow/%/finish.tcl
+	ROUTED_STAGE=$($*_ROUTED) $(call flow_env,$*) $(call layout,flow/$*/finish.tcl,build/$*/final.log)
+
+# GDS
+# KLayout streams the final DEF with the platform's layer map and places the kit's cells
+# from their GDS as instances.
+KLAYOUT ?= klayout
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+tile_GDS_LEFS := $(addprefix $(ASAP7_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef)
+tile_GDS_CELLS := $(addprefix $(ASAP7_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+build/tile/final.gds: build/tile/final.odb flow/common/gds.py
+	$(KLAYOUT) -zz -r flow/common/gds.py -rd def_file=build/tile/final.def -rd gds_file=build/tile/final.tmp.gds \
+	  -rd tech_file=$(ASAP7_DIR)/KLayout/asap7.lyt -rd 'lef_files=$(tile_GDS_LEFS)' \
+	  -rd 'cell_gds=$(tile_GDS_CELLS)' > build/tile/gds.log 2>&1
+	mv build/tile/final.tmp.gds $@
+
+# ENGINE BACK END
+# The engine streams the tile's routed GDS with its own cells. The kit's SRAMs have no
+# layout, so their cells stay empty in the GDS.
+engine_ROUTED ?= 7_route
+build/engine/3_place_global.odb: flow/engine/scan_order.tcl
+
+engine_GDS_LEFS := $(tile_GDS_LEFS) $(abspath build/tile/peacock_tile.lef) \
+  $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeram7_256x32,$(ASAP7_DIR)/lef/$(macro).lef)
+engine_GDS_CELLS := $(tile_GDS_CELLS) build/tile/final.gds
+
+build/engine/final.gds: build/engine/final.odb flow/common/gds.py
+	$(KLAYOUT) -zz -r flow/common/gds.py -rd def_file=build/engine/final.def -rd gds_file=build/engine/final.tmp.gds \
+	  -rd tech_file=$(ASAP7_DIR)/KLayout/asap7.lyt -rd 'lef_files=$(engine_GDS_LEFS)' \
+	  -rd 'cell_gds=$(engine_GDS_CELLS)' -rd 'allow_empty=fakeram_256x128 fakeregfile_128x64 fakeram7_256x32' \
+	  > build/engine/gds.log 2>&1
+	mv build/engine/final.tmp.gds $@
+
+# A map of the placed units over the floorplan, one pixel for each half micron.
+build/engine/units.png: build/engine/4_place_detail.odb flow/engine/unit_map.py
+	python3 flow/engine/unit_map.py build/engine/4_place_detail.def $@ $(abspath build/tile/peacock_tile.lef) \
+	  $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeram7_256x32,$(ASAP7_DIR)/lef/$(macro).lef)
+
+# Insertion and skew of the engine's registers, the tile pins and the SRAM pins at SS and FF.
+check-engine-clock: build/engine/final.odb flow/checks/engine_clock_report.tcl
+	CORNERS='ss ff' DESIGN_DB=$< CLOCK_REPORT=build/engine/engine_clock.rpt $(call flow_env,engine) \
+	  $(call layout,flow/checks/engine_clock_report.tcl,build/engine/engine_clock.log)
+	@cat build/engine/engine_clock.rpt
+
+route-%: build/%/final.gds
+	@grep -h "worst slack\|tns\|Design area" build/$*/final.rpt
+
 # TILE VIEWS
-# Until the tile is routed, the engine places against views of the placed tile.
+# The engine places against views of the routed tile, each corner written in a session
+# of its own.
 TILE_VIEWS := build/tile/peacock_tile.lef build/tile/peacock_tile_ss.lib build/tile/peacock_tile_ff.lib
 build/engine/1_floorplan.odb: $(TILE_VIEWS)
 
-build/tile/peacock_tile.lef: build/tile/4_place_detail.odb flow/tile/abstract.tcl
+build/tile/peacock_tile.lef: build/tile/final.odb flow/tile/abstract.tcl
 	$(call flow_env,tile) $(call layout,flow/tile/abstract.tcl,build/tile/abstract.log)
 
-build/tile/peacock_tile_%.lib: build/tile/4_place_detail.odb flow/tile/timing_view.tcl
-	CORNER=$* $(call flow_env,tile) $(call layout,flow/tile/timing_view.tcl,build/tile/timing_view_$*.log)
+build/tile/peacock_tile_%.lib: build/tile/final.odb flow/tile/timing_view.tcl
+	CORNER=$* CORNERS=$* $(call flow_env,tile) $(call layout,flow/tile/timing_view.tcl,build/tile/timing_view_$*.log)
+
+tile-views: $(TILE_VIEWS)
 
 # CHECKS
 check-layout-%: build/%/4_place_detail.odb $(FLOW_CHECKS)
 	LEVEL=$* DESIGN_DB=$< $(call flow_env,$*) $(call layout,flow/checks/layout.tcl,build/$*/check_layout.log)
+
+# Insertion delay and skew at SS and FF, clock-pin slew at TT.
+check-clock-%: build/%/final.odb $(FLOW_CHECKS)
+	CORNERS='ss ff tt' LEVEL=$* DESIGN_DB=$< CLOCK_REPORT=build/$*/clock.rpt $(call flow_env,$*) \
+	  $(call layout,flow/checks/clock_report.tcl,build/$*/check_clock.log)
 
 check-slices: build/tile/4_place_detail.odb $(FLOW_CHECKS)
 	SLICE_MAP=build/tile/slices.tsv DESIGN_DB=$< $(call layout,flow/checks/slices.tcl,build/tile/check_slices.log)
@@ -85,3 +154,50 @@ pictures: $(LAYOUT_LEVELS:%=build/%/layout.png)
 build/%/layout.png: build/%/4_place_detail.odb flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=$* DESIGN_DEF=build/$*/4_place_detail.def PICTURE=$@ \
 	  $(call flow_env,$*) $(OPENROAD) -no_splash -exit flow/common/picture.tcl > build/$*/picture.log 2>&1
+
+# PLACEMENT GATES
+# A level's results may also sit in a copy (build/DIR/LEVEL), so the level is the
+# folder's last name.
+.PHONY: gates-bad
+.PRECIOUS: build/%/3_place_global.v build/%/gates.pass
+
+gates-%: build/%/gates.pass
+	@grep -h '^PASS\|^FAIL' build/$*/gates.log
+
+build/%/gates.pass: build/%/3_place_global.odb flow/checks/placed_gates.tcl
+	rm -f $@
+	LEVEL=$(notdir $*) DESIGN_DB=$< FLOW_LOG=build/$*/3_place_global.log $(call flow_env,$(notdir $*)) \
+	  $(call layout,flow/checks/placed_gates.tcl,build/$*/gates.log) > /dev/null; \
+	  status=$$?; grep -h '^PASS\|^FAIL' build/$*/gates.log; exit $$status
+	touch $@
+
+build/%/3_place_global.v: build/%/3_place_global.odb flow/common/write_netlist.tcl
+	DESIGN_DB=$< NETLIST=$@ $(call layout,flow/common/write_netlist.tcl,build/$*/3_place_global.v.log)
+
+# Each damage is made to a copy of a placed database or of the SDC, and the gates
+# must fail on it with the expected line.
+GATE_DAMAGE := tile/sdc_port tile/supply_pin tile/unclocked engine/macro_core engine/macro_overlap
+expected_gate_sdc_port := FAIL constraints: .*port 'op_missing' not found
+expected_gate_supply_pin := FAIL supplies: scan_enable_root/VDD is on no net
+expected_gate_unclocked := FAIL endpoints: .*unconstrained endpoint
+expected_gate_macro_core := FAIL macros: u_tile0 .*outside the core
+expected_gate_macro_overlap := FAIL macros: u_rfa0.u_macro overlaps u_tile0
+
+gates-bad: $(foreach damage,$(GATE_DAMAGE),build/$(dir $(damage))gate_damage/$(notdir $(damage)).stopped)
+
+gate_dir = $(patsubst %/gate_damage/,%,$(dir $(1)))
+build/%.stopped: build/$$(call gate_dir,$$*)/3_place_global.odb flow/checks/placed_gates.tcl flow/checks/gate_damage.tcl
+	@mkdir -p $(@D)
+	$(eval gate_results := $(call gate_dir,$*))
+	$(eval gate_level := $(notdir $(gate_results)))
+	$(eval damage := $(notdir $*))
+	{ cat $($(gate_level)_SDC); $(if $(filter sdc_port,$(damage)),echo 'set_input_delay 100 -clock clk [get_ports op_missing]';) } \
+	  > build/$*.sdc
+	DAMAGE=$(damage) DESIGN_DB=$< DAMAGED_DB=build/$*.odb \
+	  $(call layout,flow/checks/gate_damage.tcl,build/$*.damage.log)
+	-LEVEL=$(gate_level) DESIGN_DB=build/$*.odb FLOW_LOG=build/$(gate_results)/3_place_global.log \
+	  $(call flow_env,$(gate_level)) SDC=build/$*.sdc FLOW_SDC=$($(gate_level)_SDC) $(call layout,flow/checks/placed_gates.tcl,build/$*.check.log)
+	grep -q "$(expected_gate_$(damage))" build/$*.check.log
+	grep -q '^FAIL placed_gates' build/$*.check.log
+	touch $@
+

@@ -10,9 +10,13 @@ foreach macro $macro_lefs {
 }
 
 # CORNERS
-# The SRAMs have a typical view only, so the same file stands in at both corners.
-define_corners ss ff
-foreach {corner tag} {ss SS ff FF} {
+# The SRAMs have a typical view only, so the same file stands in at both corners. A timing
+# view is written in a session with its corner alone (CORNERS=ff), because with both loaded
+# the fast view takes the slow clock-to-output.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {ss ff}}]
+define_corners {*}$corners
+foreach corner $corners {
+  set tag [string toupper $corner]
   foreach vt {LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
       read_liberty -corner $corner [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] 0]

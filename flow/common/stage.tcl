@@ -29,3 +29,12 @@ proc report_stage {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
   puts "report $report"
 }
+
+# Extraction reaches the timer through a SPEF, read for each corner.
+proc extract_stage {stage} {
+  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+  write_spef $::results/$stage.spef
+  foreach corner $::corners {
+    read_spef -corner $corner $::results/$stage.spef
+  }
+}

@@ -12,4 +12,9 @@ scan_stitch $scan_chains $scan_max_length $sync_first_stage
 repair_tie_fanout -separation 2 [join $tie_low /]
 repair_tie_fanout -separation 2 [join $tie_high /]
 
+# SUPPLIES
+# The scan-out buffers and tie cells are added after the power stage, so
+# their supply pins are joined to the grid here.
+global_connect
+
 save_stage 3_place_global

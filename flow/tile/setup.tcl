@@ -2,6 +2,7 @@ set design peacock_tile
 set macro_lefs {}
 set macro_libs {}
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set hook_dir [file join [file dirname $flow_dir] tools hooks]
 source $flow_dir/common/kit.tcl
 source $flow_dir/common/stage.tcl
 source $flow_dir/common/scan.tcl
@@ -23,6 +24,24 @@ set pin_sides {{* north}}
 set centred_pins {clk}
 set macro_orients {}
 set macro_halo 0
+
+# TIMING TARGETS
+# Times in ps. The tree is held to half of the tile's skew limit, so routing has the
+# rest. Hold keeps 10 ps in hand because the tile's hold reads a few ps worse in the
+# engine's flat timing than alone.
+set clock_max_skew 40
+set setup_margin 10
+set hold_margin 10
+set route_least_slack -20
+
+# CLOCK LIMITS
+# The tile's share of the clock budget, at SS and FF, and the kit's clock-pin slew at TT.
+set clock_latency_limit 350
+set clock_skew_limit 80
+set clock_slew_limit 60
+
+# FILL
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # SCAN
 set scan_chains {clk {0 1 2 3 4 5 6 7 8 9}}
