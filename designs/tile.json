@@ -70,7 +70,8 @@
       "+test=reset_clk",
       "+test=reset_ring",
       "+test=reset_both"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/peacock_model.py",

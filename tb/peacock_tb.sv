@@ -58,7 +58,7 @@ module peacock_tb;
   logic         ring_in_frame;
   logic [15:0]  ring_out_data;
   logic         ring_out_frame;
-  logic [91:0]  scan_out;
+  logic [96:0]  scan_out;
 
   peacock_engine dut (
     .clk            (clk),
@@ -80,7 +80,7 @@ module peacock_tb;
     .ring_out_data  (ring_out_data),
     .ring_out_frame (ring_out_frame),
     .scan_en        (1'b0),
-    .scan_in        (92'h0),
+    .scan_in        (97'h0),
     .scan_out       (scan_out)
   );
 
@@ -785,7 +785,6 @@ module peacock_tb;
 
   task automatic test_ring();
     CaseData data;
-    RingRequest request;
     int address;
     watchdog_ns = 200_000;
 
@@ -964,7 +963,6 @@ module peacock_tb;
   task automatic test_reset_ring();
     CaseData data;
     bit sweeping;
-    int cycles_done;
     watchdog_ns = 200_000;
     data = load_case("len5");
     load_tables(data);

@@ -45,7 +45,7 @@ package peacock_tb_pkg;
   // Ring cycles after a reset ends in which a taken request may still be retried.
   localparam int HANDSHAKE_RING_CYCLES = 60;
 
-  // SHARED BENCH STATE
+  // COMMON BENCH STATE
   int unsigned error_count;
   longint      clk_cycle;           // clk cycles since time zero
   longint      ring_cycle;          // ring_clk cycles since time zero
@@ -267,7 +267,7 @@ package peacock_tb_pkg;
       bit write;
       int index;
       int tile;
-      int register;
+      int offset;
       o.status = STATUS_DATA;
       o.data = 32'h0;
       o.mask = 32'hFFFF_FFFF;
@@ -343,8 +343,8 @@ package peacock_tb_pkg;
         end
       end else if (request.address >= ADDR_TILE && request.address < 10'h380 && request.address[3:0] < 3) begin
         tile = int'(request.address[6:4]);
-        register = int'(request.address[3:0]);
-        if (register == 0) begin
+        offset = int'(request.address[3:0]);
+        if (offset == 0) begin
           if (write) begin
             o.status = STATUS_ERROR;
             o.error_refused_unknown = 1;
@@ -355,7 +355,7 @@ package peacock_tb_pkg;
               o.mask = 32'hFFFF_FFF0;
             end
           end
-        end else if (register == 1) begin
+        end else if (offset == 1) begin
           if (write) begin
             o.status = STATUS_ERROR;
             o.error_refused_unknown = 1;
