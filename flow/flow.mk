@@ -201,3 +201,77 @@ build/%.stopped: build/$$(call gate_dir,$$*)/3_place_global.odb flow/checks/plac
 	grep -q '^FAIL placed_gates' build/$*.check.log
 	touch $@
 
+
+# FLAT TIMING AND VT MIX
+# The engine is timed with each copy of the tile as its netlist and parasitics, one mode
+# and corner a session. The final netlists, SPEF and DEF files have no rule of their own,
+# so these checks read them as they stand.
+.PHONY: flat-timing flat-timing-bad vt-mix vt-mix-bad
+FLAT_MODES := func shift
+FLAT_CORNERS := ss ff
+FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+
+flat_env = FLOW_HOME=$(FLOW_HOME) MODE=$(1) CORNER=$(2) SDC=constraints/engine_$(1).sdc \
+  TILE_NETLIST=build/tile/final.v TILE_SPEF=build/tile/final.spef \
+  ENGINE_NETLIST=build/engine/final.v ENGINE_SPEF=build/engine/final.spef
+
+flat-timing: $(FLAT_RUNS:%=build/engine/flat_timing_%.pass)
+	@grep -h '^PASS flat_timing\|^FAIL flat_timing' $(FLAT_RUNS:%=build/engine/flat_timing_%.rpt)
+
+# The report is written on failure too, so the stamp alone marks a pass.
+build/engine/flat_timing_%.pass: build/tile/final.v build/tile/final.spef build/engine/final.v \
+    build/engine/final.spef $$(addprefix constraints/engine_,$$(firstword $$(subst _, ,$$*)).sdc) \
+    flow/checks/flat_timing.tcl
+	$(eval flat_mode := $(firstword $(subst _, ,$*)))
+	$(eval flat_corner := $(lastword $(subst _, ,$*)))
+	rm -f $@ build/engine/flat_timing_$*.rpt
+	$(call flat_env,$(flat_mode),$(flat_corner)) REPORT=build/engine/flat_timing_$*.rpt \
+	  $(call layout,flow/checks/flat_timing.tcl,build/engine/flat_timing_$*.log) > /dev/null; \
+	  status=$$?; grep -h '^PASS flat_timing\|^FAIL flat_timing' build/engine/flat_timing_$*.log; exit $$status
+	grep -q '^PASS flat_timing $(flat_mode) $(flat_corner):' build/engine/flat_timing_$*.rpt
+	touch $@
+
+# Each bad input must stop the flat timing with the expected line: a tile copy left
+# without parasitics, and a tile netlist with one cell in a Vt that the kit's libraries
+# leave out.
+FLAT_DAMAGE := missing_copy unknown_cell
+expected_flat_missing_copy := FAIL flat_timing func ss: .*unannotated drivers of loaded nets
+expected_flat_unknown_cell := FAIL flat_timing func ss: cells without a library view: BUFx2_ASAP7_75t_R
+
+flat-timing-bad: $(FLAT_DAMAGE:%=build/engine/damage/flat_%.caught)
+
+build/engine/damage/flat_%.caught: build/tile/final.v build/tile/final.spef build/engine/final.v \
+    build/engine/final.spef constraints/engine_func.sdc flow/checks/flat_timing.tcl
+	@mkdir -p $(@D)
+	sed '0,/^ BUFx2_ASAP7_75t_L /s// BUFx2_ASAP7_75t_R /' build/tile/final.v > build/engine/damage/flat_tile.v
+	! cmp -s build/tile/final.v build/engine/damage/flat_tile.v
+	! $(call flat_env,func,ss) REPORT=build/engine/damage/flat_$*.rpt \
+	  $(if $(filter missing_copy,$*),TILE_COPIES='u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6') \
+	  $(if $(filter unknown_cell,$*),TILE_NETLIST=build/engine/damage/flat_tile.v) \
+	  $(call layout,flow/checks/flat_timing.tcl,build/engine/damage/flat_$*.log) > /dev/null
+	grep -h '^FAIL flat_timing' build/engine/damage/flat_$*.log
+	grep -q '$(expected_flat_$*)' build/engine/damage/flat_$*.log
+	touch $@
+
+# The SLVT share counts the standard cells of each level's final DEF, fill and taps apart.
+VT_SLVT_LIMIT := 28
+vt-mix: build/vt_mix.rpt
+	@cat $<
+
+build/vt_mix.rpt: build/tile/final.def build/engine/final.def flow/checks/vt_mix.py
+	rm -f $@
+	python3 flow/checks/vt_mix.py $(VT_SLVT_LIMIT) tile=build/tile/final.def engine=build/engine/final.def > $@.part; \
+	  status=$$?; cat $@.part; exit $$status
+	mv $@.part $@
+
+# A copy of the tile's DEF with every LVT logic cell renamed to its SLVT twin must fail.
+vt-mix-bad: build/tile/damage/vt_mix_slvt.caught
+
+build/tile/damage/vt_mix_slvt.caught: build/tile/final.def flow/checks/vt_mix.py
+	@mkdir -p $(@D)
+	sed '/^ *- [^ ]* \(FILLER\|TAPCELL\|DECAP\)/!s/^\( *- [^ ]* [^ ]*_ASAP7_75t_\)L /\1SL /' build/tile/final.def \
+	  > build/tile/damage/vt_mix_slvt.def
+	! python3 flow/checks/vt_mix.py $(VT_SLVT_LIMIT) tile=build/tile/damage/vt_mix_slvt.def > build/tile/damage/vt_mix_slvt.log
+	cat build/tile/damage/vt_mix_slvt.log
+	grep -q '^FAIL vt_mix: tile SLVT .* above $(VT_SLVT_LIMIT)%' build/tile/damage/vt_mix_slvt.log
+	touch $@

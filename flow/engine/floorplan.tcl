@@ -84,7 +84,7 @@ set top [expr {$margin + $core_height}]
 # TILES
 # Two rows of four face the spine: the south row at R0 with its pins on the north edge,
 # the north row mirrored.
-set tile_x [list $left \
+set tile_x [list [expr {$tile_grid * ceil($left / $tile_grid - 1e-9)}] \
   [snap [expr {$left + $tile_width + $channel}] $tile_grid] \
   [snap [expr {$right - 2 * $tile_width - $channel}] $tile_grid] \
   [snap [expr {$right - $tile_width}] $tile_grid]]
@@ -182,22 +182,151 @@ foreach row [$block getRows] {
 puts "taps: $added added in short rows"
 
 # PINS
-# The stream and clk enter in the feeder column on the south edge, the challenge and
-# round ports on the east edge beside the adder tree, and the ring and scan ports on the
-# west edge beside the ring master.
+# The stream, clk, rst_n and scan_en enter in the feeder column on the south edge, the
+# challenge and round ports on the east edge beside the adder tree, the ring ports on the
+# west edge beside the ring master, and the scan chains on the north edge of the feeder
+# column.
 set spine_low [expr {$bottom + $tile_height}]
 set spine_high $north_y
 place_pin -pin_name clk -layer M5 -location [list [snap $centre_x 0.048] 0] \
   -pin_size {0.024 0.192} -force_to_die_boundary
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$feeder_west + 2}] [expr {$feeder_east - 2}]] \
-  -pin_names [concat [get_ports s_axis_*] [get_ports rst_n]]
+  -pin_names [concat [get_ports s_axis_*] [get_ports rst_n] [get_ports scan_en]]
 set_io_pin_constraint -region [format "right:%.3f-%.3f" $spine_low $spine_high] \
   -pin_names [concat [get_ports chal_*] [get_ports round_*]]
 set_io_pin_constraint -region [format "left:%.3f-%.3f" $spine_low $spine_high] \
-  -pin_names [concat [get_ports ring_*] [get_ports scan_*]]
+  -pin_names [get_ports ring_*]
+
+# The tiles' chains pass straight from these pins to the tiles, so each column's chains
+# take the end of the span nearest to it, and the engine's own chains the middle.
+set scan_span [expr {($feeder_east - $feeder_west - 4) / 5}]
+for {set slot 0} {$slot < 5} {incr slot} {
+  set low [expr {$feeder_west + 2 + $slot * $scan_span}]
+  set scan_ports {}
+  if {$slot == 2} {
+    for {set chain 80} {$chain < 97} {incr chain} {
+      lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+  } else {
+    set column [expr {$slot < 2 ? $slot : $slot - 1}]
+    foreach tile [list $column [expr {$column + 4}]] {
+      for {set chain [expr {10 * $tile}]} {$chain < 10 * $tile + 10} {incr chain} {
+        lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+      }
+    }
+  }
+  set_io_pin_constraint -region [format "top:%.3f-%.3f" $low [expr {$low + $scan_span}]] \
+    -pin_names [get_ports $scan_ports]
+}
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # SCAN FLOPS
 scan_swap_flops scan_en
+
+# PLACEMENT REGIONS
+# Registers are held to the part of the spine that their data flow asks for, and the
+# logic between them is left free. Regions are made after the scan swap, because the
+# swap rebuilds every flop.
+set file_top [expr {$south_file_y + $file_height}]
+set middle_low [expr {$file_top + 0.5}]
+set middle_high [expr {$north_file_y - 0.5}]
+set middle [expr {($middle_low + $middle_high) / 2}]
+set region_rules {}
+
+# Adder tree: each column sum in front of its two tiles' sum pins, each column pair
+# between its columns, the total with the round sequencer at the east end. The buses
+# are flattened, lane major, so a column's bits are picked by index.
+proc index_pattern {prefix stride offset width} {
+  set indices {}
+  foreach lane {0 1 2} {
+    for {set bit 0} {$bit < $width} {incr bit} {
+      lappend indices [expr {$stride * $lane + $offset + $bit}]
+    }
+  }
+  return [format {^%s\[(%s)\]} $prefix [join $indices |]]
+}
+for {set column 0} {$column < 4} {incr column} {
+  set x [lindex $tile_x $column]
+  lappend region_rules adder_spine$column \
+    [list [expr {$x + 34}] [expr {$middle - 18}] [expr {$x + 64}] [expr {$middle + 18}]] \
+    [index_pattern {u_adder_tree\.spine_sum} 124 [expr {31 * $column}] 31]
+}
+for {set half 0} {$half < 2} {incr half} {
+  set west [lindex $tile_x [expr {2 * $half}]]
+  set east [lindex $tile_x [expr {2 * $half + 1}]]
+  lappend region_rules adder_pair$half \
+    [list [expr {$west + 64}] [expr {$middle - 18}] [expr {$east + 34}] [expr {$middle + 18}]] \
+    [index_pattern {u_adder_tree\.column_raw} 64 [expr {32 * $half}] 32]
+}
+set east_end [list [expr {[lindex $tile_x 3] + 64}] $middle_low $right $middle_high]
+lappend region_rules east_end $east_end {^u_adder_tree\.total_}
+lappend region_rules east_end $east_end {^u_round_sequencer\.(?!cmd_valid)}
+
+# Ring master at the west end
+lappend region_rules west_end [list $left $middle_low [expr {$left + 34}] $middle_high] {^u_ring_master\.}
+
+# Lane staging in front of each tile's operand pins, the weight broadcast of each lane
+# group between its two tiles.
+for {set tile 0} {$tile < 8} {incr tile} {
+  set x [lindex $tile_x [expr {$tile % 4}]]
+  if {$tile < 4} {
+    set box [list [expr {$x + 28}] [expr {$spine_low + 1}] [expr {$x + 46}] [expr {$spine_low + 36}]]
+  } else {
+    set box [list [expr {$x + 28}] [expr {$spine_high - 36}] [expr {$x + 46}] [expr {$spine_high - 1}]]
+  }
+  set group [expr {$tile / 2}]
+  set lanes [expr {2 * ($tile % 2)}]
+  lappend region_rules staging$tile $box \
+    [format {^u_feeder\.gen_stage\[%d\]\.gen_lane\[(%d|%d)\]\.word} $group $lanes [expr {$lanes + 1}]]
+}
+for {set group 0} {$group < 4} {incr group} {
+  set west [lindex $tile_x [expr {2 * ($group % 2)}]]
+  set east [lindex $tile_x [expr {2 * ($group % 2) + 1}]]
+  if {$group < 2} {
+    set box [list [expr {$west + 46}] $middle_low [expr {$east + 40}] [expr {$middle_low + 8}]]
+  } else {
+    set box [list [expr {$west + 46}] [expr {$middle_high - 8}] [expr {$east + 40}] $middle_high]
+  }
+  set bits {}
+  for {set bit 0} {$bit < 31} {incr bit} {
+    lappend bits [expr {31 * $group + $bit}]
+  }
+  lappend region_rules broadcast$group $box [format {^u_eq_broadcast\.bc_group\[(%s)\]} [join $bits |]]
+}
+
+# Stream port registers and the clk reset synchronizer in the south band. The rest of
+# the feeder, the table access and the job control find the feeder column by their
+# macros, and a region there only piled them against its walls.
+set south_band [list $feeder_west $bottom $feeder_east [expr {$bottom + $strip}]]
+lappend region_rules south_band $south_band {^u_feeder\.(tdata_q|tvalid_q|tlast_q|tready_q)}
+lappend region_rules south_band $south_band {^u_reset_sync\.}
+
+set regions [dict create]
+foreach {name box pattern} $region_rules {
+  if {![dict exists $regions $name]} {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+    dict set regions $name [odb::dbGroup_create $region $name]
+  }
+}
+set assigned [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  foreach {region box pattern} $region_rules {
+    if {[regexp $pattern $name]} {
+      [dict get $regions $region] addInst $inst
+      dict incr assigned $region
+      break
+    }
+  }
+}
+dict for {region count} $assigned {
+  puts "region $region: $count registers"
+}
 
 save_stage 1_floorplan

@@ -5,11 +5,29 @@ set_dont_use $placement_dont_use
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density 0.68
 
+# REGIONS
+# The regions only guide global placement. The legalizer takes a region as a fence and
+# would push the logic between the registers out of it, so they are removed here.
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 # SCAN CHAINS
-scan_stitch $scan_chains $scan_max_length $sync_first_stage
+engine_scan_stitch $scan_chains $scan_max_length $sync_first_stage
 
 # TIE CELLS
 repair_tie_fanout -separation 2 [join $tie_low /]
 repair_tie_fanout -separation 2 [join $tie_high /]
+
+# SUPPLIES
+# The scan-out buffers and tie cells are added after the power stage, so
+# their supply pins are joined to the grid here.
+global_connect
 
 save_stage 3_place_global

@@ -8,6 +8,7 @@ set macro_libs [lmap sram $sram_masters {string cat $kit_macros/lib/NLDM/$sram.l
 source $flow_dir/common/kit.tcl
 source $flow_dir/common/stage.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/engine/scan_order.tcl
 
 # The tile's timing view is per corner, so it is read into each corner on its own.
 foreach corner {ss ff} {
@@ -23,6 +24,37 @@ set signal_layers M2-$top_layer
 set clock_layers M4-$top_layer
 set supply_pin_layer M9
 set supply_top_layer M9
+
+# LONG WIRES
+set long_net_span 150
+set long_net_layers M6-M7
+
+# CLOCK TREE
+# Times in ps. The tile's own tree is the mean register latency of the routed tile at SS,
+# and the trunk is aimed so that the tiles' registers fall beside the engine's. The SRAM
+# advance is counted from the mean register arrival. It gives about 100 ps from the
+# earliest driving register at SS, and so 45 ps or more at FF. The trunk takes SLVT
+# buffers, because seven levels of LVT ones reach the tile pins only after 250 ps.
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 40
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set pad_buffer BUFx4_ASAP7_75t_L
+set trunk_latency_min 200
+set trunk_latency_max 245
+set tile_tree_latency 189
+set sram_advance 130
+set sram_advance_least 45
+set clock_insertion_limit 595
+set clock_skew_limit 100
+
+# TIMING TARGETS
+set setup_margin 10
+set hold_margin 10
+set route_least_slack -50
+
+# FILL
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # FLOORPLAN TARGETS
 set utilization_target 0.52
@@ -58,5 +90,5 @@ proc feeder_span {} {
 set pin_sides {
   {s_axis_* south feeder_span} {clk south feeder_span} {rst_n south feeder_span}
   {chal_* east} {round_* east}
-  {ring_* west} {scan_* west}
+  {ring_* west} {scan_en south feeder_span} {scan_* north feeder_span}
 }
