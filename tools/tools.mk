@@ -39,7 +39,7 @@ vt_libs = $(LVT_SS_LIBS) $(if $(filter SLVT,$($(1)_VT)),$(SLVT_SS_LIBS)) $(MACRO
 
 .SECONDEXPANSION:
 .PHONY: tools-force
-.PRECIOUS: build/%/rtl.f build/%/synth.v
+.PRECIOUS: build/%/rtl.f build/%/synth.inputs build/%/synth.done build/%/synth.v
 
 # FILE LISTS
 # Rewritten only when the list changes, so an added file triggers synthesis
@@ -50,11 +50,34 @@ build/%/rtl.f: tools-force
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # SYNTHESIS
-build/%/synth.v: build/%/rtl.f $$($$*_RTL) $$($$*_SDC) tools/synth.tcl
+# A stage is redone when the content of its inputs changes, not their dates.
+# synth.inputs holds a checksum of every file and setting that synthesis reads
+# and is rewritten only when one changes. The run writes into synth_run/, and
+# the netlist and its stages replace the old ones only if the netlist differs,
+# so an edit that leaves the netlist as it was starts no layout stage.
+build/%/synth.inputs: tools-force
+	@mkdir -p $(@D)
+	@{ echo '$($*_TOP) $($*_BLACKBOX) $($*_VT) $($*_PARAMETERS) $(SYNTH_THREADS)'; \
+	  md5sum $($*_RTL) $($*_SDC) tools/synth.tcl | sed 's/ .*//'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/%/synth.v: build/%/synth.done ;
+
+build/%/synth.done: build/%/rtl.f build/%/synth.inputs
+	rm -rf build/$*/synth_run
+	mkdir -p build/$*/synth_run
 	SYNTH_BLACKBOX='$($*_BLACKBOX)' SYNTH_VT='$($*_VT)' SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_PARAMETERS='$($*_PARAMETERS)' \
-	$(GATESYN) --run-record build/$*/synth.run.json tools/synth.tcl \
-	  $* $($*_TOP) build/$*/rtl.f $($*_SDC) build/$* > build/$*/synth.log 2>&1
+	$(GATESYN) --run-record build/$*/synth_run/synth.run.json tools/synth.tcl \
+	  $* $($*_TOP) build/$*/rtl.f $($*_SDC) build/$*/synth_run > build/$*/synth.log 2>&1
+	rm -rf build/$*/reports
+	cp -r build/$*/synth_run/reports build/$*/synth_run/synth.run.json build/$*/
+	if ! cmp -s build/$*/synth_run/synth.v build/$*/synth.v; then \
+	  rm -rf build/$*/synth_stages; \
+	  cp -r build/$*/synth_run/synth_stages build/$*/synth_stages; \
+	  cp build/$*/synth_run/synth.v build/$*/synth.v; \
+	fi
+	touch $@
 
 synth-%: build/%/synth.v
 	@grep -h 'FLOW-040' build/$*/synth.log
