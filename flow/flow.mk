@@ -94,7 +94,7 @@ route-%: build/%/final.gds
 # TILE VIEWS
 # The engine places against views of the routed tile, each corner written in a session
 # of its own.
-TILE_VIEWS := build/tile/peacock_tile.lef build/tile/peacock_tile_ss.lib build/tile/peacock_tile_ff.lib
+TILE_VIEWS := build/tile/peacock_tile.lef build/tile/peacock_tile_ss.lib build/tile/peacock_tile_tt.lib build/tile/peacock_tile_ff.lib
 build/engine/1_floorplan.odb: $(TILE_VIEWS)
 
 build/tile/peacock_tile.lef: build/tile/final.odb flow/tile/abstract.tcl
