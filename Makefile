@@ -21,7 +21,7 @@ bench: $(LEVELS:%=build/signoff-runs/bench-%.done)
 
 build/signoff-runs/bench-%.done: designs/%.json signoff/%.toml
 	@mkdir -p $(@D)
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench > build/signoff-runs/bench-$*.log 2>&1; \
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff-runs/bench-$* > build/signoff-runs/bench-$*.log 2>&1; \
 	  status=$$?; tail -n 25 build/signoff-runs/bench-$*.log; exit $$status
 	touch $@
 
@@ -29,7 +29,7 @@ mutants: $(LEVELS:%=build/signoff-runs/mutants-%.done)
 
 build/signoff-runs/mutants-%.done: designs/%.json signoff/%.toml
 	@mkdir -p $(@D)
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants > build/signoff-runs/mutants-$*.log 2>&1; \
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff-runs/mutants-$* > build/signoff-runs/mutants-$*.log 2>&1; \
 	  status=$$?; tail -n 40 build/signoff-runs/mutants-$*.log; exit $$status
 	touch $@
 
@@ -61,20 +61,28 @@ build/signoff-runs/early-engine.done: $(if $(filter %.def,$(early_engine_input))
 build/signoff-runs/early-%.done: signoff/%.toml
 	@mkdir -p $(@D)
 	rm -f $@
-	$(SIGNOFF) run signoff/$*.toml --early $(early_$*_input) > build/signoff-runs/early-$*.log 2>&1; \
+	$(SIGNOFF) run signoff/$*.toml --early $(early_$*_input) --out build/signoff-runs/early-$* > build/signoff-runs/early-$*.log 2>&1; \
 	  status=$$?; tail -n 25 build/signoff-runs/early-$*.log; exit $$status
 	touch $@
 
 # OWN CHECKS
-checks: check-layout-tile check-slices check-bad
+checks: check-layout-tile check-slices check-bad reset-xcheck scan-flush-tile scan-flush-bad
 
 # CONTINUOUS INTEGRATION
 ci: model bench mutants synth-tile layout-tile gates equivalence equivalence-placed checks early
 
 # FULL RUN
-signoff: ci layout-engine check-layout-engine pictures
-	$(SIGNOFF) run signoff/tile.toml > build/signoff-runs/signoff-tile.log 2>&1 || true
-	tail -n 40 build/signoff-runs/signoff-tile.log
+# Every level from a clean checkout to GDS, our own scripts, then the sign-off
+# command at each level, the tile first because the engine uses its views.
+OWN_CHECKS := check-clock-tile check-engine-clock reset-xcheck scan-flush-tile scan-flush-engine
+
+signoff: route-tile tile-views route-engine pictures $(OWN_CHECKS)
+	@mkdir -p build/signoff-runs
+	$(SIGNOFF) run signoff/tile.toml > build/signoff-runs/signoff-tile.log 2>&1; \
+	  tile_status=$$?; tail -n 40 build/signoff-runs/signoff-tile.log; \
+	  $(SIGNOFF) run signoff/engine.toml > build/signoff-runs/signoff-engine.log 2>&1; \
+	  engine_status=$$?; tail -n 40 build/signoff-runs/signoff-engine.log; \
+	  test $$tile_status -eq 0 -a $$engine_status -eq 0
 
 clean:
 	rm -rf build/*

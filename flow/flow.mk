@@ -121,7 +121,7 @@ check-slices: build/tile/4_place_detail.odb $(FLOW_CHECKS)
 # Each damage is made to a copy of the placed database, and the check that should see it
 # must fail with the expected line.
 TILE_DAMAGE := slice_shift slice_order pin_side pin_layer utilization scan_length scan_enable
-ENGINE_DAMAGE := keep_out macro_orient scan_clock
+ENGINE_DAMAGE := keep_out macro_orient scan_clock channel_width
 expected_slice_shift := FAIL slices:.*from its site
 expected_slice_order := FAIL slices:.*at or below
 expected_pin_side := FAIL pin_sides
@@ -131,6 +131,7 @@ expected_scan_length := FAIL scan_chains:.*over 400
 expected_scan_enable := FAIL scan_enable
 expected_keep_out := FAIL keep_outs
 expected_macro_orient := FAIL macro_orientation
+expected_channel_width := FAIL channels:.*wide
 expected_scan_clock := scan_chains: chain 80 has clocks {clk ring_clk}
 damage_chains := 80 96
 

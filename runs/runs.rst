@@ -2,8 +2,10 @@ Runs
 ====
 
 One row for each run. WNS and TNS are setup figures at the slow corner, hold
-is the worst hold slack at the fast corner, and area is the cell area. A
-dash means the stage did not produce the figure.
+is the worst hold slack at the fast corner, area is the cell area, and DRC is
+the router's violation count after detailed routing. A dash means the stage
+did not produce the figure. Flow figures come from the flow's own reports,
+sign-off figures from the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -41,3 +43,69 @@ dash means the stage did not produce the figure.
      - \-
      - 3,322
      - synth-1.rst
+   * - place-1
+     - e88601b
+     - tile, engine
+     - detailed placement
+     - +0.6, -198.7
+     - 0, -4,602
+     - -6.5, -18.4 (no tree)
+     - \-
+     - \-
+     - 3,420, 5,955
+     - place-1.rst
+   * - synth-2
+     - 223c0b3
+     - tile, engine
+     - synthesis
+     - +70.2, +54.6
+     - 0, 0
+     - \-
+     - \-
+     - \-
+     - 2,909, 3,222
+     - synth-2.rst
+   * - route-tile-1
+     - ddec832
+     - tile
+     - GDS and views
+     - +64.5
+     - 0
+     - +10.2
+     - 0 (50 to 60 edges over the reserve)
+     - 0
+     - 3,275
+     - route-tile-1.rst
+   * - signoff-tile-1
+     - ddec832
+     - tile
+     - sign-off, FAIL
+     - +73.5
+     - 0
+     - +9.6
+     - \-
+     - 0
+     - 3,249
+     - route-tile-1.rst
+   * - route-engine-1
+     - 5607a2e
+     - engine
+     - GDS
+     - +13.0
+     - 0
+     - +9.3
+     - 0 (34 edges over the reserve)
+     - 0
+     - 69,977 with macros and tiles
+     - route-engine-1.rst
+   * - flat-1
+     - 5607a2e
+     - engine with tiles
+     - flat timing
+     - +5.7
+     - 0
+     - -2.3 (SS), +0.7 (FF)
+     - \-
+     - \-
+     - \-
+     - route-engine-1.rst

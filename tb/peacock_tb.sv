@@ -570,7 +570,7 @@ module peacock_tb;
     load_tables(data);
     short_case = load_case("len4");
 
-    for (int scenario = 0; scenario < 6; scenario++) begin
+    for (int scenario = 0; scenario < 7; scenario++) begin
       CaseData started;
       started = data;
       stream = new(data);
@@ -599,11 +599,19 @@ module peacock_tb;
           started = short_case;
           stream.mismatch_index = 255;
         end
-        default: begin
+        5: begin
           // length 5 started against blocks sized for 4, so beat 255 carries tlast
           stream = new(short_case);
           stream.drain_beats = 60;
           stream.mismatch_index = 255;
+        end
+        default: begin
+          // a missing tlast on the only group of B, where the tiles wait for its last row
+          started = short_case;
+          stream = new(short_case);
+          stream.drain_beats = 30;
+          stream.tlast_mode = TLAST_MISSING;
+          stream.error_block = 1;
         end
       endcase
       policy = new();

@@ -110,6 +110,13 @@ switch $damage {
       }
     }
   }
+  channel_width {
+    set tile [[ord::get_db_block] findInst u_tile1]
+    set box [$tile getBBox]
+    $tile setPlacementStatus PLACED
+    $tile setLocation [expr {[$box xMin] + round(12.0 * $dbu)}] [$box yMin]
+    $tile setPlacementStatus FIRM
+  }
   macro_orient {
     set macro [first_macro u_tile*]
     $macro setPlacementStatus PLACED

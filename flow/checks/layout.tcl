@@ -82,6 +82,52 @@ foreach macro $macros {
 }
 verdict keep_outs $problems "([llength $macros] macros, halo $macro_halo um)"
 
+# CHANNELS
+# A channel between two tiles of a row is plain when no macro stands in it,
+# and its width is at most 10 um. The gap across the feeder column holds the
+# landing banks, so it is not a plain channel.
+set channel_limit 10.0
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "peacock_tile"} {
+    set box [$inst getBBox]
+    lappend tiles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
+  }
+}
+set problems {}
+set plain 0
+foreach tile $tiles {
+  lassign $tile x0 y0 x1 y1 name
+  set right {}
+  foreach other $tiles {
+    lassign $other u0 v0 u1 v1 other_name
+    if {$u0 >= $x1 && $v0 < $y1 && $v1 > $y0 && ($right eq "" || $u0 < [lindex $right 0])} {
+      set right $other
+    }
+  }
+  if {$right eq ""} {
+    continue
+  }
+  lassign $right u0 v0 u1 v1 right_name
+  set crowded 0
+  foreach macro $macros {
+    lassign $macro macro_name m0 n0 m1 n1
+    if {$m0 + $halo < $u0 && $m1 - $halo > $x1 && $n0 + $halo < $y1 && $n1 - $halo > $y0} {
+      set crowded 1
+    }
+  }
+  if {!$crowded} {
+    incr plain
+    set width [um [expr {$u0 - $x1}]]
+    if {$width > $channel_limit} {
+      lappend problems [format "channel %s to %s is %.2f um wide" $name $right_name $width]
+    }
+  }
+}
+if {[llength $tiles] > 0} {
+  verdict channels $problems "($plain plain channels, at most $channel_limit um)"
+}
+
 # PIN SIDES
 proc pin_side {box} {
   set sides {}

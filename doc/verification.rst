@@ -1,0 +1,113 @@
+Peacock-SCE verification
+========================
+
+The engine is verified against the Peacock-SCE interface specification by
+one self-checking top-level testbench, a bit-exact reference model, the RTL's
+own assertions and a few checks of our own. The sign-off command runs the
+testbench on the RTL and on both netlists of each level, measures coverage
+and draws mutants. The tile is tested where it stands, inside the engine, so
+both levels share the one testbench.
+
+Reference model
+---------------
+
+``model/peacock_model.py`` folds both operands, runs every round and the
+final binding for lengths 4 to 11, and writes each case into
+``tests/cases/`` (tables, challenges, expected round words and the stream's
+seed). It computes every job twice, directly and in the tiles' order of work
+with the 64-bit deferred-reduction accumulator, and holds both to the
+sumcheck identity: g0 + g1 of every round equals the previous round's
+polynomial at its challenge, and the final a(rho) and b(rho) equal the
+multilinear extensions of the folded vectors. ``--corrupt`` was seen to fail
+the check on a changed round word. The stream itself is not stored. Both the
+model and the testbench draw it from xorshift64 on the case's seed, as the
+model's docstring describes.
+
+Testbench runs
+--------------
+
+Every run checks the ports in every cycle where the specification defines
+them (valid held with its data until accepted, chal_ready only while a
+challenge is awaited, s_axis_tready low outside a fold and the drain, idle
+ring words well formed), and every ring request against its one response.
+Each run ends with BENCH PASS or BENCH FAIL and has a watchdog.
+
+==================  ==========================================================  ===============
+run                 content                                                     review rows
+==================  ==========================================================  ===============
+``workload``        one job at length 11 against the model, full stream rate;   R1, R2, R3
+                    prints ``fold_cycles``, ``round_cycles``, ``job_cycles``
+                    and checks each round against the schedule's bound
+``lengths``         jobs at lengths 4 to 10 back to back
+``gaps``            stream gaps at every phase of a group and a row             R1, R2
+``backpressure``    round_ready low, challenges early and late, random tvalid
+``tlast``           early and missing tlast on A and B, the drain, refused      R4, S1
+                    start, recovery, a length mismatch
+``refused``         CTRL during a job, start during a job, bad length, table    R4, R6, S3
+                    reads and writes in each fold and in the rounds, unmapped
+                    and read-only addresses
+``noncanonical``    elements, table entries and challenges of p, 2^31 and
+                    2^32 - 1
+``ring``            hop counts, free slots, full queue and retries, order,      R5
+                    every tile register
+``reset_clk``       rst_n alone for 32 cycles during fold A, fold B, an         R4, R5, R7, S2
+                    offered round word, an awaited challenge and queued ring
+                    requests; offers in the first cycle after the reset
+``reset_ring``      ring_rst_n alone for 12 cycles at 18 points of a ring       R5
+                    transfer with a job running
+``reset_both``      both resets together and overlapping at their minimum       R5, R7
+                    lengths after random traffic, then a job
+==================  ==========================================================  ===============
+
+The RTL asserts R1 and R2 in the feeder (no landing macro read and written in
+one cycle, a staged word used in full before it is overwritten), the tile's
+RF port asserts that one address is never read and written in one cycle, and
+the tile's control asserts that no two schedule tokens claim one resource.
+
+Own checks
+----------
+
+- ``make reset-xcheck`` runs a length-4 job from an unknown state in four
+  states, offers round 0 with round_ready low, holds rst_n low for 32 cycles
+  and requires every control output known and round_valid low afterwards.
+  A scratch copy without the reset in the clock-gate enable was seen to
+  fail it. ``make reset-xcheck-random`` repeats it from random register
+  values, since an unknown clock-gate enable passes edges in four states.
+- ``make scan-flush-LEVEL`` traces every chain of a level's stitched netlist
+  and shifts a pattern through it, counting the inversion of each scan flop
+  and inverter. ``make scan-flush-bad`` must see chain 1 of the case
+  ``tests/cases/scan_broken`` fail and the others pass.
+- The floorplan, slice and placement-gate checks are described in the plan.
+  Each is seen to fail on a damaged copy of the placed database
+  (``make check-bad`` and ``make gates-bad``).
+
+Mutants and coverage
+--------------------
+
+The sign-off run on the tile of commit ddec832 (run ``signoff-tile-1`` in
+``runs/runs.rst``) passed coverage and the mutant bars. These mutants
+survived, and no test catches them yet:
+
+=====  ==================================================  ==================================================
+no.    mutant                                              why no run sees it
+=====  ==================================================  ==================================================
+20     TILE_FLAGS clear condition inverted                 the engine never sends a tile a command while a
+                                                           pass runs, so the flag is never set
+21     TILE_FLAGS write strobe's reset value stuck at 0    the strobe is rewritten in the first cycle
+24     accumulator clock gate enable stuck at 1            a power-saving enable; the registers it gates are
+                                                           loaded before use
+32     reset value of the fold-last delay changed          the delay is rewritten before it is read
+102    reset value of RF_B's write mask changed            the mask is rewritten with every write enable
+103    reset of the accumulate register stuck off          the register is rewritten before a pass reads it
+108    token start forced on for EVAL and BIND_EVAL        differs only for a count of zero, which the engine
+                                                           never sends
+=====  ==================================================  ==================================================
+
+Not run
+-------
+
+- No formal proof of the ring crossing or the bank hand-over; both rest on
+  the testbench runs and the RTL assertions.
+- The testbench does not model metastability, so the synchronizers' extra
+  cycle in silicon is covered only by the margins derived in the plan.
+- The scan flush is untimed.
