@@ -34,13 +34,21 @@ module fakeregfile_128x64 (
 
   // The macro gives no defined result for a read and a write of one address
   // in one cycle. This check assumes rclk and wclk are the same clock, and it
-  // starts once both ports have been idle, so a random power-up state of the
-  // driving registers is not judged before their reset.
-  logic ports_seen_idle = 1'b0;
+  // starts once both ports have been idle for eight cycles in a row, as they
+  // are during a reset, so a random power-up state of the driving registers
+  // is not judged before their reset.
+  logic [3:0] idle_cycles = 4'd0;
+  logic       ports_seen_idle = 1'b0;
 
   always @(posedge rclk) begin
     if (ren_in === 1'b0 && wen_in === 1'b0) begin
-      ports_seen_idle <= 1'b1;
+      if (idle_cycles == 4'd7) begin
+        ports_seen_idle <= 1'b1;
+      end else begin
+        idle_cycles <= idle_cycles + 4'd1;
+      end
+    end else begin
+      idle_cycles <= 4'd0;
     end
   end
 
