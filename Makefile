@@ -74,7 +74,7 @@ ci: model bench mutants synth-tile layout-tile gates equivalence equivalence-pla
 # FULL RUN
 # Every level from a clean checkout to GDS, our own scripts, then the sign-off
 # command at each level, the tile first because the engine uses its views.
-OWN_CHECKS := check-clock-tile check-engine-clock reset-xcheck scan-flush-tile scan-flush-engine
+OWN_CHECKS := check-clock-tile check-engine-clock reset-xcheck scan-flush-tile scan-flush-engine vt-mix flat-timing
 
 signoff: route-tile tile-views route-engine pictures $(OWN_CHECKS)
 	@mkdir -p build/signoff-runs

@@ -388,23 +388,26 @@ core:
 For the first estimate a scan flop (SDFHx1) is 0.3645 um2 and the other
 cells average 0.085 um2, about one NAND2x1.
 
-.. table:: Outline
+.. table:: Outline, estimate and as built
 
-   ================================================================  ==========================================
-   item                                                              estimate
-   ================================================================  ==========================================
-   tile cells, 3,500 scan flops and 22,500 others                    1,276 + 1,913 = 3,189 um2
-   tile core at 58%                                                  5,498 um2, outline 80 x 69 um (57.8%)
-   engine tiles, 8 x 5,520 um2                                       44,160 um2
-   engine macros, 8 x 1,404.5 + 16 x 280.9 + 2 x 351.1 um2           16,432 um2
-   engine cells, 3,500 scan flops and 11,500 others                  1,276 + 978 = 2,253 um2
-   engine core at 52%                                                120,857 um2, outline 440 x 275 um (51.9%)
-   ================================================================  ==========================================
+   ======================================================  ==========================================  ==========================================
+   item                                                    estimate                                    as built (runs route-tile-1, route-engine-1)
+   ======================================================  ==========================================  ==========================================
+   tile cells with scan flops                              3,500 scan flops and 22,500 others,         2,803 scan flops, 21,396 cells in all,
+                                                           3,189 um2                                   3,113 um2 at the floorplan
+   tile core at 58%                                        5,498 um2, outline 80 x 69 um               core 5,368 um2, die 81.054 x 70.200 um
+                                                                                                       (5,690 um2)
+   engine tiles                                            8 x 5,520 um2                               8 x 5,690 um2
+   engine macros                                           16,432 um2                                  16,432 um2
+   engine cells with scan flops                            2,253 um2                                   3,600 um2 at the floorplan
+   engine core at 52%                                      120,857 um2, outline 440 x 275 um           core 126,158 um2, die 451.008 x 283.230 um
+                                                                                                       (127,739 um2, 1.59:1)
+   ======================================================  ==========================================  ==========================================
 
-The outline is recomputed from the synthesized and placed netlist, and the
-measured figures are added to this table from those runs. The width is the
-four tiles, two channels and the feeder column (4 x 80 + 2 x 10 + 100 um),
-and the spine is what remains of the height (275 - 2 x 69 = 137 um).
+The floorplan script computes the outline from the synthesized netlist with
+its flops counted as scan flops, so the outline follows the netlist. The
+width is the four tiles, two channels and the feeder column, and the spine
+is what remains of the height.
 
 Tile port budgets
 -----------------
@@ -498,6 +501,17 @@ is 9,300 cells over it, mostly in the feeder (11,800 cells, 3,100 flops) and
 the adder tree (6,200 cells). The total is 17% under 223,000. We neither pad
 nor cut function to reach the estimate. The engine's total counts the eight
 tiles at their own synthesis.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e3ff6b3 (its last RTL change is commit
+36d8938). It meets line and branch coverage of 90% with the mutant bars,
+except for the tile's mutant shortfall that stands as a listed miss. Any
+later RTL change needs a reason from a report, a review or a failing test,
+and is recorded with it in runs/. At the freeze the floorplan gives the
+outline in the table above: a tile die of 81.054 x 70.200 um (5,690 um2)
+and an engine die of 451.008 x 283.230 um (127,739 um2).
 
 Slice placement
 ---------------

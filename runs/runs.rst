@@ -109,3 +109,25 @@ sign-off figures from the sign-off command.
      - \-
      - \-
      - route-engine-1.rst
+   * - route-engine-2
+     - this commit's parent, see the record
+     - engine
+     - GDS
+     - +22.3
+     - 0
+     - +4.8
+     - 0 (34 edges over the reserve)
+     - 0
+     - 69,705 with macros and tiles
+     - route-engine-2.rst
+   * - flat-2
+     - as route-engine-2
+     - engine with tiles
+     - flat timing
+     - +14.7
+     - 0
+     - +9.6 (SS), +4.8 (FF)
+     - \-
+     - \-
+     - \-
+     - route-engine-2.rst

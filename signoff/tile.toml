@@ -1,5 +1,7 @@
 include = "signoff/tile.limits.toml"
 design = "designs/tile.json"
+# The mutants' equivalence proofs on the tile need more than the default time.
+patience = 3
 
 [files]
 synth = "build/tile/synth.v"

@@ -2,6 +2,12 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage 4_place_detail
 set_dont_use $dont_use_cells
 
+# PORT BUFFERS
+# Every input gets a buffer ahead of its logic, which sign-off asks of each
+# switching port; the outputs are driven by their registers.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
+detailed_placement
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
