@@ -110,7 +110,7 @@ sign-off figures from the sign-off command.
      - \-
      - route-engine-1.rst
    * - route-engine-2
-     - this commit's parent, see the record
+     - 911ede2
      - engine
      - GDS
      - +22.3
@@ -121,7 +121,7 @@ sign-off figures from the sign-off command.
      - 69,705 with macros and tiles
      - route-engine-2.rst
    * - flat-2
-     - as route-engine-2
+     - 911ede2
      - engine with tiles
      - flat timing
      - +14.7

@@ -129,3 +129,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 what = "unread_input"
 names = ["rfa_rdata[31]", "rfa_rdata[63]", "rfb_rdata[31]", "rfb_rdata[63]"]
 reason = "bit 31 of every register-file entry is zero by the entry format, so the tile reads bits 30:0 of each half only"
+
+# The tile alone, driven at its own ports: commands while a pass runs, passes
+# of count zero and aborts in every pass, which the engine never sends
+[[extra_bench]]
+top = "peacock_tile_tb"
+files = ["tb/peacock_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+verilator+seed+1", "+verilator+seed+2"]
