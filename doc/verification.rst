@@ -81,27 +81,47 @@ Own checks
   Each is seen to fail on a damaged copy of the placed database
   (``make check-bad`` and ``make gates-bad``).
 
+Tile bench
+----------
+
+``tb/peacock_tile_tb.sv`` drives the tile alone at its ports, with its own
+register-file models and field arithmetic, and counts for the tile's
+coverage and mutants as an extra bench. It was written with the tile RTL,
+not from the specification alone, so it stands beside the top-level
+testbench and does not replace it. It covers what the engine never sends:
+commands while a pass runs (TILE_FLAGS), passes of count zero, aborts at
+random points of every pass, and each pass at every length.
+
 Mutants and coverage
 --------------------
 
-The sign-off run on the tile of commit ddec832 (run ``signoff-tile-1`` in
-``runs/runs.rst``) passed coverage and the mutant bars. These mutants
-survived, and no test catches them yet:
+Run mut-tile-1 (commit f1ea899) drew 30 mutants over all the tile's modules
+and 20 more in its control logic. The testbenches caught 27 of 30 (bar 85%)
+and 17 of 20 (bar 70%). Line coverage is 99.3% and branch coverage 96.9% by
+the top-level testbench alone. These mutants survived, and no test catches
+them:
 
 =====  ==================================================  ==================================================
 no.    mutant                                              why no run sees it
 =====  ==================================================  ==================================================
-20     TILE_FLAGS clear condition inverted                 the engine never sends a tile a command while a
-                                                           pass runs, so the flag is never set
-21     TILE_FLAGS write strobe's reset value stuck at 0    the strobe is rewritten in the first cycle
-24     accumulator clock gate enable stuck at 1            a power-saving enable; the registers it gates are
-                                                           loaded before use
-32     reset value of the fold-last delay changed          the delay is rewritten before it is read
+10     multiplier 0's clock-gate enable stuck at 1         a power-saving enable; the outputs of the gated
+                                                           stages are read only in the cycles that the
+                                                           schedule issues them
+24     accumulator 0's clock-gate enable stuck at 1        the same, for the accumulator
+32     reset and abort value of the fold-last delay        the delayed write it causes needs an active fold,
+       changed                                             and none runs in the four cycles after a reset or
+                                                           an abort
 102    reset value of RF_B's write mask changed            the mask is rewritten with every write enable
-103    reset of the accumulate register stuck off          the register is rewritten before a pass reads it
-108    token start forced on for EVAL and BIND_EVAL        differs only for a count of zero, which the engine
-                                                           never sends
+103    reset of the accumulate register stuck off          simulation starts it at zero, and the register is
+                                                           rewritten before a pass reads it
+108    token start forced on for EVAL and BIND_EVAL        the tile bench's passes of count zero do not show
+                                                           it; not analysed further, so it stays a listed
+                                                           weakness of the tests
 =====  ==================================================  ==================================================
+
+Mutant 10 is sometimes set aside by the sign-off command's own analysis and
+sometimes left as a survivor, depending on whether that analysis finishes
+in its time. The top-level testbench alone catches 25 of 30, under the bar.
 
 Not run
 -------

@@ -131,3 +131,58 @@ sign-off figures from the sign-off command.
      - \-
      - \-
      - route-engine-2.rst
+   * - signoff-tile-3
+     - e3ff6b3
+     - tile
+     - sign-off, FAIL on a stale pending row only
+     - +73.5
+     - 0
+     - +9.6
+     - \-
+     - 0
+     - 3,249
+     - route-tile-1.rst
+   * - signoff-tile-4
+     - 911ede2
+     - tile
+     - sign-off, FAIL on mutants (25 of 30)
+     - +73.5
+     - 0
+     - +9.6
+     - \-
+     - 0
+     - 3,249
+     - route-tile-1.rst
+   * - mut-tile-1
+     - f1ea899
+     - tile
+     - bench, coverage, mutants: pass (27 of 30, 17 of 20)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ../doc/verification.rst
+   * - signoff-engine-1
+     - 5607a2e
+     - engine
+     - sign-off, stopped; electrical failed on 21 port buffers
+     - +13.0
+     - 0
+     - +9.3
+     - \-
+     - 0
+     - 69,977
+     - route-engine-2.rst
+   * - signoff-engine-2
+     - 911ede2
+     - engine
+     - sign-off, unfinished; mutants 24 of 30
+     - +22.3
+     - 0
+     - +4.8
+     - \-
+     - 0
+     - 69,705
+     - route-engine-2.rst

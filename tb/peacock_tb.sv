@@ -628,6 +628,10 @@ module peacock_tb;
       expect_access(KIND_WRITE, ADDR_CTRL, CTRL_START | 32'd5, STATUS_ERROR, "start while ERROR.STREAM is set");
       expect_read(ADDR_ERROR, {29'h0, ERROR_STREAM | ERROR_REFUSED}, 32'hFFFF_FFFF, "ERROR after a refused start");
       expect_read(ADDR_EQ_ROW + 10'd7, reduce(data.eq_row[7]), 32'hFFFF_FFFF, "EQ_ROW after an abort");
+      // an abort is no command while a pass runs, so no tile flags it
+      for (int t = 0; t < 8; t++) begin
+        expect_read(ADDR_TILE + 10'(16 * t + 2), 32'h0, 32'hFFFF_FFFF, "TILE_FLAGS after an abort");
+      end
       u_stream.end_drain_check();
       expect_access(KIND_WRITE, ADDR_ERROR, 32'h7, STATUS_DONE, "ERROR clear");
       u_stream.disarm();
