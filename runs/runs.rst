@@ -186,3 +186,14 @@ sign-off figures from the sign-off command.
      - 0
      - 69,705
      - route-engine-2.rst
+   * - signoff-tile-5
+     - f1ea899
+     - tile
+     - sign-off, SIGNOFF PASS (26 checks)
+     - +73.5
+     - 0
+     - +9.6
+     - \-
+     - 0
+     - 3,249
+     - route-tile-1.rst
