@@ -33,15 +33,16 @@ module fakeregfile_128x64 (
   end
 
   // The macro gives no defined result for a read and a write of one address
-  // in one cycle. This check assumes rclk and wclk are the same clock, and it
-  // starts once both ports have been idle for eight cycles in a row, as they
-  // are during a reset, so a random power-up state of the driving registers
-  // is not judged before their reset.
+  // in one cycle. This check assumes rclk and wclk are the same clock. It
+  // starts once the read port has been idle for eight cycles in a row, as it
+  // is during a reset, so a random power-up state of the driving registers
+  // is not judged before their reset. The read port alone arms it: a write
+  // enable that never falls must not keep the check off.
   logic [3:0] idle_cycles = 4'd0;
   logic       ports_seen_idle = 1'b0;
 
   always @(posedge rclk) begin
-    if (ren_in === 1'b0 && wen_in === 1'b0) begin
+    if (ren_in === 1'b0) begin
       if (idle_cycles == 4'd7) begin
         ports_seen_idle <= 1'b1;
       end else begin
