@@ -72,15 +72,25 @@ checks: check-layout-tile check-slices check-bad reset-xcheck scan-flush-tile sc
 ci: model bench mutants synth-tile layout-tile gates equivalence equivalence-placed checks early
 
 # FULL RUN
-# Every level from a clean checkout to GDS, our own scripts, then the sign-off
-# command at each level, the tile first because the engine uses its views.
-OWN_CHECKS := check-clock-tile check-engine-clock reset-xcheck scan-flush-tile scan-flush-engine vt-mix flat-timing
+# Every level from a clean checkout to GDS and hand-off views, our own scripts, then
+# the sign-off command at each level, the tile first because the engine uses its views
+# and its run. The sign-off runs and our own scripts are separate prerequisites, so
+# `make -k signoff` runs both and reports every failure. SIGNOFF_FLAGS passes options
+# to the command, such as '-j 6 --record'.
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := check-layout-tile check-layout-engine check-slices check-clock-tile check-engine-clock \
+  reset-xcheck scan-flush-tile scan-flush-engine vt-mix flat-timing
 
-signoff: route-tile tile-views route-engine pictures $(OWN_CHECKS)
+.PHONY: signoff-runs own-checks
+signoff: signoff-runs own-checks
+
+own-checks: $(OWN_CHECKS)
+
+signoff-runs: route-tile tile-views route-engine engine-views pictures
 	@mkdir -p build/signoff-runs
-	$(SIGNOFF) run signoff/tile.toml > build/signoff-runs/signoff-tile.log 2>&1; \
+	$(SIGNOFF) run signoff/tile.toml $(SIGNOFF_FLAGS) > build/signoff-runs/signoff-tile.log 2>&1; \
 	  tile_status=$$?; tail -n 40 build/signoff-runs/signoff-tile.log; \
-	  $(SIGNOFF) run signoff/engine.toml > build/signoff-runs/signoff-engine.log 2>&1; \
+	  $(SIGNOFF) run signoff/engine.toml $(SIGNOFF_FLAGS) > build/signoff-runs/signoff-engine.log 2>&1; \
 	  engine_status=$$?; tail -n 40 build/signoff-runs/signoff-engine.log; \
 	  test $$tile_status -eq 0 -a $$engine_status -eq 0
 

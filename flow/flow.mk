@@ -8,7 +8,19 @@ LAYOUT_LEVELS := tile engine
 
 flow_env = FLOW_HOME=$(FLOW_HOME) NETLIST=build/$(1)/synth.v SDC=$($(1)_SDC) RESULTS=build/$(1) TILE_VIEWS=build/tile
 
-.PHONY: check-slices check-bad pictures tile-views check-engine-clock
+# A stage is redone when the content of its inputs changes, not their dates. Beside
+# each database, TARGET.inputs holds the stage's command and a checksum of each
+# prerequisite; a stage whose inputs are unchanged only has its database touched.
+# The record is written after the stage has run, so a stage that fails runs again.
+if_changed = @mkdir -p $(@D); \
+  { echo '$(subst ','\'',$(1))'; md5sum $^ | sed 's/ .*//'; } > $@.inputs.new; \
+  if [ -f $@ ] && cmp -s $@.inputs.new $@.inputs; then \
+    echo "$@: inputs unchanged"; rm $@.inputs.new; touch $@; \
+  else \
+    rm -f $@.inputs; echo '$(subst ','\'',$(1))'; $(1) && mv $@.inputs.new $@.inputs; \
+  fi
+
+.PHONY: check-slices check-bad pictures tile-views engine-views check-engine-clock
 .PRECIOUS: build/%/1_floorplan.odb build/%/2_power.odb build/%/3_place_global.odb build/%/4_place_detail.odb \
   build/%/5_clock.odb build/%/7_route.odb build/%/final.odb
 
@@ -16,34 +28,34 @@ layout-%: build/%/4_place_detail.odb
 	@grep -h "worst slack\|tns\|Design area" build/$*/4_place_detail.rpt
 
 build/%/1_floorplan.odb: build/%/synth.v $$($$*_SDC) flow/%/floorplan.tcl flow/%/setup.tcl $(FLOW_COMMON)
-	$(call flow_env,$*) $(call layout,flow/$*/floorplan.tcl,build/$*/1_floorplan.log)
+	$(call if_changed,$(call flow_env,$*) $(call layout,flow/$*/floorplan.tcl,build/$*/1_floorplan.log))
 
 build/%/2_power.odb: build/%/1_floorplan.odb flow/%/power.tcl
-	$(call flow_env,$*) $(call layout,flow/$*/power.tcl,build/$*/2_power.log)
+	$(call if_changed,$(call flow_env,$*) $(call layout,flow/$*/power.tcl,build/$*/2_power.log))
 
 build/%/3_place_global.odb: build/%/2_power.odb flow/%/place.tcl
-	$(call flow_env,$*) $(call layout,flow/$*/place.tcl,build/$*/3_place_global.log)
+	$(call if_changed,$(call flow_env,$*) $(call layout,flow/$*/place.tcl,build/$*/3_place_global.log))
 
 build/%/4_place_detail.odb: build/%/3_place_global.odb flow/%/detail.tcl
-	$(call flow_env,$*) $(call layout,flow/$*/detail.tcl,build/$*/4_place_detail.log)
+	$(call if_changed,$(call flow_env,$*) $(call layout,flow/$*/detail.tcl,build/$*/4_place_detail.log))
 
 # The clock tree, routing and finishing stages stand for the tile alone so far.
 build/%/5_clock.odb: build/%/4_place_detail.odb flow/%/clock.tcl
-	$(call flow_env,$*) $(call layout,flow/$*/clock.tcl,build/$*/5_clock.log)
+	$(call if_changed,$(call flow_env,$*) $(call layout,flow/$*/clock.tcl,build/$*/5_clock.log))
 
 # Routing writes the global routes (6_global_route) and stops there unless they are free
 # of overflow and near timing closure.
 build/%/7_route.odb: build/%/5_clock.odb flow/%/route.tcl
-	$(call flow_env,$*) $(call layout,flow/$*/route.tcl,build/$*/6_route.log)
+	$(call if_changed,$(call flow_env,$*) $(call layout,flow/$*/route.tcl,build/$*/6_route.log))
 
 # The ECO stage takes the routed database only where violations are left on it, and a
 # level names it in LEVEL_ROUTED.
 tile_ROUTED ?= 7_route
 build/%/7_eco.odb: build/%/7_route.odb flow/%/eco.tcl
-	$(call flow_env,$*) $(call layout,flow/$*/eco.tcl,build/$*/7_eco.log)
+	$(call if_changed,$(call flow_env,$*) $(call layout,flow/$*/eco.tcl,build/$*/7_eco.log))
 
 build/%/final.odb: build/%/$$($$*_ROUTED).odb flow/%/finish.tcl
-	ROUTED_STAGE=$($*_ROUTED) $(call flow_env,$*) $(call layout,flow/$*/finish.tcl,build/$*/final.log)
+	$(call if_changed,ROUTED_STAGE=$($*_ROUTED) $(call flow_env,$*) $(call layout,flow/$*/finish.tcl,build/$*/final.log))
 
 # GDS
 # KLayout streams the final DEF with the platform's layer map and places the kit's cells
@@ -55,10 +67,10 @@ tile_GDS_LEFS := $(addprefix $(ASAP7_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7
 tile_GDS_CELLS := $(addprefix $(ASAP7_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 
 build/tile/final.gds: build/tile/final.odb flow/common/gds.py
-	$(KLAYOUT) -zz -r flow/common/gds.py -rd def_file=build/tile/final.def -rd gds_file=build/tile/final.tmp.gds \
-	  -rd tech_file=$(ASAP7_DIR)/KLayout/asap7.lyt -rd 'lef_files=$(tile_GDS_LEFS)' \
-	  -rd 'cell_gds=$(tile_GDS_CELLS)' > build/tile/gds.log 2>&1
-	mv build/tile/final.tmp.gds $@
+	$(call if_changed,$(KLAYOUT) -zz -r flow/common/gds.py -rd def_file=build/tile/final.def \
+	  -rd gds_file=build/tile/final.tmp.gds -rd tech_file=$(ASAP7_DIR)/KLayout/asap7.lyt \
+	  -rd 'lef_files=$(tile_GDS_LEFS)' -rd 'cell_gds=$(tile_GDS_CELLS)' > build/tile/gds.log 2>&1 \
+	  && mv build/tile/final.tmp.gds $@)
 
 # ENGINE BACK END
 # The engine streams the tile's routed GDS with its own cells. The kit's SRAMs have no
@@ -70,12 +82,12 @@ engine_GDS_LEFS := $(tile_GDS_LEFS) $(abspath build/tile/peacock_tile.lef) \
   $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeram7_256x32,$(ASAP7_DIR)/lef/$(macro).lef)
 engine_GDS_CELLS := $(tile_GDS_CELLS) build/tile/final.gds
 
-build/engine/final.gds: build/engine/final.odb flow/common/gds.py
-	$(KLAYOUT) -zz -r flow/common/gds.py -rd def_file=build/engine/final.def -rd gds_file=build/engine/final.tmp.gds \
-	  -rd tech_file=$(ASAP7_DIR)/KLayout/asap7.lyt -rd 'lef_files=$(engine_GDS_LEFS)' \
-	  -rd 'cell_gds=$(engine_GDS_CELLS)' -rd 'allow_empty=fakeram_256x128 fakeregfile_128x64 fakeram7_256x32' \
-	  > build/engine/gds.log 2>&1
-	mv build/engine/final.tmp.gds $@
+build/engine/final.gds: build/engine/final.odb flow/common/gds.py build/tile/final.gds build/tile/peacock_tile.lef
+	$(call if_changed,$(KLAYOUT) -zz -r flow/common/gds.py -rd def_file=build/engine/final.def \
+	  -rd gds_file=build/engine/final.tmp.gds -rd tech_file=$(ASAP7_DIR)/KLayout/asap7.lyt \
+	  -rd 'lef_files=$(engine_GDS_LEFS)' -rd 'cell_gds=$(engine_GDS_CELLS)' \
+	  -rd 'allow_empty=fakeram_256x128 fakeregfile_128x64 fakeram7_256x32' > build/engine/gds.log 2>&1 \
+	  && mv build/engine/final.tmp.gds $@)
 
 # A map of the placed units over the floorplan, one pixel for each half micron.
 build/engine/units.png: build/engine/4_place_detail.odb flow/engine/unit_map.py
@@ -98,12 +110,26 @@ TILE_VIEWS := build/tile/peacock_tile.lef build/tile/peacock_tile_ss.lib build/t
 build/engine/1_floorplan.odb: $(TILE_VIEWS)
 
 build/tile/peacock_tile.lef: build/tile/final.odb flow/tile/abstract.tcl
-	$(call flow_env,tile) $(call layout,flow/tile/abstract.tcl,build/tile/abstract.log)
+	$(call if_changed,$(call flow_env,tile) $(call layout,flow/tile/abstract.tcl,build/tile/abstract.log))
 
 build/tile/peacock_tile_%.lib: build/tile/final.odb flow/tile/timing_view.tcl
-	CORNER=$* CORNERS=$* $(call flow_env,tile) $(call layout,flow/tile/timing_view.tcl,build/tile/timing_view_$*.log)
+	$(call if_changed,CORNER=$* CORNERS=$* $(call flow_env,tile) $(call layout,flow/tile/timing_view.tcl,build/tile/timing_view_$*.log))
 
 tile-views: $(TILE_VIEWS)
+
+# ENGINE VIEWS
+# The hand-off views for chip integration: the engine's abstract LEF and a timing view
+# for each corner, each written in a session with that corner alone.
+ENGINE_VIEWS := build/engine/peacock_engine.lef build/engine/peacock_engine_ss.lib \
+  build/engine/peacock_engine_tt.lib build/engine/peacock_engine_ff.lib
+
+build/engine/peacock_engine.lef: build/engine/final.odb flow/engine/abstract.tcl
+	$(call if_changed,$(call flow_env,engine) $(call layout,flow/engine/abstract.tcl,build/engine/abstract.log))
+
+build/engine/peacock_engine_%.lib: build/engine/final.odb flow/engine/timing_view.tcl
+	$(call if_changed,CORNER=$* CORNERS=$* $(call flow_env,engine) $(call layout,flow/engine/timing_view.tcl,build/engine/timing_view_$*.log))
+
+engine-views: $(ENGINE_VIEWS)
 
 # CHECKS
 check-layout-%: build/%/4_place_detail.odb $(FLOW_CHECKS)

@@ -43,5 +43,9 @@ if empty:
 
 instances = sum(1 for _ in top.each_inst())
 print(f"gds: top {top.name}, {instances} instances of {len(list(top.each_child_cell()))} cells")
-design.write(gds_file)
+# No time stamps, so the same database streams to the same bytes.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+design.write(gds_file, save_options)
 print(f"gds: wrote {gds_file}")

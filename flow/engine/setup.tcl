@@ -11,7 +11,7 @@ source $flow_dir/common/scan.tcl
 source $flow_dir/engine/scan_order.tcl
 
 # The tile's timing view is per corner, so it is read into each corner on its own.
-foreach corner {ss ff} {
+foreach corner $corners {
   read_liberty -corner $corner $tile_views/peacock_tile_$corner.lib
 }
 
