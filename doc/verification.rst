@@ -64,6 +64,17 @@ one cycle, a staged word used in full before it is overwritten), the tile's
 RF port asserts that one address is never read and written in one cycle, and
 the tile's control asserts that no two schedule tokens claim one resource.
 
+Our model of the register-file macro (``models/fakeregfile_128x64.sv``)
+asserts the same rule at the macro's own pins, where the macro gives no
+defined result. The check arms once the read port has been idle for eight
+cycles, as it is in a reset, so a random start is not judged before the
+reset. It used to arm only once both ports had been idle, so a write enable
+that never fell kept it off; the engine mutant that holds one register
+file's write enable at 1 survived that way, and it now fails the
+``lengths``, ``refused`` and ``workload`` runs (a built copy of the mutant
+bench, mutant 22 of run signoff-engine-2's draw). All eleven runs pass
+without a mutant.
+
 Own checks
 ----------
 
