@@ -75,7 +75,7 @@ build/tile/final.gds: build/tile/final.odb flow/common/gds.py
 # ENGINE BACK END
 # The engine streams the tile's routed GDS with its own cells. The kit's SRAMs have no
 # layout, so their cells stay empty in the GDS.
-engine_ROUTED ?= 7_route
+engine_ROUTED ?= 7_eco
 build/engine/3_place_global.odb: flow/engine/scan_order.tcl
 
 engine_GDS_LEFS := $(tile_GDS_LEFS) $(abspath build/tile/peacock_tile.lef) \
