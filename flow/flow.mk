@@ -22,7 +22,7 @@ if_changed = @mkdir -p $(@D); \
 
 .PHONY: check-slices check-bad pictures tile-views engine-views check-engine-clock
 .PRECIOUS: build/%/1_floorplan.odb build/%/2_power.odb build/%/3_place_global.odb build/%/4_place_detail.odb \
-  build/%/5_clock.odb build/%/7_route.odb build/%/final.odb
+  build/%/5_clock.odb build/%/7_route.odb build/%/7_eco.odb build/%/final.odb
 
 layout-%: build/%/4_place_detail.odb
 	@grep -h "worst slack\|tns\|Design area" build/$*/4_place_detail.rpt
