@@ -325,6 +325,14 @@ Power
 - The engine's own cell areas use the same pattern. The engine adds M7
   straps that drop onto the tiles' M6 pins, then M8 and M9 straps, which
   carry power only. M5 straps cross the SRAMs' M4 supply bars.
+- M7 to M9 have about the sheet resistance of M6 (0.4 ohm a square in the
+  sign-off extraction), so the top straps must be dense rather than thick.
+  The first grid, one 1.6 um M8 strap a net every 25 um and one M9 strap a
+  pad, dropped 3.2% at the engine (run signoff-engine-4), worst at the
+  register files on the west and east edges, 30 um beyond the outermost
+  bump column of their rail. M8 now carries a 1.6 um strap pair every
+  6.4 um (25% of the layer for each net), and four 1.6 um M9 straps of each
+  net lie under each 16 um pad, 4 um apart.
 - The chip feeds each rail from bumps on a 50 um grid, the VDD and VSS grids
   offset by 25 um, so the M9 straps alternate VDD and VSS at a 25 um pitch
   and every bump lands on a strap of its rail. Each bump is a 16 um pad on
@@ -334,7 +342,11 @@ Power
   of the supply inside a tile and 2.0% at the engine.
 - Macro power for analysis is 4.0 mW for each 256x128, 2.0 mW for each
   128x64 and 1.2 mW for each 256x32, 66.4 mW for the 26 macros. These are
-  estimates.
+  estimates. The sign-off power check adds them to the power that the
+  macros' Liberty views give for the workload (run signoff-engine-4: 7.5 mW
+  for each 128x64, 6.9 mW for each 256x128, 4.0 mW for each 256x32, 183 mW
+  for the 26 macros), so its drop rests on more macro power than the
+  estimates alone.
 - SLVT is at most 28% of the cells at each level. Synthesis and repair use
   LVT first and SLVT only where timing needs it.
 
@@ -506,12 +518,34 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit e3ff6b3 (its last RTL change is commit
-36d8938). It meets line and branch coverage of 90% with the mutant bars,
-except for the tile's mutant shortfall that stands as a listed miss. Any
+36d8938). It meets line and branch coverage of 90% with the mutant bars at
+both levels (runs signoff-tile-6 and signoff-engine-4 in runs/). Any
 later RTL change needs a reason from a report, a review or a failing test,
 and is recorded with it in runs/. At the freeze the floorplan gives the
 outline in the table above: a tile die of 81.054 x 70.200 um (5,690 um2)
 and an engine die of 451.008 x 283.230 um (127,739 um2).
+
+Hand-off to chip integration
+----------------------------
+
+``make signoff`` builds what chip integration takes, all under
+``build/engine/``, from the routed database after the ECO stage
+(``flow/engine/eco.tcl``: one hold buffer on each round_data output,
+``runs/route-engine-3.rst``): the GDS (``final.gds``, with the tile's GDS inside and
+the SRAMs as empty cells to be merged from the kit's views), the abstract
+LEF (``peacock_engine.lef``), a timing view for each of SS, TT and FF
+(``peacock_engine_CORNER.lib``), the final netlist and SPEF, and the
+clock-arrival report (``engine_clock.rpt``, from ``make
+check-engine-clock``: insertion and skew of the engine's registers, the tile
+clock pins and the SRAM clock pins at SS and FF) for balancing the chip's
+tree. The constraints are ``constraints/engine_func.sdc`` and
+``constraints/engine_shift.sdc``. Each timing view is written in a session
+with its corner alone, from the functional constraints without their
+driving cells, so the fast view carries the fast clock-to-output and no
+driving cell is counted into the clock arc. The writer leaves out path
+exceptions with -through or -to (the reset and crossing bounds), so the
+view may be tighter than the block on those paths; it has not been compared
+with flat timing of the engine.
 
 Slice placement
 ---------------

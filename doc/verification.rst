@@ -132,7 +132,40 @@ no.    mutant                                              why no run sees it
 
 Mutant 10 is sometimes set aside by the sign-off command's own analysis and
 sometimes left as a survivor, depending on whether that analysis finishes
-in its time. The top-level testbench alone catches 25 of 30, under the bar.
+in its time. The top-level testbench alone catches 25 of 30, under the bar
+that binds at a release (signoff-tile-6: 83.3% and 85%).
+
+At the engine, run signoff-engine-4 (commit 63b676c) drew 30 mutants over
+all modules, tiles included, and 20 more in control logic. The testbench
+caught 26 of 30 (bar 85%) and 14 of 20 (bar 70%). Mutant 22 (a register
+file's write enable stuck at 1) was caught only once our macro model's
+collision check was armed on the read port (see Testbench runs). Line and
+branch coverage pass the 90% bars. These mutants survived:
+
+=====  ==================================================  ==================================================
+no.    mutant                                              why no run sees it
+=====  ==================================================  ==================================================
+0      the broadcast's challenge copy also enabled in      the copy is taken again in SETTLE before any tile
+       WAIT_CHALLENGE                                      reads it; only the gated clock runs more
+17     the broadcast's clock-enable tail stuck on in a     power only: the chain shifts the last weight
+       fold                                                again, and no tile reads it outside a pass
+25     reset value of one response-FIFO word changed       every word is written before the read pointer
+                                                           reaches it
+27     reset of a tile ring node's output data lost        the node forwards its neighbour's reset word in
+                                                           the first reset cycle, so it is zero by the end
+                                                           of any reset of two cycles or more
+92     RF_B's upper write-mask bit held in a write         not analysed; a listed weakness of the tests
+96     the staging base-A clock-gate enable stuck at 1     power only
+98     a tile ring node's word index counting by 2         not analysed; a listed weakness of the tests
+99     the round sequencer's select count bit 3 stuck      not analysed; a listed weakness of the tests
+102    a tile multiplier's clock gate held open by its     power only: the gate passes every edge
+       reset term
+109    one token-finish term of a tile's capture stuck     not analysed; a listed weakness of the tests
+=====  ==================================================  ==================================================
+
+The rows marked "not analysed" were not traced further in this pass; each
+is a control mutant that a longer or more varied run might show, and they
+stay listed until a test catches them or a proof shows them equivalent.
 
 Not run
 -------

@@ -197,3 +197,130 @@ sign-off figures from the sign-off command.
      - 0
      - 3,249
      - route-tile-1.rst
+   * - clean-1
+     - 39e45c5
+     - tile, engine
+     - make signoff from a clean clone: GDS, views, own checks; both DEFs
+       byte-identical to route-tile-1 and route-engine-2
+     - +73.5, +22.3
+     - 0, 0
+     - +9.6, +4.8
+     - 0
+     - 0, 0
+     - 3,249, 69,705
+     - signoff-clean-1.rst
+   * - signoff-tile-6
+     - 39e45c5
+     - tile
+     - sign-off, SIGNOFF PASS (26 checks), in clean-1
+     - +73.5
+     - 0
+     - +9.6
+     - \-
+     - 0
+     - 3,249
+     - signoff-clean-1.rst
+   * - eng-phys-1
+     - 39e45c5
+     - engine
+     - sign-off physical and timing checks only: all finished ones pass,
+       stopped before ir, macros, routing, levels
+     - +22.3
+     - 0
+     - +4.8
+     - \-
+     - 0
+     - 69,705
+     - signoff-clean-1.rst
+   * - signoff-engine-3
+     - 39e45c5
+     - engine
+     - sign-off in clean-1, stopped; mutants 26 of 30 failed only on the
+       stale pending row
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - signoff-clean-1.rst
+   * - ci-2
+     - 63b676c
+     - tile, engine
+     - .ci/run in a fresh clone with an empty HOME: 9 of 9 steps passed
+       in 17 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - signoff-engine-4
+     - 63b676c
+     - engine
+     - sign-off in clean-1, FAIL on ir only (3.24% VDD, 3.30% VSS, limit
+       2%); 28 checks passed, mutants 26 of 30 and 14 of 20
+     - +30.3
+     - 0
+     - +5.8
+     - \-
+     - 0
+     - 7,247 own cells
+     - route-engine-3.rst
+   * - release-tile-1
+     - 63b676c
+     - tile
+     - sign-off with --release, SIGNOFF PASS (27 checks); mutants 26 of 30
+       by the top-level testbench alone
+     - +73.5
+     - 0
+     - +9.6
+     - \-
+     - 0
+     - 3,249
+     - signoff-clean-1.rst
+   * - route-engine-3
+     - 783f6e4
+     - engine
+     - GDS; M8 pair every 6.4 um, four M9 straps a pad
+     - +5.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 69,747 with macros and tiles
+     - route-engine-3.rst
+   * - flat-3
+     - 783f6e4
+     - engine with tiles
+     - flat timing, FAIL at FF: hold -0.82 ps on five round_data outputs
+     - +7.7
+     - 0
+     - +18.8 (SS), -0.8 (FF)
+     - \-
+     - \-
+     - \-
+     - route-engine-3.rst
+   * - eco-engine-1
+     - a95b552
+     - engine
+     - ECO stage on route-engine-3: 96 hold buffers, GDS and views
+     - +5.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 69,754 with macros and tiles
+     - route-engine-3.rst
+   * - clean-2
+     - 8f84a83
+     - tile, engine
+     - own checks on eco-engine-1: all pass, flat hold at FF +7.2 ps
+     - +7.7 (flat)
+     - 0
+     - +18.8 (SS), +7.2 (FF)
+     - \-
+     - \-
+     - \-
+     - route-engine-3.rst
