@@ -70,3 +70,27 @@ BUFx2 between that inverter and each of the 96 round_data pins, lets only
 the new cells move, and routes incrementally: 0 violations, the engine's
 own setup and hold unchanged (+5.9 / +7.2 ps), and flat hold at FF +7.2 ps
 in both modes. The ECO's database is byte-identical on a second run.
+
+Sign-off (signoff-engine-5, commit 8f84a83, build clean-2)
+----------------------------------------------------------
+
+::
+
+  PASS  mutants      2 of 2 items passed, 950 s
+  PASS  drc          3 of 3 items passed, 2881 s
+  PASS  slack        36 of 36 items passed, 3038 s
+  PASS  power        4 of 4 items passed, 3227 s
+  PASS  ir           2 of 2 items passed, 5001 s
+        note: static, with ideal supplies: VDD at the 1908 points of
+        power.sources; VSS at the 1620 points of power.sources
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt,
+    faults, record
+
+Static drop 1.66% on VDD (11.6 mV) and 1.53% on VSS, against 2.0%; setup
++48.5 ps at SS and hold +6.3 ps at FF in both modes; 273 mW, of which
+240 mW in the macros; lines 99.3%, branches 98.1%; mutants 26 of 30 and
+14 of 20; DRC and router violations 0. The scratch estimate's ratio had
+put the drop near 1.65%. The tile's run on the same build, signoff-tile-7,
+passed too (26 checks), and our own checks all passed there (make -k
+own-checks, flat hold at FF +7.2 ps).

@@ -324,3 +324,38 @@ sign-off figures from the sign-off command.
      - \-
      - \-
      - route-engine-3.rst
+   * - ci-3
+     - e1bc4a1
+     - tile, engine
+     - .ci/run in a fresh clone with an empty HOME: 9 of 9 steps passed
+       in 18 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - signoff-tile-7
+     - 8f84a83
+     - tile
+     - sign-off in clean-2, SIGNOFF PASS (26 checks)
+     - +73.5
+     - 0
+     - +9.6
+     - \-
+     - 0
+     - 3,249
+     - route-engine-3.rst
+   * - signoff-engine-5
+     - 8f84a83
+     - engine
+     - sign-off in clean-2 on eco-engine-1, SIGNOFF PASS (29 checks); IR
+       1.66% VDD, 1.53% VSS; 273 mW
+     - +48.5
+     - 0
+     - +6.3
+     - \-
+     - 0
+     - 7,296 own cells
+     - route-engine-3.rst

@@ -1,4 +1,20 @@
 name,figure,value
+engine,bench_fold_cycles,32768
+engine,bench_job_cycles,66518
+engine,bench_round_cycles,415
+engine,cell_area_um2,7296.49
+engine,core_area_um2,126158
+engine,die_area_um2,127739
+engine,excepted_endpoints,508
+engine,exceptions,42
+engine,hold_slack_ns,0.006306
+engine,max_delays_ns,1
+engine,period_ns,1
+engine,power_mw,273.344
+engine,setup_slack_ns,0.048452
+engine,synth_cells,22714
+engine,timed_endpoints,32654
+engine,wire_length_um,1.01182e+06
 tile,bench_fold_cycles,32768
 tile,bench_job_cycles,66518
 tile,bench_round_cycles,415
