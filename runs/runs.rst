@@ -359,3 +359,15 @@ sign-off figures from the sign-off command.
      - 0
      - 7,296 own cells
      - route-engine-3.rst
+   * - ci-4
+     - 3442ca5
+     - tile, engine
+     - .ci/run in a fresh clone with an empty HOME: 9 of 9 steps passed
+       in 19 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
