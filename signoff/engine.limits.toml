@@ -92,3 +92,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_fold_cycles"   # FIGURE fold_cycles: first to last accepted beat of one block, plus one
 max = 32800
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: 451.008 x 283.230 um from 52% starting utilization
+max = 127739

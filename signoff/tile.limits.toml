@@ -20,3 +20,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: 81.054 x 70.200 um from 58% starting utilization
+max = 5690
