@@ -334,10 +334,6 @@ Register map
      - TILE_PRODUCTS[t]
      - read
      - multiplier products issued since reset, modulo 2^32
-   * - 0x300 + 16t + 2
-     - TILE_FLAGS[t]
-     - read, write 1 to clear
-     - bit 0 a command arrived while a pass was running
 
 Any other address, a write to a read-only register, and a register access
 that the rules below refuse gives the error response and changes nothing.
@@ -536,8 +532,9 @@ Passes
   and b_t into RF_B likewise. cmd_done follows the eighth write.
 - ABORT: the tile ends any pass within two cycles, writes nothing more and
   raises neither cmd_done nor sum_valid for it.
-- A command that arrives while a pass runs is ignored and sets
-  TILE_FLAGS bit 0 (ABORT aside).
+- The engine sends a command only while the tile is idle (ABORT aside),
+  and FOLD, EVAL and BIND_EVAL always with a count of at least one. The
+  tile has no logic for a command during a pass or a count of zero.
 - The final accumulator update of a pass reaches sum_g0 to sum_g2 within
   three cycles. The engine's tree and output register add at most five more,
   so the last accumulator update reaches round_data within eight cycles.

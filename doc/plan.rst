@@ -61,7 +61,7 @@ Units
                          operand select
    tile control          the passes of the interface specification, with a
                          static product schedule for each ``MULTIPLIERS`` value
-   ring node             TILE_STATUS, TILE_PRODUCTS and TILE_FLAGS
+   ring node             TILE_STATUS and TILE_PRODUCTS
    register-file ports   addresses and write masks for RF_A and RF_B
    clock gates           one gate for each datapath group
    ====================  ========================================================
@@ -517,13 +517,23 @@ tiles at their own synthesis.
 RTL freeze
 ----------
 
-The RTL is frozen at commit e3ff6b3 (its last RTL change is commit
-36d8938). It meets line and branch coverage of 90% with the mutant bars at
+The RTL was frozen at commit e3ff6b3 (its last RTL change then was commit
+36d8938). It met line and branch coverage of 90% with the mutant bars at
 both levels (runs signoff-tile-6 and signoff-engine-4 in runs/). Any
 later RTL change needs a reason from a report, a review or a failing test,
-and is recorded with it in runs/. At the freeze the floorplan gives the
+and is recorded with it in runs/. At the freeze the floorplan gave the
 outline in the table above: a tile die of 81.054 x 70.200 um (5,690 um2)
-and an engine die of 451.008 x 283.230 um (127,739 um2).
+and an engine die of 451.008 x 283.230 um (127,739 um2). The outline has
+been fixed since, and the floorplan scripts take it as given.
+
+One RTL change followed the freeze (``runs/rtl-change-1.rst``). The tile
+had logic that the engine never exercises: the TILE_FLAGS register, set by
+a command that arrives during a pass, and the early end of a pass with a
+count of zero. The round sequencer sends a command only once every tile
+has raised cmd_done, and every count it sends is a power of two, so
+neither case can be reached from the engine's ports. Both were removed,
+and two assertions in the tile's control now check the engine's side of
+that rule in every run.
 
 Hand-off to chip integration
 ----------------------------

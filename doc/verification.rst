@@ -99,9 +99,8 @@ Tile bench
 register-file models and field arithmetic, and counts for the tile's
 coverage and mutants as an extra bench. It was written with the tile RTL,
 not from the specification alone, so it stands beside the top-level
-testbench and does not replace it. It covers what the engine never sends:
-commands while a pass runs (TILE_FLAGS), passes of count zero, aborts at
-random points of every pass, and each pass at every length.
+testbench and does not replace it. It covers aborts at random points of
+every pass and each pass at every length. It does not count at a release.
 
 Mutants and coverage
 --------------------

@@ -628,9 +628,9 @@ module peacock_tb;
       expect_access(KIND_WRITE, ADDR_CTRL, CTRL_START | 32'd5, STATUS_ERROR, "start while ERROR.STREAM is set");
       expect_read(ADDR_ERROR, {29'h0, ERROR_STREAM | ERROR_REFUSED}, 32'hFFFF_FFFF, "ERROR after a refused start");
       expect_read(ADDR_EQ_ROW + 10'd7, reduce(data.eq_row[7]), 32'hFFFF_FFFF, "EQ_ROW after an abort");
-      // an abort is no command while a pass runs, so no tile flags it
+      // every tile has ended its pass
       for (int t = 0; t < 8; t++) begin
-        expect_read(ADDR_TILE + 10'(16 * t + 2), 32'h0, 32'hFFFF_FFFF, "TILE_FLAGS after an abort");
+        expect_read(ADDR_TILE + 10'(16 * t), 32'h0, 32'h0000_0001, "TILE_STATUS after an abort");
       end
       u_stream.end_drain_check();
       expect_access(KIND_WRITE, ADDR_ERROR, 32'h7, STATUS_DONE, "ERROR clear");
@@ -804,8 +804,8 @@ module peacock_tb;
     for (int t = 0; t < 8; t++) begin
       expect_read(ADDR_TILE + 10'(16 * t), 32'h0, 32'hFFFF_FFF1, "TILE_STATUS after reset");
       expect_read(ADDR_TILE + 10'(16 * t + 1), 32'h0, 32'hFFFF_FFFF, "TILE_PRODUCTS after reset");
-      expect_read(ADDR_TILE + 10'(16 * t + 2), 32'h0, 32'hFFFF_FFFF, "TILE_FLAGS after reset");
-      expect_access(KIND_WRITE, ADDR_TILE + 10'(16 * t + 2), 32'h1, STATUS_DONE, "TILE_FLAGS clear");
+      expect_access(KIND_READ, ADDR_TILE + 10'(16 * t + 2), 32'h0, STATUS_ERROR, "unmapped tile register read");
+      expect_access(KIND_WRITE, ADDR_TILE + 10'(16 * t + 2), 32'h1, STATUS_ERROR, "unmapped tile register write");
       for (int r = 3; r < 16; r += 4) begin
         ring_send(KIND_READ, ADDR_TILE + 10'(16 * t + r), 32'h0);
       end

@@ -341,7 +341,7 @@ package peacock_tb_pkg;
           o.data = {29'h0, errors};
           o.mask = {29'h1FFF_FFFF, errors_known};
         end
-      end else if (request.address >= ADDR_TILE && request.address < 10'h380 && request.address[3:0] < 3) begin
+      end else if (request.address >= ADDR_TILE && request.address < 10'h380 && request.address[3:0] < 2) begin
         tile = int'(request.address[6:4]);
         offset = int'(request.address[3:0]);
         if (offset == 0) begin
@@ -355,19 +355,13 @@ package peacock_tb_pkg;
               o.mask = 32'hFFFF_FFF0;
             end
           end
-        end else if (offset == 1) begin
+        end else begin
           if (write) begin
             o.status = STATUS_ERROR;
             o.error_refused_unknown = 1;
           end else begin
             o.data = products[tile];
             o.mask = (products_known && !active) ? 32'hFFFF_FFFF : 32'h0;
-          end
-        end else begin
-          if (write) begin
-            o.status = STATUS_DONE;
-          end else begin
-            o.data = 32'h0;
           end
         end
       end else begin

@@ -36,19 +36,6 @@ module peacock_tile_tb;
     end
   end
 
-  // STRAY COMMAND
-  // A command sent by a process of its own while a pass runs
-  int stray_delay = 0;
-  always @(negedge clk) begin
-    if (stray_delay > 0) begin
-      stray_delay--;
-      if (stray_delay == 1) begin
-        cmd_valid = 1; cmd_pass = PASS_BIND_EVAL; cmd_count = 8;
-      end
-      if (stray_delay == 0) cmd_valid = 0;
-    end
-  end
-
   // MONITOR
   int cycle = 0;
   int cmd_cycle, sum_cycle, done_cycle, last_acc_cycle;
@@ -309,7 +296,7 @@ module peacock_tile_tb;
     ring_frame({4'd0, 2'd1, 10'h201}, 16'h0, 16'h0, r0, r1, r2);
     if (r0 != {4'd0, 2'd1, 10'h201}) begin $display("ERROR engine request changed"); errors++; end
     // errors for other registers and writes to read-only ones
-    for (int r = 3; r < 16; r++) begin
+    for (int r = 2; r < 16; r++) begin
       ring_access(2'd1, 10'h300 + 10'(16 * node_id) + 10'(r), 0, status, value);
       if (status != 3) begin $display("ERROR register %0d status %0d", r, status); errors++; end
     end
@@ -317,24 +304,14 @@ module peacock_tile_tb;
     if (status != 3) begin $display("ERROR write STATUS status %0d", status); errors++; end
     ring_access(2'd2, 10'h300 + 10'(16 * node_id) + 1, 32'hffffffff, status, value);
     if (status != 3) begin $display("ERROR write PRODUCTS status %0d", status); errors++; end
+    ring_access(2'd2, 10'h300 + 10'(16 * node_id) + 2, 32'h1, status, value);
+    if (status != 3) begin $display("ERROR write register 2 status %0d", status); errors++; end
   endtask
 
   task automatic check_products(string what);
     logic [31:0] value;
     ring_read(4'd1, value);
     if (value != 32'(products_expected)) begin $display("ERROR %s products %0d expected %0d", what, value, products_expected); errors++; end
-  endtask
-
-  task automatic check_flag(logic expected);
-    logic [31:0] value;
-    ring_read(4'd2, value);
-    if (value != {31'd0, expected}) begin $display("ERROR flags %h expected %0d", value, expected); errors++; end
-  endtask
-
-  task automatic clear_flag();
-    logic [3:0] status; logic [31:0] value;
-    ring_access(2'd2, 10'h300 + 10'(16 * node_id) + 2, 32'h1, status, value);
-    if (status != 1) begin $display("ERROR flag write status %0d", status); errors++; end
   endtask
 
   // full job of length n in this tile and the final rounds on gathered data
@@ -395,7 +372,6 @@ module peacock_tile_tb;
     ring_read(4'd0, value);
     if (value != 0) begin $display("ERROR status after reset %h", value); errors++; end
     check_products("reset");
-    check_flag(0);
     ring_tests();
 
     // full size job, n = 11
@@ -405,25 +381,6 @@ module peacock_tile_tb;
     // status shows the last pass
     ring_read(4'd0, value);
     if (value != {28'd0, PASS_BIND_LAST, 1'b0}) begin $display("ERROR status %h", value); errors++; end
-
-    // command while a pass runs
-    random_rf(128);
-    bc_data = 0;
-    stray_delay = 22;
-    do_eval(128, lat);
-    ring_read(4'd0, value);
-    check_flag(1);
-    clear_flag();
-    check_flag(0);
-
-    // count zero ends at once without sums
-    for (int pass = 0; pass < 3; pass++) begin
-      int s0;
-      s0 = sum_count;
-      send_cmd(3'(pass), 0);
-      wait_done(10, lat);
-      if (sum_count != s0 || done_cycle - cmd_cycle > 3) begin $display("ERROR count zero pass %0d", pass); errors++; end
-    end
 
     // abort in each pass at random points
     for (int trial = 0; trial < ($test$plusargs("quick") ? 3 : 12); trial++) begin
@@ -450,7 +407,6 @@ module peacock_tile_tb;
       do_eval(128, lat);
       do_bind_eval(64, lat);
     end
-    check_flag(0);
 
     // shorter jobs, random lengths, no gaps and long gaps
     for (int n = 4; n <= ($test$plusargs("quick") ? 5 : 10); n++) begin

@@ -80,7 +80,6 @@ module peacock_tile
   logic [1:0]                               write_source;
   logic                                     busy;
   logic [2:0]                               pass_code;
-  logic                                     command_ignored;
   logic [2:0]                               issue_count;
 
   peacock_tile_control #(
@@ -115,7 +114,6 @@ module peacock_tile
     .write_source    (write_source),
     .busy            (busy),
     .pass_code       (pass_code),
-    .command_ignored (command_ignored),
     .issue_count     (issue_count)
   );
 
@@ -355,7 +353,6 @@ module peacock_tile
     .node_out_frame  (node_out_frame),
     .busy            (busy),
     .pass_code       (pass_code),
-    .command_ignored (command_ignored),
     .issue_count     (issue_count)
   );
 

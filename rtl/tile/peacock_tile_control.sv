@@ -44,7 +44,6 @@ module peacock_tile_control
   // Ring node
   output logic                                        busy,
   output logic [2:0]                                  pass_code,
-  output logic                                        command_ignored,
   output logic [2:0]                                  issue_count
 );
 
@@ -82,7 +81,6 @@ module peacock_tile_control
   logic       abort;
   logic       start;
   logic       start_tokens;
-  logic       start_empty;
   logic       pass_end;
   logic [2:0] pass_q;
   logic [7:0] count_q;
@@ -90,30 +88,8 @@ module peacock_tile_control
   logic       done_pending;
 
   assign abort = cmd_valid_q && cmd_pass_q == PASS_ABORT;
-  assign start = cmd_valid_q && !busy && cmd_pass_q <= PASS_GATHER;
-  assign command_ignored = cmd_valid_q && busy && !abort;
-
-  // A count of zero ends the pass at once with cmd_done and no sums, so the
-  // tile never waits for tokens that are not launched.
-  always_comb begin
-    start_tokens = 1'b0;
-    start_empty = 1'b0;
-    case (cmd_pass_q)
-      PASS_EVAL, PASS_BIND_EVAL: begin
-        start_tokens = start && cmd_count_q != 8'd0;
-        start_empty = start && cmd_count_q == 8'd0;
-      end
-      PASS_BIND_LAST: begin
-        start_tokens = start;
-      end
-      PASS_FOLD: begin
-        start_empty = start && cmd_count_q == 8'd0;
-      end
-      default: begin
-        start_tokens = 1'b0;
-      end
-    endcase
-  end
+  assign start = cmd_valid_q && cmd_pass_q <= PASS_GATHER;
+  assign start_tokens = start && (cmd_pass_q == PASS_EVAL || cmd_pass_q == PASS_BIND_EVAL || cmd_pass_q == PASS_BIND_LAST);
 
   assign pass_end = publish_q || done_pending;
 
@@ -126,7 +102,7 @@ module peacock_tile_control
     end else if (abort) begin
       busy <= 1'b0;
     end else if (start) begin
-      busy <= !start_empty;
+      busy <= 1'b1;
       pass_q <= cmd_pass_q;
       count_q <= cmd_count_q;
     end else if (pass_end) begin
@@ -292,6 +268,16 @@ module peacock_tile_control
 
   // Two tokens never claim one multiplier, accumulator, slot or port
   assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !schedule_conflict);
+
+  // The engine sends a command only between passes, ABORT aside, and never a
+  // count of zero, so the tile has no logic for either case.
+  command_between_passes : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
+    !(start && busy))
+    else $error("command while a pass runs");
+
+  count_not_zero : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
+    !(start && cmd_pass_q <= PASS_BIND_EVAL && cmd_count_q == 8'd0))
+    else $error("pass with a count of zero");
 `endif
 
   // ACTION REGISTERS
@@ -480,7 +466,7 @@ module peacock_tile_control
       sum_valid <= 1'b0;
     end else begin
       done_pending <= last_write && !abort;
-      cmd_done <= !abort && (publish_q || done_pending || start_empty);
+      cmd_done <= !abort && (publish_q || done_pending);
       sum_valid <= !abort && publish_q;
     end
   end

@@ -1,4 +1,4 @@
-// Internal ring node with the tile status, product counter and flag registers.
+// Internal ring node with the tile status and product counter registers.
 
 module peacock_tile_node
   import peacock_tile_pkg::*;
@@ -16,31 +16,17 @@ module peacock_tile_node
   // Tile state
   input  logic        busy,
   input  logic [2:0]  pass_code,
-  input  logic        command_ignored,
   input  logic [2:0]  issue_count
 );
 
   // TILE REGISTERS
   logic [31:0] products;
-  logic        command_flag;
-  logic        flag_clear;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       products <= '0;
     end else begin
       products <= products + {29'd0, issue_count};
-    end
-  end
-
-  // A new event wins over a clear in the same cycle
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      command_flag <= 1'b0;
-    end else if (command_ignored) begin
-      command_flag <= 1'b1;
-    end else if (flag_clear) begin
-      command_flag <= 1'b0;
     end
   end
 
@@ -71,10 +57,6 @@ module peacock_tile_node
         status = kind == RING_READ ? RING_STATUS_DATA : RING_STATUS_ERROR;
         read_value = products;
       end
-      REGISTER_FLAGS: begin
-        status = kind == RING_READ ? RING_STATUS_DATA : RING_STATUS_WRITTEN;
-        read_value = {31'd0, command_flag};
-      end
       default: begin
         status = RING_STATUS_ERROR;
       end
@@ -84,27 +66,21 @@ module peacock_tile_node
   // FRAME STATE
   logic [1:0]  word_index;  // word of the frame that arrives next; 3 between frames
   logic        responding;
-  logic        flag_write;
   logic [31:0] response_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_index <= 2'd3;
       responding <= 1'b0;
-      flag_write <= 1'b0;
       response_data <= '0;
     end else if (node_in_frame) begin
       word_index <= 2'd1;
       responding <= taken;
-      flag_write <= taken && kind == RING_WRITE && register_index == REGISTER_FLAGS;
       response_data <= (taken && status == RING_STATUS_DATA) ? read_value : 32'd0;
     end else if (word_index != 2'd3) begin
       word_index <= word_index + 2'd1;
     end
   end
-
-  // The W1C data of a flag write is bit 0 of word 2
-  assign flag_clear = flag_write && !node_in_frame && word_index == 2'd2 && node_in_data[0];
 
   // OUTPUT REGISTERS
   logic [15:0] forward_data;

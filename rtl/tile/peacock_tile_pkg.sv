@@ -26,7 +26,6 @@ package peacock_tile_pkg;
   localparam logic [2:0] TILE_WINDOW = 3'b110;  // address bits 9:7 of 0x300 to 0x37F
   localparam logic [3:0] REGISTER_STATUS = 4'd0;
   localparam logic [3:0] REGISTER_PRODUCTS = 4'd1;
-  localparam logic [3:0] REGISTER_FLAGS = 4'd2;
 
   // PRODUCT KINDS
   // Each kind names the two operands of one multiplier issue. The bind kinds
