@@ -416,10 +416,17 @@ cells average 0.085 um2, about one NAND2x1.
                                                                                                        (127,739 um2, 1.59:1)
    ======================================================  ==========================================  ==========================================
 
-The floorplan script computes the outline from the synthesized netlist with
-its flops counted as scan flops, so the outline follows the netlist. The
-width is the four tiles, two channels and the feeder column, and the spine
-is what remains of the height.
+The outline was computed this way from the synthesized netlist, with its
+flops counted as scan flops. The width is the four tiles, two channels and
+the feeder column, and the spine is what remains of the height. Since the
+RTL freeze the outline is fixed, and the floorplan scripts take the dies in
+the table as given. On the netlist after RTL change 1 (run route-engine-4)
+the tile starts at 58.0% (3,111 um2 of cells) and the engine at 52.0%.
+
+Our floorplan check reads the starting figure from the floorplan's DEF,
+taps apart. It passes while that figure lies within one point of the target
+(57% to 59% for the tile, 51% to 53% for the engine) and the placed
+utilization stays within 70% for the tile and 65% for the engine.
 
 Tile port budgets
 -----------------

@@ -132,8 +132,9 @@ build/engine/peacock_engine_%.lib: build/engine/final.odb flow/engine/timing_vie
 engine-views: $(ENGINE_VIEWS)
 
 # CHECKS
-check-layout-%: build/%/4_place_detail.odb $(FLOW_CHECKS)
-	LEVEL=$* DESIGN_DB=$< $(call flow_env,$*) $(call layout,flow/checks/layout.tcl,build/$*/check_layout.log)
+check-layout-%: build/%/4_place_detail.odb build/%/1_floorplan.odb $(FLOW_CHECKS)
+	LEVEL=$* DESIGN_DB=$< FLOORPLAN_DEF=build/$*/1_floorplan.def $(call flow_env,$*) \
+	  $(call layout,flow/checks/layout.tcl,build/$*/check_layout.log)
 
 # Insertion delay and skew at SS and FF, clock-pin slew at TT.
 check-clock-%: build/%/final.odb $(FLOW_CHECKS)
@@ -152,7 +153,7 @@ expected_slice_shift := FAIL slices:.*from its site
 expected_slice_order := FAIL slices:.*at or below
 expected_pin_side := FAIL pin_sides
 expected_pin_layer := FAIL routing_layers
-expected_utilization := FAIL utilization
+expected_utilization := FAIL utilization:.*point off the target
 expected_scan_length := FAIL scan_chains:.*over 400
 expected_scan_enable := FAIL scan_enable
 expected_keep_out := FAIL keep_outs
@@ -163,13 +164,19 @@ damage_chains := 80 96
 
 check-bad: $(TILE_DAMAGE:%=build/tile/damage/%.caught) $(ENGINE_DAMAGE:%=build/engine/damage/%.caught)
 
-build/%.caught: build/$$(firstword $$(subst /, ,$$*))/4_place_detail.odb $(FLOW_CHECKS)
+# The utilization damage is made to a copy of the floorplan, whose DEF the check then
+# reads beside the undamaged placed database.
+build/%.caught: build/$$(firstword $$(subst /, ,$$*))/4_place_detail.odb \
+    build/$$(firstword $$(subst /, ,$$*))/1_floorplan.odb $(FLOW_CHECKS)
 	@mkdir -p $(@D)
 	$(eval level := $(firstword $(subst /, ,$*)))
 	$(eval damage := $(notdir $*))
+	$(eval floorplan_damage := $(filter utilization,$(damage)))
 	DAMAGE=$(damage) DAMAGE_CHAINS='$(damage_chains)' SLICE_MAP=build/$(level)/slices.tsv \
-	  DESIGN_DB=$< DAMAGED_DB=build/$*.odb $(call layout,flow/checks/damage.tcl,build/$*.damage.log)
-	-LEVEL=$(level) SLICE_MAP=build/$(level)/slices.tsv DESIGN_DB=build/$*.odb $(call flow_env,$(level)) \
+	  DESIGN_DB=$(if $(floorplan_damage),build/$(level)/1_floorplan.odb,$<) DAMAGED_DB=build/$*.odb \
+	  $(call layout,flow/checks/damage.tcl,build/$*.damage.log)
+	-LEVEL=$(level) SLICE_MAP=build/$(level)/slices.tsv DESIGN_DB=$(if $(floorplan_damage),$<,build/$*.odb) \
+	  FLOORPLAN_DEF=$(if $(floorplan_damage),build/$*.def,build/$(level)/1_floorplan.def) $(call flow_env,$(level)) \
 	  $(call layout,flow/checks/$(if $(filter slice_%,$(damage)),slices,layout).tcl,build/$*.check.log)
 	grep -q '$(expected_$(damage))' build/$*.check.log
 	touch $@

@@ -65,14 +65,16 @@ switch $damage {
     odb::dbBox_create $bpin [[ord::get_db_tech] findLayer M9] {*}$rect
   }
   utilization {
+    # A floorplan copy with 3% of the core added in decap cells, read by the check as its DEF
     set master [[ord::get_db] findMaster DECAPx10_ASAP7_75t_L]
     set core [$block getCoreArea]
-    set extra [expr {int(0.2 * [$core getDX] * [$core getDY] / ([$master getWidth] * [$master getHeight]))}]
+    set extra [expr {int(0.03 * [$core getDX] * [$core getDY] / ([$master getWidth] * [$master getHeight]))}]
     for {set i 0} {$i < $extra} {incr i} {
       set inst [odb::dbInst_create $block $master damage_fill_$i]
       $inst setLocation [$core xMin] [$core yMin]
       $inst setPlacementStatus PLACED
     }
+    write_def [file rootname $::env(DAMAGED_DB)].def
   }
   scan_length {
     # Join chains 0 to 2 into one: each chain's tail drives the next chain's head.

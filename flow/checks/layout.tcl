@@ -29,6 +29,50 @@ proc area_um2 {box} {
 }
 
 # UTILIZATION
+# The starting figure comes from the floorplan's DEF, because the placed database holds the
+# repairs already: its cells (taps apart) and its macro and tile outlines over the core. It
+# must lie within one point of the target, and the placed figure within the limit.
+set utilization_band 0.01
+set problems {}
+set start_cells 0.0
+set start_macros 0.0
+set start_count 0
+if {![info exists ::env(FLOORPLAN_DEF)] || ![file readable $::env(FLOORPLAN_DEF)]} {
+  lappend problems "no floorplan DEF to read"
+} else {
+  set def [open $::env(FLOORPLAN_DEF)]
+  set inside 0
+  while {[gets $def line] >= 0} {
+    if {[regexp {^COMPONENTS } $line]} {
+      set inside 1
+    } elseif {[regexp {^END COMPONENTS} $line]} {
+      break
+    } elseif {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> name]} {
+      set master [[ord::get_db] findMaster $name]
+      if {$master eq "NULL"} {
+        lappend problems "floorplan cell master $name is unknown"
+        continue
+      }
+      set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      if {[string match BLOCK* [$master getType]]} {
+        set start_macros [expr {$start_macros + $area}]
+      } elseif {[$master getType] ne "CORE_WELLTAP"} {
+        set start_cells [expr {$start_cells + $area}]
+      }
+      incr start_count
+    }
+  }
+  close $def
+  if {$start_count == 0} {
+    lappend problems "no components in $::env(FLOORPLAN_DEF)"
+  }
+}
+set start_utilization [expr {($start_cells + $start_macros) / [area_um2 $core]}]
+if {$start_count > 0 && abs($start_utilization - $utilization_target) > $utilization_band + 1e-9} {
+  lappend problems [format "starting %.1f%% is more than %.0f point off the target %.0f%%" \
+    [expr {100 * $start_utilization}] [expr {100 * $utilization_band}] [expr {100 * $utilization_target}]]
+}
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -40,12 +84,12 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / [area_um2 $core]}]
-set problems {}
-if {$utilization < $utilization_target - 0.05 || $utilization > $utilization_limit} {
-  lappend problems [format "%.3f outside %.2f to %.2f" $utilization [expr {$utilization_target - 0.05}] $utilization_limit]
+if {$utilization > $utilization_limit} {
+  lappend problems [format "placed %.1f%% over the limit %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
 }
-verdict utilization $problems [format "(%.1f%%: cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-  [expr {100 * $utilization}] $cell_area $macro_area [area_um2 $core]]
+verdict utilization $problems [format "(starting %.1f%% against %.0f%%: cells %.0f um2, macros %.0f um2, core %.0f um2; placed %.1f%%)" \
+  [expr {100 * $start_utilization}] [expr {100 * $utilization_target}] $start_cells $start_macros [area_um2 $core] \
+  [expr {100 * $utilization}]]
 
 # KEEP-OUTS
 set halo [expr {round($macro_halo * $dbu)}]

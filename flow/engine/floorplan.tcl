@@ -30,10 +30,21 @@ proc macro_named {pattern} {
   return [lindex $found 0]
 }
 
-# CORE SIZE
-# Utilization counts the cells with their scan flops and the macro and tile outlines.
-set utilization 0.52
-set aspect 1.6
+# OUTLINE
+# The outline is fixed at the one of the RTL freeze. Its width is the four tiles, two
+# channels and the feeder column, and its height the two tile rows and the spine.
+# Tile origins sit on 0.432 um in x, a common multiple of the site and of the M5 track
+# pitch, so that the tiles' M5 pins stay on the engine's tracks.
+set die_width 451.008
+set die_height 283.230
+set tile_grid 0.432
+set row_height 0.270
+set margin 1.08
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+
+# Utilization at the start counts the cells with their scan flops and the macro and tile
+# outlines.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -48,17 +59,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# Tile origins sit on 0.432 um in x, a common multiple of the site and of the M5 track
-# pitch, so that the tiles' M5 pins stay on the engine's tracks.
-set tile_grid 0.432
-set row_height 0.270
-set margin 1.08
-set core_width [snap [expr {sqrt($core_area * $aspect)}] $tile_grid]
-set core_height [expr {$row_height * ceil($core_area / $core_width / $row_height)}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
 
 lassign [master_size peacock_tile] tile_width tile_height
 set channel 8.64
@@ -67,8 +67,9 @@ lassign [master_size fakeram_256x128] land_width land_height
 if {$feeder_width < 4 * $land_width + 28} {
   error [format "feeder column of %.1f um cannot hold the landing banks" $feeder_width]
 }
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um (%.2f:1), feeder %.1f um" \
-  $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] $feeder_width]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um (%.2f:1), feeder %.1f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] $feeder_width \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -4,10 +4,15 @@ read_verilog $::env(NETLIST)
 link_design $design
 read_constraints
 
-# CORE SIZE
-# Utilization counts the cells with their scan flops, before the tree and repair.
-set utilization 0.58
-set aspect [expr {69.0 / 80.0}]
+# OUTLINE
+# The outline is fixed at the one of the RTL freeze. Utilization at the start counts the
+# cells with their scan flops, before the tree and repair.
+set die_width 81.054
+set die_height 70.200
+set margin 1.08
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -19,16 +24,9 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-
-set site_width 0.054
-set row_height 0.270
-set margin 1.08
-set core_width [expr {$site_width * ceil(sqrt($cell_area / $utilization / $aspect) / $site_width)}]
-set core_height [expr {$row_height * ceil($cell_area / $utilization / $core_width / $row_height)}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $core_width $core_height $die_width $die_height \
+  [expr {100 * $cell_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
