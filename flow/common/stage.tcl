@@ -34,7 +34,59 @@ proc report_stage {stage} {
 proc extract_stage {stage} {
   extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
   write_spef $::results/$stage.spef
+  read_stage_parasitics $stage
+}
+
+proc read_stage_parasitics {stage} {
   foreach corner $::corners {
     read_spef -corner $corner $::results/$stage.spef
   }
+}
+
+# OUTPUT BUDGETS
+# Behind the tree, the router's timer takes the early clock arrival at an output's
+# reference register for the setup check, where sign-off takes the late arrival. The two
+# lie about 50 ps apart on the engine's tree at SS, so each maximum output delay against a
+# reference register is lowered by that register's spread at the slow corner, and both then
+# count the same budget from the same arrival. The constraints are read again first, so
+# that the reference register is chosen on the parasitics at hand, as sign-off chooses it,
+# and the parasitics are then refreshed with the given command.
+proc align_output_budgets {parasitics} {
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set corner [lindex $::corners 0]
+  set written $::results/output_budgets.sdc
+  write_sdc -no_timestamp $written
+  set spreads [dict create]
+  set counts [dict create]
+  set source [open $written]
+  while {[gets $source line] >= 0} {
+    if {![string match "set_output_delay *-reference_pin *" $line]} {
+      continue
+    }
+    if {![regexp {^set_output_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(.+)\}\]$} \
+        $line -> value clock side pin port]} {
+      close $source
+      error "output budgets: cannot read '$line'"
+    }
+    if {$side ne "max"} {
+      continue
+    }
+    if {![dict exists $spreads $pin]} {
+      with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $pin]}
+      if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        close $source
+        error "output budgets: no rising $clock arrival at $pin"
+      }
+      dict set spreads $pin [expr {$late - $early}]
+    }
+    set_output_delay [expr {$value - [dict get $spreads $pin]}] -clock [get_clocks $clock] -max \
+      -reference_pin [get_pins $pin] [get_ports $port]
+    dict incr counts $pin
+  }
+  close $source
+  dict for {pin spread} $spreads {
+    puts [format "output budgets: %d against %s, its spread %.1f ps at %s" [dict get $counts $pin] $pin $spread $corner]
+  }
+  uplevel #0 $parasitics
 }

@@ -222,11 +222,10 @@ detailed_placement
 
 # TIMING REPAIR
 # Port budgets count from the mean arrival at the registers once the tree stands, so the
-# constraints are read again with the tree marked as built.
+# constraints are read again with the tree marked as built and its wires estimated.
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+align_output_budgets {estimate_parasitics -placement}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -47,4 +47,5 @@ check_antennas
 save_stage 7_eco
 
 extract_stage 7_eco
+align_output_budgets {read_stage_parasitics 7_eco}
 report_stage 7_eco

@@ -10,6 +10,7 @@ global_route -congestion_report_file $results/6_congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
+align_output_budgets {estimate_parasitics -global_routing}
 repair_design
 global_route -start_incremental
 detailed_placement
@@ -44,4 +45,5 @@ save_stage 7_route
 # ROUTED TIMING
 # The database and the DEF are written first, because extraction drops the router's patches.
 extract_stage 7_route
+align_output_budgets {read_stage_parasitics 7_route}
 report_stage 7_route

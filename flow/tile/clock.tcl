@@ -19,13 +19,12 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {*}$clock_tree_options
 
 # Port budgets count from the mean arrival at the registers once the tree stands, so the
-# constraints are read again with the tree marked as built.
+# constraints are read again with the tree marked as built and its wires estimated.
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+align_output_budgets {estimate_parasitics -placement}
 
 # TIMING REPAIR
-estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

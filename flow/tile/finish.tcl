@@ -16,5 +16,6 @@ write_verilog $results/final.v
 
 # FINAL TIMING
 extract_stage final
+align_output_budgets {read_stage_parasitics final}
 report_stage final
 report_power -corner ss >> $results/final.rpt
