@@ -385,8 +385,11 @@ Floorplan
   the west end.
 - Pins: the stream, clk, rst_n and scan_en on the south edge inside the
   feeder column, the challenge and round ports on the east edge, the ring,
-  ring_clk and ring_rst_n on the west edge, and scan_in and scan_out on the
-  north edge inside the feeder column.
+  ring_clk and ring_rst_n on the west edge, and scan_in and scan_out inside
+  the feeder column. The chains of the south row's tiles (0 to 39) enter on
+  the south edge and all others on the north edge, each tile column's
+  chains at the end of the span nearest to it and the engine's own chains
+  in the middle, so that no tile chain crosses the spine.
 - Tiles route on M1 to M6 and the engine on M1 to M7. A tile has 555
   pins on its 80 um edge, placed on M3 and M5 at four tracks' pitch
   (0.144 um and 0.192 um), which gives room for about 970.

@@ -185,7 +185,7 @@ puts "taps: $added added in short rows"
 # PINS
 # The stream, clk, rst_n and scan_en enter in the feeder column on the south edge, the
 # challenge and round ports on the east edge beside the adder tree, the ring ports on the
-# west edge beside the ring master, and the scan chains on the north edge of the feeder
+# west edge beside the ring master, and the scan chains on both edges of the feeder
 # column.
 set spine_low [expr {$bottom + $tile_height}]
 set spine_high $north_y
@@ -199,25 +199,27 @@ set_io_pin_constraint -region [format "left:%.3f-%.3f" $spine_low $spine_high] \
   -pin_names [get_ports ring_*]
 
 # The tiles' chains pass straight from these pins to the tiles, so each column's chains
-# take the end of the span nearest to it, and the engine's own chains the middle.
+# take the end of the span nearest to it, the south row's on the south edge and the north
+# row's on the north edge. The engine's own chains take the middle of the north edge.
+proc chain_ports {first last} {
+  set ports {}
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  return [get_ports $ports]
+}
 set scan_span [expr {($feeder_east - $feeder_west - 4) / 5}]
 for {set slot 0} {$slot < 5} {incr slot} {
   set low [expr {$feeder_west + 2 + $slot * $scan_span}]
-  set scan_ports {}
+  set span [format "%.3f-%.3f" $low [expr {$low + $scan_span}]]
   if {$slot == 2} {
-    for {set chain 80} {$chain < 97} {incr chain} {
-      lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
-    }
-  } else {
-    set column [expr {$slot < 2 ? $slot : $slot - 1}]
-    foreach tile [list $column [expr {$column + 4}]] {
-      for {set chain [expr {10 * $tile}]} {$chain < 10 * $tile + 10} {incr chain} {
-        lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
-      }
-    }
+    set_io_pin_constraint -region top:$span -pin_names [chain_ports 80 96]
+    continue
   }
-  set_io_pin_constraint -region [format "top:%.3f-%.3f" $low [expr {$low + $scan_span}]] \
-    -pin_names [get_ports $scan_ports]
+  set column [expr {$slot < 2 ? $slot : $slot - 1}]
+  foreach tile [list $column [expr {$column + 4}]] edge {bottom top} {
+    set_io_pin_constraint -region $edge:$span -pin_names [chain_ports [expr {10 * $tile}] [expr {10 * $tile + 9}]]
+  }
 }
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 

@@ -1,7 +1,8 @@
 # CHAIN ORDER
-# The scan ports stand together on the north edge, so the flops of each clock are cut
-# into sectors as seen from the ports, and each chain runs out along its sector and back.
-# Every chain then starts and ends beside its ports, which keeps the port paths short.
+# The engine's own scan ports stand together on the north edge, so the flops of each
+# clock are cut into sectors as seen from those ports, and each chain runs out along its
+# sector and back. Every chain then starts and ends beside its ports, which keeps the port
+# paths short.
 proc engine_scan_chains {insts count pole_x pole_y} {
   set keyed {}
   foreach inst $insts {
@@ -40,12 +41,18 @@ proc engine_scan_stitch {chains max_length avoid_last} {
   set pole_x 0
   set pole_y 0
   set pins 0
-  foreach bterm [$block getBTerms] {
-    if {[string match scan_* [$bterm getName]]} {
-      set box [$bterm getBBox]
-      set pole_x [expr {$pole_x + ([$box xMin] + [$box xMax]) / 2}]
-      set pole_y [expr {$pole_y + ([$box yMin] + [$box yMax]) / 2}]
-      incr pins
+  foreach {clock ports} $chains {
+    foreach port $ports {
+      foreach name [list scan_in\[$port\] scan_out\[$port\]] {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+          continue
+        }
+        set box [$bterm getBBox]
+        set pole_x [expr {$pole_x + ([$box xMin] + [$box xMax]) / 2}]
+        set pole_y [expr {$pole_y + ([$box yMin] + [$box yMax]) / 2}]
+        incr pins
+      }
     }
   }
   if {$pins == 0} {

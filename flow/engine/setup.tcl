@@ -90,5 +90,6 @@ proc feeder_span {} {
 set pin_sides {
   {s_axis_* south feeder_span} {clk south feeder_span} {rst_n south feeder_span}
   {chal_* east} {round_* east}
-  {ring_* west} {scan_en south feeder_span} {scan_* north feeder_span}
+  {ring_* west} {scan_en south feeder_span}
+  {{scan_*\[[0-9]\]} south feeder_span} {{scan_*\[[0-3][0-9]\]} south feeder_span} {scan_* north feeder_span}
 }
