@@ -371,3 +371,73 @@ sign-off figures from the sign-off command.
      - \-
      - \-
      - \-
+   * - route-tile-2
+     - a235439
+     - tile
+     - GDS and views on RTL change 1, fixed outline, output budgets as
+       sign-off counts them; starting utilization 58.0%
+     - +70.8
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 3,279
+     - route-engine-4.rst
+   * - slack-tile-1
+     - a235439
+     - tile
+     - sign-off slack and electrical only, on route-tile-2: both pass
+     - +79.2
+     - 0
+     - +9.9
+     - \-
+     - \-
+     - \-
+     - route-engine-4.rst
+   * - route-engine-4
+     - a235439
+     - engine
+     - first layout on RTL change 1 with output budgets as sign-off counts
+       them, all scan ports north; placed WNS -54.2 ps
+     - +14.3
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 69,859 with macros and tiles
+     - route-engine-4.rst
+   * - route-engine-4
+     - 65449da
+     - engine
+     - GDS and views, south row's scan ports on the south edge; placed WNS
+       +28.1 ps; starting utilization 52.0%
+     - +61.8
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 69,151 with macros and tiles
+     - route-engine-4.rst
+   * - slack-engine-1
+     - 65449da
+     - engine
+     - sign-off slack and electrical only, on route-engine-4: both pass
+     - +66.0
+     - 0
+     - +8.9
+     - \-
+     - \-
+     - \-
+     - route-engine-4.rst
+   * - checks-5
+     - 65449da
+     - tile, engine
+     - make -k own-checks and make -k check-bad on route-tile-2 and
+       route-engine-4: all pass, 11 of 11 damaged copies caught
+     - +16.8 (flat)
+     - 0
+     - +18.1 (SS), +9.3 (FF)
+     - \-
+     - \-
+     - \-
+     - route-engine-4.rst
