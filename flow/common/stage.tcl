@@ -44,13 +44,11 @@ proc read_stage_parasitics {stage} {
 }
 
 # OUTPUT BUDGETS
-# Behind the tree, the router's timer takes the early clock arrival at an output's
-# reference register for the setup check, where sign-off takes the late arrival. The two
-# lie about 50 ps apart on the engine's tree at SS, so each maximum output delay against a
-# reference register is lowered by that register's spread at the slow corner, and both then
-# count the same budget from the same arrival. The constraints are read again first, so
-# that the reference register is chosen on the parasitics at hand, as sign-off chooses it,
-# and the parasitics are then refreshed with the given command.
+# The router's timer checks an output's setup against the early arrival at its reference
+# register, sign-off against the late one, about 50 ps later on the engine's tree at SS.
+# Each maximum output delay is therefore lowered by its reference register's spread at the
+# slow corner, after the constraints are read again so that the register is chosen on the
+# parasitics at hand.
 proc align_output_budgets {parasitics} {
   read_constraints
   set_propagated_clock [all_clocks]
