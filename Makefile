@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tests/tests.mk
 
 SIGNOFF ?= signoff
@@ -86,7 +87,8 @@ signoff: signoff-runs own-checks
 
 own-checks: $(OWN_CHECKS)
 
-signoff-runs: route-tile tile-views route-engine engine-views pictures
+# [[rebuilt]] compares the committed hand-off views with build/handoff.
+signoff-runs: route-tile tile-views route-engine engine-views pictures handoff
 	@mkdir -p build/signoff-runs
 	$(SIGNOFF) run signoff/tile.toml $(SIGNOFF_FLAGS) > build/signoff-runs/signoff-tile.log 2>&1; \
 	  tile_status=$$?; tail -n 40 build/signoff-runs/signoff-tile.log; \

@@ -1,0 +1,42 @@
+"""Compares the worst setup and hold of each hand-off SDC check with sign-off's figures."""
+import json
+import re
+import sys
+from pathlib import Path
+
+TOLERANCE_PS = 1.0
+
+signoff = Path(sys.argv[1])
+line_pattern = re.compile(r"^sdc_check (\w+) (\w+) (\w+) setup_ps=(-?[0-9.]+) hold_ps=(-?[0-9.]+)$")
+figures = {}
+rows = []
+failures = []
+
+for path in sys.argv[2:]:
+    first = Path(path).read_text().splitlines()[0]
+    match = line_pattern.match(first)
+    if not match:
+        failures.append(f"{path}: unparsed first line '{first}'")
+        continue
+    level, mode, corner, setup, hold = match.groups()
+    if level not in figures:
+        figures[level] = json.loads((signoff / level / "report.json").read_text())["figures"]
+    for check, value in (("setup", float(setup)), ("hold", float(hold))):
+        key = f"{check}_slack_{mode}_{corner.upper()}_ns"
+        if key not in figures[level]:
+            failures.append(f"{level}: sign-off report has no {key}")
+            continue
+        reference = figures[level][key] * 1000.0
+        difference = value - reference
+        rows.append((level, mode, corner, check, reference, value, difference))
+        if abs(difference) > TOLERANCE_PS:
+            failures.append(f"{level} {mode} {corner} {check}: {value:.3f} ps against {reference:.3f} ps")
+
+print(f"{'level':<7} {'mode':<6} {'corner':<6} {'check':<6} {'sign-off_ps':>12} {'hand-off_ps':>12} {'diff_ps':>8}")
+for level, mode, corner, check, reference, value, difference in rows:
+    print(f"{level:<7} {mode:<6} {corner:<6} {check:<6} {reference:12.3f} {value:12.3f} {difference:8.3f}")
+for failure in failures:
+    print(f"FAIL handoff_sdc: {failure}")
+if failures or not rows:
+    sys.exit(1)
+print(f"PASS handoff_sdc: {len(rows)} figures within {TOLERANCE_PS} ps of sign-off")
