@@ -86,6 +86,11 @@ $(HANDOFF)/$(1)/peacock_$(1)_clock.rpt: build/$(1)/final.odb $(HANDOFF)/work/$(1
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
+# The engine's timing views read the hand-off extraction, which the flow's own rule
+# for them is given here.
+$(foreach corner,$(HANDOFF_CORNERS),build/engine/peacock_engine_$(corner).lib): $(HANDOFF)/work/engine.spef
+build/engine/peacock_engine_%.lib: export VIEW_SPEF = $(HANDOFF)/work/engine.spef
+
 $(HANDOFF)/tile/peacock_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tile/peacock_tile_$(corner).lib): | tile-views
 $(HANDOFF)/engine/peacock_engine.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/engine/peacock_engine_$(corner).lib): | engine-views
 
@@ -137,3 +142,37 @@ handoff-check-bad: $(HANDOFF)/MANIFEST flow/handoff/sdc_check.tcl $(SEQ_LIBS:%=$
 	  REPORT=$(HANDOFF)/check/bad.rpt $(STA) -no_init -no_splash -exit -threads 1 flow/handoff/sdc_check.tcl \
 	  > $(HANDOFF)/check/bad.log 2>&1
 	grep "^FAIL sdc_check tile func ss: the SDC still uses '/opt/signoff'" $(HANDOFF)/check/bad.log
+
+# TIMING VIEWS AGAINST FLAT TIMING
+# The engine's views at SS and FF are timed in a top of their own, and the flat engine
+# with every tile as its netlist, both from the hand-off SDC with budgets counted from the
+# clock edge. Each port's worst setup and hold slack are compared, class by class.
+VIEW_CORNERS := ss ff
+COMPARE := $(HANDOFF)/compare
+
+$(COMPARE)/view_top.v: $(HANDOFF)/engine/peacock_engine.v flow/handoff/view_wrapper.py
+	@mkdir -p $(@D)
+	python3 flow/handoff/view_wrapper.py $< peacock_engine view_top $@
+
+$(COMPARE)/flat_%.tsv: $(HANDOFF)/MANIFEST flow/handoff/view_compare.tcl $(SEQ_LIBS:%=$(HANDOFF)/check/lib/%)
+	@mkdir -p $(@D)
+	KIND=flat CORNER=$* WORK=$(COMPARE) FLOW_HOME=$(FLOW_HOME) SEQ_LIB_DIR=$(HANDOFF)/check/lib \
+	  SDC=$(HANDOFF)/engine/peacock_engine_func.sdc TILE_NETLIST=$(HANDOFF)/tile/peacock_tile.v \
+	  ENGINE_NETLIST=$(HANDOFF)/engine/peacock_engine.v TILE_SPEF=$(HANDOFF)/tile/peacock_tile_$*.spef \
+	  ENGINE_SPEF=$(HANDOFF)/engine/peacock_engine_$*.spef REPORT=$@.part \
+	  $(STA) -no_init -no_splash -exit -threads 1 flow/handoff/view_compare.tcl > $(COMPARE)/flat_$*.log 2>&1
+	mv $@.part $@
+
+$(COMPARE)/view_%.tsv: $(HANDOFF)/MANIFEST $(COMPARE)/view_top.v flow/handoff/view_compare.tcl \
+    $(SEQ_LIBS:%=$(HANDOFF)/check/lib/%)
+	KIND=view CORNER=$* WORK=$(COMPARE) FLOW_HOME=$(FLOW_HOME) SEQ_LIB_DIR=$(HANDOFF)/check/lib \
+	  SDC=$(HANDOFF)/engine/peacock_engine_func.sdc VIEW_LIB=$(HANDOFF)/engine/peacock_engine_$*.lib \
+	  WRAPPER=$(COMPARE)/view_top.v REPORT=$@.part \
+	  $(STA) -no_init -no_splash -exit -threads 1 flow/handoff/view_compare.tcl > $(COMPARE)/view_$*.log 2>&1
+	mv $@.part $@
+
+.PHONY: view-compare
+view-compare: $(foreach corner,$(VIEW_CORNERS),$(COMPARE)/flat_$(corner).tsv $(COMPARE)/view_$(corner).tsv) \
+    flow/handoff/compare_views.py
+	python3 flow/handoff/compare_views.py $(COMPARE) $(VIEW_CORNERS) > $(COMPARE)/comparison.txt; \
+	  status=$$?; cat $(COMPARE)/comparison.txt; exit $$status
