@@ -137,3 +137,26 @@ top = "peacock_tile_tb"
 files = ["tb/peacock_tile_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+verilator+seed+1", "+verilator+seed+2"]
+
+# HAND-OFF VIEWS
+# The text views committed under handoff/ must equal those that make handoff
+# rebuilds from the final database.
+[[rebuilt]]
+committed = "handoff/tile/peacock_tile.lef"
+built = "build/handoff/tile/peacock_tile.lef"
+
+[[rebuilt]]
+committed = "handoff/tile/peacock_tile_*.lib"
+built = "build/handoff/tile/peacock_tile_*.lib"
+
+[[rebuilt]]
+committed = "handoff/tile/peacock_tile_*.sdc"
+built = "build/handoff/tile/peacock_tile_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/tile/peacock_tile_clock.rpt"
+built = "build/handoff/tile/peacock_tile_clock.rpt"
+
+[[rebuilt]]
+committed = "handoff/MANIFEST"
+built = "build/handoff/MANIFEST"
