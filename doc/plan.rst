@@ -538,24 +538,26 @@ that rule in every run.
 Hand-off to chip integration
 ----------------------------
 
-``make signoff`` builds what chip integration takes, all under
-``build/engine/``, from the routed database after the ECO stage
-(``flow/engine/eco.tcl``: one hold buffer on each round_data output,
-``runs/route-engine-3.rst``): the GDS (``final.gds``, with the tile's GDS inside and
-the SRAMs as empty cells to be merged from the kit's views), the abstract
-LEF (``peacock_engine.lef``), a timing view for each of SS, TT and FF
-(``peacock_engine_CORNER.lib``), the final netlist and SPEF, and the
-clock-arrival report (``engine_clock.rpt``, from ``make
-check-engine-clock``: insertion and skew of the engine's registers, the tile
-clock pins and the SRAM clock pins at SS and FF) for balancing the chip's
-tree. The constraints are ``constraints/engine_func.sdc`` and
-``constraints/engine_shift.sdc``. Each timing view is written in a session
-with its corner alone, from the functional constraints without their
-driving cells, so the fast view carries the fast clock-to-output and no
-driving cell is counted into the clock arc. The writer leaves out path
-exceptions with -through or -to (the reset and crossing bounds), so the
-view may be tighter than the block on those paths; it has not been compared
-with flat timing of the engine.
+``make handoff`` builds what chip integration takes of both levels under
+``build/handoff/``, from the final databases (the engine's after the ECO
+stage, ``flow/engine/eco.tcl``: one hold buffer on each round_data output,
+``runs/route-engine-3.rst``): the GDS (the engine's with the tile's GDS
+inside and the SRAMs as empty cells to be merged from the kit's views), the
+abstract LEF, a timing view for each of SS, TT and FF, the final netlist, the
+SPEF of each corner, an SDC for each mode that needs nothing of the sign-off
+installation, and the clock-arrival report for balancing the chip's tree.
+``MANIFEST`` identifies every file. The text views are committed in
+``handoff/``, whose notes give the files, the empty SRAM cells and what a
+user of the timing views must know.
+
+Each timing view is written in a session with its corner alone, from the
+functional constraints without their driving cells, so the fast view
+carries the fast clock-to-output and no driving cell is counted into the
+clock arc. The writer leaves out path exceptions with -through or -to. The
+reset bounds are therefore restated from their ports alone and their setup
+arcs moved to the bound; the crossing bounds lie inside the block. The views
+were compared with flat timing of the engine at SS and FF
+(``runs/handoff-1.rst``).
 
 Slice placement
 ---------------

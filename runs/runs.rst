@@ -371,3 +371,30 @@ sign-off figures from the sign-off command.
      - \-
      - \-
      - \-
+   * - handoff-1
+     - f206504
+     - tile, engine
+     - make handoff on the signed-off build, run twice with equal
+       manifests; hand-off SDC check in OpenSTA: 21 of 24 worst slacks
+       within 1 ps of signoff-tile-7 and signoff-engine-5, three port-path
+       setup figures off by 1.3 to 2.1 ps
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - handoff-1.rst
+   * - handoff-1
+     - f206504
+     - engine
+     - timing views at SS and FF against flat timing, port by port:
+       reset arcs and parasitics of the views mended, scan outputs from the
+       tiles still optimistic for hold
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - handoff-1.rst
