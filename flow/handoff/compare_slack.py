@@ -1,4 +1,3 @@
-"""Compares the worst setup and hold of each hand-off SDC check with sign-off's figures."""
 import json
 import re
 import sys

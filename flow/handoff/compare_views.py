@@ -1,4 +1,3 @@
-"""Compares port slacks of the engine's timing views with flat timing, class by class of arcs."""
 import re
 import sys
 from pathlib import Path

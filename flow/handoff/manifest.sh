@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Usage: manifest.sh FOLDER 'SOURCE_PATHS' FILE...
 set -euo pipefail
 folder=$1
 sources=$2

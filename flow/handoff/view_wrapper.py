@@ -1,4 +1,3 @@
-"""Writes a top module that holds one instance of a block's timing view, with the block's ports."""
 import re
 import sys
 
