@@ -16,12 +16,14 @@ Manifest
 
 After the last change to the flow (commit f206504), ``build/handoff`` was
 removed and ``make handoff`` run twice from nothing, then once more on the
-result. The three manifests are equal, so every view repeats byte for byte;
-the one committed as ``handoff/MANIFEST`` begins:
+result. The three manifests are equal, so every view repeats byte for byte.
+Commit 99c5279 then took the header lines off the helper scripts, which
+changes no view; ``make handoff`` gave the same sums with that commit, and
+the committed ``handoff/MANIFEST`` begins:
 
 ::
 
-  commit f20650471e7ee7ed1f250310486b2930520dfcfb
+  commit 99c52791e60de053ebdf1dcfc8fefb5689eb00b3
   6197914efb2ca56f7ccddbcffde59dc64cc654e65b64c2a313f9f800bef47f47  tile/peacock_tile.lef
   86d776a95d19b740d3661dbd24f1719910f0387bf40e394787e9d239ae233c6d  tile/peacock_tile.gds
   842eabf749ecc5b476e0122a6c931d378b4a8f905ef2d90b5fe788385e31b7df  engine/peacock_engine_ss.lib
