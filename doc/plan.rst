@@ -556,6 +556,7 @@ driving cell is counted into the clock arc. The writer leaves out path
 exceptions with -through or -to (the reset and crossing bounds), so the
 view may be tighter than the block on those paths; it has not been compared
 with flat timing of the engine.
+What the chip does with these files is in the Peacock-SCE chip integration notes.
 
 Slice placement
 ---------------
