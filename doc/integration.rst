@@ -52,7 +52,7 @@ floorplan has been checked against it.
    ===========  =========================  ==========================
 
 Both conditions cannot hold exactly at once, because 50 um is not a multiple
-of 0.048 um. We keep the pins on track and let the pads take the offset. The
+of 0.048 um. The pins should stay on track and the pads take the offset. The
 four M9 straps under a pad are 13.6 um across, so a 16 um pad covers all of
 them with the origin up to 1.2 um off its bump phase in x. The sign-off
 analysis placed the pads exactly at the bump phase.
@@ -213,7 +213,7 @@ the late arrival, with derates. The port budgets count from the mean arrival
 of the port's clock at the engine's own registers, among which are the port
 registers. The report does not list the port registers apart.
 
-We balance the chip to that mean as follows:
+The chip is balanced to that mean as follows:
 
 - The 12 engines are the same block, so every clk pin takes the same arrival
   from the chip's clock root, and every ring_clk pin likewise.
@@ -231,10 +231,10 @@ We balance the chip to that mean as follows:
   the zero minimum for hold.
 
 The Liberty views carry clock-tree path arcs from clk and ring_clk. Their
-bounds run from the earliest sink (the tiles' clock pins) to the latest
-register, and neither is the mean. We therefore give the tree builder the
-report's mean as the insertion delay of each engine's clk and ring_clk pin,
-rather than let it balance to those arcs.
+bounds run from the earliest sink (for clk the tiles' clock pins) to the
+latest register, and neither is the mean. The chip's tree builder should
+therefore take the report's mean as the insertion delay of each engine's clk
+and ring_clk pin, rather than balance to those arcs.
 
 The specification allows 595 ps from the clk pin to any register of the
 block, the tiles' registers included, and every clk register must fall
