@@ -569,6 +569,8 @@ arcs moved to the bound; the crossing bounds lie inside the block. The views
 were compared with flat timing of the engine at SS and FF
 (``runs/handoff-1.rst``).
 
+What the chip does with these files is in ``doc/integration.rst``.
+
 Slice placement
 ---------------
 
