@@ -925,4 +925,37 @@ module peacock_engine (
   // Chains 80 to 96 of the engine's own flops are stitched after placement.
   assign scan_out[96:80] = 17'd0;
 
+`ifndef SYNTHESIS
+  // ROUND LATENCY
+  // Cycles from the last accumulator or bound-register update of a tile to
+  // the rise of round_valid, nine at most. Each tile asserts that its sums
+  // follow that update within TILE_SUM_CYCLES, and the part from the last
+  // sum_valid to round_valid is measured here in every round.
+  localparam int ROUND_LATENCY_LIMIT = 9;
+  localparam int TILE_SUM_CYCLES = 3;
+
+  int sum_age = 0;
+  int round_latency;
+  int round_latency_largest = 0;
+  logic round_valid_before = 1'b0;
+
+  always @(posedge clk) begin
+    sum_age <= (|tile_sum_valid) ? 1 : sum_age + 1;
+    round_valid_before <= round_valid;
+    round_latency = TILE_SUM_CYCLES + sum_age;
+    if (reset_sync_n === 1'b1 && round_valid === 1'b1 && round_valid_before !== 1'b1) begin
+      round_latency_bound : assert (round_latency <= ROUND_LATENCY_LIMIT) begin
+        if (round_latency > round_latency_largest) begin
+          round_latency_largest = round_latency;
+          $display("round latency %0d cycles (%0d from the tiles' sums), the largest so far",
+                   round_latency_largest, sum_age);
+        end
+      end else begin
+        $error("round word %0d cycles after the last accumulator update, more than %0d",
+               round_latency, ROUND_LATENCY_LIMIT);
+      end
+    end
+  end
+`endif
+
 endmodule

@@ -356,4 +356,29 @@ module peacock_tile
     .issue_count     (issue_count)
   );
 
+`ifndef SYNTHESIS
+  // SUM LATENCY
+  // Cycles from the last accumulator or bound-register update of a pass to
+  // sum_valid, three at most. The engine adds its own part to this bound.
+  localparam int SUM_LATENCY_LIMIT = 3;
+
+  int update_age = 0;
+  int update_age_largest = 0;
+
+  always @(posedge clk) begin
+    update_age <= (|accumulate || |bound_load) ? 1 : update_age + 1;
+    if (rst_n === 1'b1 && sum_valid === 1'b1) begin
+      sum_latency_bound : assert (update_age <= SUM_LATENCY_LIMIT) begin
+        if (update_age > update_age_largest) begin
+          update_age_largest = update_age;
+          $display("%m: sum latency %0d cycles, the largest so far", update_age_largest);
+        end
+      end else begin
+        $error("sum_valid %0d cycles after the last accumulator update, more than %0d",
+               update_age, SUM_LATENCY_LIMIT);
+      end
+    end
+  end
+`endif
+
 endmodule
