@@ -379,23 +379,29 @@ module peacock_tb;
   task automatic check_round_timing(int n, output longint round_sum);
     int groups;
     int bound;
+    string latencies;
     round_sum = 0;
+    latencies = "";
     for (int r = 1; r <= n - 4; r++) begin
       round_latency[r] = u_transcript.rise_cycle[r] - u_transcript.chal_cycle[r - 1];
       groups = 1 << (n - 4 - r);
-      bound = ceil_div(7 * groups, 3) + 40;
+      bound = group_cycles(groups) + ROUND_FIXED_CYCLES;
       round_sum += round_latency[r];
+      latencies = {latencies, $sformatf(" %0d", round_latency[r])};
       if (round_latency[r] > bound) begin
         fail($sformatf("round %0d word came %0d cycles after its challenge, more than %0d", r, round_latency[r], bound));
       end
     end
     for (int r = 1; r <= n - 7; r++) begin
       groups = 1 << (n - 4 - r);
-      bound = ceil_div(7 * groups, 6) + 2;
+      bound = group_cycles(groups) - group_cycles(groups / 2) + ROUND_STEP_SLACK;
       if (round_latency[r] - round_latency[r + 1] > bound) begin
         fail($sformatf("round %0d (%0d groups) takes %0d cycles more than round %0d, more than %0d",
                        r, groups, round_latency[r] - round_latency[r + 1], r + 1, bound));
       end
+    end
+    if (n > 4) begin
+      $display("round latencies of rounds 1 to %0d:%s cycles", n - 4, latencies);
     end
   endtask
 

@@ -83,6 +83,25 @@ package peacock_tb_pkg;
     return (value + divisor - 1) / divisor;
   endfunction
 
+  // ROUND SCHEDULE
+  // The tile is built with four multipliers. A bind-and-evaluate group takes
+  // seven products and two read cycles, so a round of G groups spends
+  // max(ceil(7G / MULTIPLIERS), 2G) cycles on its groups. The round word
+  // follows the challenge by that plus 24 cycles: four to start the tiles, 11
+  // from the last group's second read to its final accumulator update, and
+  // nine from there to round_valid.
+  localparam int MULTIPLIERS = 4;
+  localparam int GROUP_PRODUCTS = 7;
+  localparam int GROUP_READS = 2;
+  localparam int ROUND_FIXED_CYCLES = 24;
+  localparam int ROUND_STEP_SLACK = 2;
+
+  function automatic int group_cycles(int groups);
+    int product_cycles;
+    product_cycles = ceil_div(GROUP_PRODUCTS * groups, MULTIPLIERS);
+    return product_cycles > GROUP_READS * groups ? product_cycles : GROUP_READS * groups;
+  endfunction
+
   // A request is inside a clk reset window when rst_n acted between its entry and its answer.
   function automatic bit clk_reset_overlaps(longint first, longint last);
     if (clk_reset_start < 0) begin
