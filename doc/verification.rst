@@ -59,6 +59,56 @@ run                 content                                                     
                     lengths after random traffic, then a job
 ==================  ==========================================================  ===============
 
+Round timing
+------------
+
+Every job of every run bounds its rounds r from 1 to n - 4 by the tile as
+built. The testbench takes MULTIPLIERS = 4 and gives a round of G groups
+max(ceil(7G / MULTIPLIERS), 2G) cycles for its groups and 24 fixed cycles (derived in the plan, section Round datapath), so its word must
+follow the challenge within 2G + 24 cycles. The step from a round of G/2
+groups to one of G groups may take the groups' difference and 2 cycles
+more, G + 2 as built. Each job prints its round latencies. The workload's
+are 151, 87, 55, 39, 31, 27 and 25 cycles, exactly 2G + 23.
+
+The fault ``three_multipliers`` builds the tile with three multipliers, at
+the rate of three groups in seven cycles. In run faults-engine-2 its
+workload rounds took 172, 98, 60, 42, 32, 28 and 25 cycles, and the
+``workload`` and ``lengths`` runs failed (172 cycles against 152 for round
+1). The former bounds, ceil(7G/3) + 40 and ceil(7G/6) + 2, passed the same
+rounds (190 allowed for round 1, and a step of 74 against 77).
+
+Round latency
+-------------
+
+The specification allows nine cycles from a tile's final accumulator update
+to the round word, and the design takes eight. Two RTL assertions check it
+in every round of every run:
+
+- Each tile counts the cycles from its last accumulator or bound-register
+  update to sum_valid and fails above three (``sum_latency_bound``).
+- The engine counts the cycles from the last sum_valid of any tile to the
+  rise of round_valid, adds the tile's three and fails above nine
+  (``round_latency_bound``).
+
+Each prints its largest value when it grows, for example
+``round latency 8 cycles (5 from the tiles' sums), the largest so far``.
+The engine's figure is its measured part plus the tile's bound of three,
+not one measurement from end to end. Each tile prints its own measured
+part, which is 3 cycles in every run. Neither check reads a signal of
+another module, because a hierarchical reference into a tile would not
+resolve where the tile is a netlist. The engine's part reads only the
+tiles' sum_valid ports, so it also applies in the tile's gate-level runs,
+which were not repeated for this change. The faults ``round_latency_limit`` (limit
+seven) and ``sum_latency_limit`` (limit two) must each fail the bench. In
+run faults-engine-2 both failed in every run with a round word (``round
+word 8 cycles after the last accumulator update, more than 7`` and
+``sum_valid 3 cycles after the last accumulator update, more than 2``),
+and without a fault every run printed 3 cycles for each tile and 8 for the
+engine.
+
+RTL assertions
+--------------
+
 The RTL asserts R1 and R2 in the feeder (no landing macro read and written in
 one cycle, a staged word used in full before it is overwritten), the tile's
 RF port asserts that one address is never read and written in one cycle, and
@@ -105,66 +155,102 @@ every pass and each pass at every length. It does not count at a release.
 Mutants and coverage
 --------------------
 
-Run mut-tile-1 (commit f1ea899) drew 30 mutants over all the tile's modules
-and 20 more in its control logic. The testbenches caught 27 of 30 (bar 85%)
-and 17 of 20 (bar 70%). Line coverage is 99.3% and branch coverage 96.9% by
-the top-level testbench alone. These mutants survived, and no test catches
-them:
+Runs mutants-engine-1 and mutants-tile-1 (``signoff run --only
+lock,design,bench,coverage,mutants``, commit a87d610) drew 30 mutants over
+all modules of each level and 20 more in its control logic. The later
+commits add assertions and testbench checks only. Synthesis does not read
+either, so the draw stays the same.
+
+======  ==================  =================  ===============  ======
+level   draw                with the tile's    top-level        bar
+                            own bench          testbench alone
+======  ==================  =================  ===============  ======
+tile    all modules         26 of 30 (86.7%)   26 of 30         85%
+tile    control logic       18 of 20 (90.0%)   18 of 20         70%
+engine  all modules         27 of 30 (90.0%)   27 of 30         85%
+engine  control logic       15 of 20 (75.0%)   15 of 20         70%
+======  ==================  =================  ===============  ======
+
+The tile's own bench catches no mutant that the top-level testbench
+misses, and the engine has no extra bench, so both levels meet the bars
+that bind at a release. Line and branch coverage are 99.7% and 97.5% at
+the tile and 99.4% and 98.3% at the engine, by the top-level testbench
+alone.
+
+In a mutant run the mutated level is a netlist without assertions, so only
+the testbench and our macro models can catch a mutant there. Every
+survivor below changes nothing that the engine's ports can show, for the
+reason given. None of them is a missing test.
+
+Tile survivors (mutants-tile-1):
 
 =====  ==================================================  ==================================================
-no.    mutant                                              why no run sees it
+no.    mutant                                              why no input at the ports can show it
 =====  ==================================================  ==================================================
-10     multiplier 0's clock-gate enable stuck at 1         a power-saving enable; the outputs of the gated
-                                                           stages are read only in the cycles that the
-                                                           schedule issues them
-24     accumulator 0's clock-gate enable stuck at 1        the same, for the accumulator
-32     reset and abort value of the fold-last delay        the delayed write it causes needs an active fold,
-       changed                                             and none runs in the four cycles after a reset or
-                                                           an abort
-102    reset value of RF_B's write mask changed            the mask is rewritten with every write enable
-103    reset of the accumulate register stuck off          simulation starts it at zero, and the register is
-                                                           rewritten before a pass reads it
-108    token start forced on for EVAL and BIND_EVAL        the tile bench's passes of count zero do not show
-                                                           it; not analysed further, so it stays a listed
-                                                           weakness of the tests
+10     multiplier 0's pipeline enable stuck at 1           a clock-gate enable; the gated stages are read
+                                                           only in the cycles that the schedule issues them
+19     reset value of the base-B valid bit 2 set           the base-B gate passes one extra edge after a
+                                                           reset; the base registers have no reset and are
+                                                           loaded in a bind's issue cycle before it reads
+                                                           them
+22     accumulator 0's clock-gate enable stuck at 1        the accumulator adds a zero product while no
+                                                           source is selected, and a 62-bit product never
+                                                           carries out of a zero add
+29     reset and abort value of the fold-last delay,       the write it causes needs an active fold, and
+       bit 1                                               none starts within four cycles of a reset or an
+                                                           abort; the stray capture is overwritten by the
+                                                           next pass's own capture before any publish
+102    reset value of RF_B's write mask, bit 1             the mask is loaded with every write and reaches
+                                                           only the macro, which reads it under its write
+                                                           enable
+103    reset of the accumulate register lost               from the second reset cycle the register takes
+                                                           the schedule's zero, since the token pipeline is
+                                                           reset, and the accumulators are reset themselves
 =====  ==================================================  ==================================================
 
-Mutant 10 is sometimes set aside by the sign-off command's own analysis and
-sometimes left as a survivor, depending on whether that analysis finishes
-in its time. The top-level testbench alone catches 25 of 30, under the bar
-that binds at a release (signoff-tile-6: 83.3% and 85%).
-
-At the engine, run signoff-engine-4 (commit 63b676c) drew 30 mutants over
-all modules, tiles included, and 20 more in control logic. The testbench
-caught 26 of 30 (bar 85%) and 14 of 20 (bar 70%). Mutant 22 (a register
-file's write enable stuck at 1) was caught only once our macro model's
-collision check was armed on the read port (see Testbench runs). Line and
-branch coverage pass the 90% bars. These mutants survived:
+Engine survivors (mutants-engine-1):
 
 =====  ==================================================  ==================================================
-no.    mutant                                              why no run sees it
+no.    mutant                                              why no input at the ports can show it
 =====  ==================================================  ==================================================
 0      the broadcast's challenge copy also enabled in      the copy is taken again in SETTLE before any tile
        WAIT_CHALLENGE                                      reads it; only the gated clock runs more
-17     the broadcast's clock-enable tail stuck on in a     power only: the chain shifts the last weight
-       fold                                                again, and no tile reads it outside a pass
+17     the broadcast's clock-enable tail stuck on          power only: the chain shifts the last weight
+                                                           again, and no tile reads it outside a pass
 25     reset value of one response-FIFO word changed       every word is written before the read pointer
                                                            reaches it
-27     reset of a tile ring node's output data lost        the node forwards its neighbour's reset word in
-                                                           the first reset cycle, so it is zero by the end
-                                                           of any reset of two cycles or more
-92     RF_B's upper write-mask bit held in a write         not analysed; a listed weakness of the tests
-96     the staging base-A clock-gate enable stuck at 1     power only
-98     a tile ring node's word index counting by 2         not analysed; a listed weakness of the tests
-99     the round sequencer's select count bit 3 stuck      not analysed; a listed weakness of the tests
+92     tile 6's RF_B write mask bit 1 cleared between      the mask register is loaded in every write cycle,
+       writes                                              and the macro reads it only under its write
+                                                           enable
+96     tile 3's staging base-A clock-gate enable stuck     power only
+       at 1
+99     the select count's bit 3 taken as set for           see below
+       cmd_pass in GATHER
 102    a tile multiplier's clock gate held open by its     power only: the gate passes every edge
        reset term
-109    one token-finish term of a tile's capture stuck     not analysed; a listed weakness of the tests
+108    tile 2's finish term at token position 12 stuck     see below
+       at 1 in the capture
 =====  ==================================================  ==================================================
 
-The rows marked "not analysed" were not traced further in this pass; each
-is a control mutant that a longer or more varied run might show, and they
-stay listed until a test catches them or a proof shows them equivalent.
+Mutant 99 lets GATHER load PASS_EVAL into cmd_pass as soon as tile 0 has
+no pass pending, where the design waits until the eight gather beats have
+been selected. The two differ only while the count is below 8, and then
+tile 0 still has its GATHER pass pending, because that pass ends with the
+eighth write. A tile also reads cmd_pass only in a cycle with cmd_valid,
+and every branch of the sequencer that raises cmd_valid sets cmd_pass in
+the same cycle. Neither a longer gather nor a length where the count
+reaches 8 can show it.
+
+Mutant 108 captures the sums whenever the last token of a pass reaches
+position 12. For BIND_EVAL with four multipliers the finish is at
+position 12 already. EVAL finishes at position 6 and BIND_LAST at
+position 7, and the publish two cycles later clears the token pipeline,
+so the last token never gets beyond position 9 in those passes. FOLD and
+GATHER launch no token.
+
+At the engine, mutant 98 of this draw (a tile ring node's word index
+counting by 2) was set aside by the sign-off's own rule and redrawn, so it
+is not a survivor here.
 
 Not run
 -------

@@ -371,3 +371,37 @@ sign-off figures from the sign-off command.
      - \-
      - \-
      - \-
+   * - mutants-engine-1
+     - a87d610
+     - engine
+     - bench, coverage, mutants: pass (27 of 30, 15 of 20)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants-1.rst
+   * - mutants-tile-1
+     - a87d610
+     - tile
+     - bench, coverage, mutants: pass (26 of 30, 18 of 20, the same by the
+       top-level testbench alone)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants-1.rst
+   * - faults-engine-2
+     - 1c67672
+     - engine
+     - bench and faults: pass (15 of 15, 3 of 3 faults fail the bench)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants-1.rst
