@@ -153,9 +153,10 @@ groups in seven cycles.
 The tile is built with four multipliers. A group then starts every two
 cycles, limited by its two read cycles, and its seven products fit in the
 eight multiplier slots of those cycles. The 127 groups take 254 cycles. The
-round rate follows the groups started a cycle. The specification's 24 pairs
-every five cycles is the figure for three groups in seven cycles, and one
-group every two cycles gives 7/6 of it, 28 pairs every five cycles.
+round rate is in proportion to the groups started in a cycle. The
+specification's 24 pairs every five cycles is the figure for three groups
+in seven cycles, and one group every two cycles gives 7/6 of it, 28 pairs
+every five cycles.
 
 The pass is in place without a hazard. Word x is read by group x/2 (rounded
 down) and written by group x, and groups are read in order, so every word is
@@ -172,23 +173,26 @@ allowed).
 With four multipliers the word of round r (1 to n - 4) follows the
 acceptance of its challenge by exactly 2G + 23 cycles, where G = 2^(n-4-r):
 
-===============================================================  ==========
-segment                                                          cycles
-===============================================================  ==========
-challenge input register, SETTLE, command register, tile input   4
-register
-launches of groups 2 to G, one every two cycles                  2(G - 1)
-last group, from its launch to its final accumulator update      13
-(bound products selected at offsets 8 and 9, accumulated three
-cycles later, one more for the registered action)
-capture, publish and sum_valid in the tile                       3
-spine, column raw, column, east end and round_valid              5
-===============================================================  ==========
+=====================================================  ==========
+segment                                                cycles
+=====================================================  ==========
+challenge register to the tiles' command registers     4
+launches of groups 2 to G                              2(G - 1)
+last group's launch to its final accumulator update    13
+final update to sum_valid in the tile                  3
+sum_valid to round_valid in the engine                 5
+=====================================================  ==========
+
+The first four cycles are the challenge input register, SETTLE, the
+sequencer's command register and the tile's input register. The last group
+selects its bound products at offsets 8 and 9, accumulates them three
+cycles later and takes one more cycle because each action is registered,
+which gives the 13.
 
 The testbench allows the nine cycles of the last two rows, so it bounds
 each round at 2G + 24 cycles and the step from a round of G/2 groups to one
-of G groups at G + 2 cycles, as the specification does. The rounds 1 to 7
-of the workload take 254 + 7 x 23 = 415 cycles.
+of G groups at G + 2 cycles, as the specification does. Rounds 1 to 7 of
+the workload take 254 + 7 x 23 = 415 cycles.
 
 After the challenge of round n - 4 every tile runs BIND_LAST and returns
 (a_t, b_t). The engine gathers the eight pairs into tile 0 (about 20
