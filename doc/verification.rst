@@ -158,8 +158,10 @@ Mutants and coverage
 Runs mutants-engine-1 and mutants-tile-1 (``signoff run --only
 lock,design,bench,coverage,mutants``, commit a87d610) drew 30 mutants over
 all modules of each level and 20 more in its control logic. The later
-commits add assertions and testbench checks only. Synthesis does not read
-either, so the draw stays the same.
+commits add assertions and testbench checks only, which synthesis does not
+read. Runs mutants-engine-2 and mutants-tile-2 repeated both levels on
+commit 18afbc7, with the round timing and latency checks, and gave the same
+draw, the same survivors and the same figures.
 
 ======  ==================  =================  ===============  ======
 level   draw                with the tile's    top-level        bar
@@ -175,14 +177,16 @@ The tile's own bench catches no mutant that the top-level testbench
 misses, and the engine has no extra bench, so both levels meet the bars
 that bind at a release. Line and branch coverage are 99.7% and 97.5% at
 the tile and 99.4% and 98.3% at the engine, by the top-level testbench
-alone.
+alone. The eleven runs of the top-level testbench took 14.7 s of simulator
+CPU time at the engine and 10.8 s at the tile, where the tile's own bench
+adds 1.5 s (mutants-engine-2, mutants-tile-2).
 
 In a mutant run the mutated level is a netlist without assertions, so only
 the testbench and our macro models can catch a mutant there. Every
 survivor below changes nothing that the engine's ports can show, for the
 reason given. None of them is a missing test.
 
-Tile survivors (mutants-tile-1):
+Tile survivors (mutants-tile-1 and mutants-tile-2):
 
 =====  ==================================================  ==================================================
 no.    mutant                                              why no input at the ports can show it
@@ -208,7 +212,7 @@ no.    mutant                                              why no input at the p
                                                            reset, and the accumulators are reset themselves
 =====  ==================================================  ==================================================
 
-Engine survivors (mutants-engine-1):
+Engine survivors (mutants-engine-1 and mutants-engine-2):
 
 =====  ==================================================  ==================================================
 no.    mutant                                              why no input at the ports can show it
@@ -260,3 +264,5 @@ Not run
 - The testbench does not model metastability, so the synchronizers' extra
   cycle in silicon is covered only by the margins derived in the plan.
 - The scan flush is untimed.
+- The gate-level runs were not repeated after the round latency checks
+  were added.

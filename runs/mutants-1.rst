@@ -67,8 +67,34 @@ three_multipliers     tile built with MULTIPLIERS = 3            round 1 word ca
    three multipliers     172, 98, 60, 42, 32, 28, 25     190
    ====================  ==============================  ===========================
 
+Repeat with the new checks
+--------------------------
+
+Runs mutants-engine-2 and mutants-tile-2 (commit 18afbc7) repeated coverage
+and mutants with the new testbench and assertions. The draw, the survivors
+and the figures were the same as in the first pair. No mutant moved from
+survived to caught, because each survivor changes nothing that a port
+shows, and no run failed without a mutant.
+
+=================  ===================  ===================  ================  =====================
+run                all modules          control logic        lines, branches   bench CPU (11 runs)
+=================  ===================  ===================  ================  =====================
+mutants-tile-1     26 of 30             18 of 20             99.7%, 97.5%      \-
+mutants-tile-2     26 of 30             18 of 20             99.7%, 97.5%      10.8 s, own bench 1.5 s
+mutants-engine-1   27 of 30             15 of 20             99.4%, 98.3%      \-
+mutants-engine-2   27 of 30             15 of 20             99.4%, 98.3%      14.7 s
+=================  ===================  ===================  ================  =====================
+
 Open
 ----
 
-The gate-level runs were not repeated after the new assertions, because the
-netlists do not carry them and neither check reads a signal inside a tile.
+- The gate-level runs, the whole sign-off and a release run were not
+  repeated after these commits. The netlists do not carry the new
+  assertions, and the engine's check reads only the tiles' sum_valid ports.
+- The engine's latency figure of 8 cycles is its measured 5 plus the tile's
+  asserted bound of 3, not one measurement from end to end. Each tile's own
+  measured part is 3 in every run.
+- The testbench states MULTIPLIERS = 4 itself, since it may not read the
+  tile's parameter. A tile built with another value fails the round bounds,
+  as the three-multiplier fault shows, until the testbench is changed with
+  it.

@@ -405,3 +405,27 @@ sign-off figures from the sign-off command.
      - \-
      - \-
      - mutants-1.rst
+   * - mutants-engine-2
+     - 18afbc7
+     - engine
+     - bench, coverage, mutants with the new checks: pass (27 of 30, 15 of
+       20)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants-1.rst
+   * - mutants-tile-2
+     - 18afbc7
+     - tile
+     - bench, coverage, mutants with the new checks: pass (26 of 30, 18 of
+       20, the same by the top-level testbench alone)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants-1.rst
