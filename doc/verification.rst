@@ -80,8 +80,8 @@ rounds (190 allowed for round 1, and a step of 74 against 77).
 Round latency
 -------------
 
-The specification allows nine cycles from a tile's final accumulator update
-to the round word, and the design takes eight. Two RTL assertions check it
+A tile's final accumulator update reaches the round word in eight cycles,
+three in the tile and five in the engine, and nine are allowed. Two RTL assertions check it
 in every round of every run:
 
 - Each tile counts the cycles from its last accumulator or bound-register
