@@ -448,6 +448,57 @@ sign-off figures from the sign-off command.
        manifests; hand-off SDC check in OpenSTA: 21 of 24 worst slacks
        within 1 ps of signoff-tile-7 and signoff-engine-5, three port-path
        setup figures off by 1.3 to 2.1 ps
+   * - mutants-engine-1
+     - a87d610
+     - engine
+     - bench, coverage, mutants: pass (27 of 30, 15 of 20)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants-1.rst
+   * - mutants-tile-1
+     - a87d610
+     - tile
+     - bench, coverage, mutants: pass (26 of 30, 18 of 20, the same by the
+       top-level testbench alone)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants-1.rst
+   * - faults-engine-2
+     - 1c67672
+     - engine
+     - bench and faults: pass (15 of 15, 3 of 3 faults fail the bench)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants-1.rst
+   * - mutants-engine-2
+     - 18afbc7
+     - engine
+     - bench, coverage, mutants with the new checks: pass (27 of 30, 15 of
+       20)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants-1.rst
+   * - mutants-tile-2
+     - 18afbc7
+     - tile
+     - bench, coverage, mutants with the new checks: pass (26 of 30, 18 of
+       20, the same by the top-level testbench alone)
      - \-
      - \-
      - \-
@@ -468,3 +519,4 @@ sign-off figures from the sign-off command.
      - \-
      - \-
      - handoff-1.rst
+     - mutants-1.rst
