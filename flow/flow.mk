@@ -106,8 +106,10 @@ route-%: build/%/final.gds
 # TILE VIEWS
 # The engine places against views of the routed tile, each corner written in a session
 # of its own.
+# Every engine stage reads the tile's views through its setup, so each lists them.
 TILE_VIEWS := build/tile/peacock_tile.lef build/tile/peacock_tile_ss.lib build/tile/peacock_tile_tt.lib build/tile/peacock_tile_ff.lib
-build/engine/1_floorplan.odb: $(TILE_VIEWS)
+ENGINE_STAGES := 1_floorplan 2_power 3_place_global 4_place_detail 5_clock 7_route 7_eco final
+$(ENGINE_STAGES:%=build/engine/%.odb): $(TILE_VIEWS)
 
 build/tile/peacock_tile.lef: build/tile/final.odb flow/tile/abstract.tcl
 	$(call if_changed,$(call flow_env,tile) $(call layout,flow/tile/abstract.tcl,build/tile/abstract.log))
@@ -126,7 +128,7 @@ ENGINE_VIEWS := build/engine/peacock_engine.lef build/engine/peacock_engine_ss.l
 build/engine/peacock_engine.lef: build/engine/final.odb flow/engine/abstract.tcl
 	$(call if_changed,$(call flow_env,engine) $(call layout,flow/engine/abstract.tcl,build/engine/abstract.log))
 
-build/engine/peacock_engine_%.lib: build/engine/final.odb flow/engine/timing_view.tcl
+build/engine/peacock_engine_%.lib: build/engine/final.odb flow/engine/timing_view.tcl $(TILE_VIEWS)
 	$(call if_changed,CORNER=$* CORNERS=$* $(call flow_env,engine) $(call layout,flow/engine/timing_view.tcl,build/engine/timing_view_$*.log))
 
 engine-views: $(ENGINE_VIEWS)

@@ -40,13 +40,15 @@ $(HANDOFF)/$(1)/peacock_$(1).gds: build/$(1)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
+# The copies drop the writer's banner on their first line, which names its program and
+# build and is no part of the view.
 $(HANDOFF)/$(1)/peacock_$(1).lef: build/$(1)/peacock_$(1).lef
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	sed '1{/generated-by:/d}' $$< > $$@
 
 $(HANDOFF)/$(1)/peacock_$(1)_%.lib: build/$(1)/peacock_$(1)_%.lib
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	sed '1{/generated-by:/d}' $$< > $$@
 
 $(HANDOFF)/$(1)/peacock_$(1).v: build/$(1)/final.odb flow/common/write_netlist.tcl
 	@mkdir -p $$(@D) $(HANDOFF)/work
@@ -86,8 +88,11 @@ $(HANDOFF)/$(1)/peacock_$(1)_clock.rpt: build/$(1)/final.odb $(HANDOFF)/work/$(1
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
-# The engine's timing views read the hand-off extraction, which the flow's own rule
-# for them is given here.
+# The timing views of both levels read the hand-off extraction, which the flow's own
+# rules for them are given here. The engine places against the tile's views, so the
+# tile's extraction comes before the engine's floorplan.
+$(foreach corner,$(HANDOFF_CORNERS),build/tile/peacock_tile_$(corner).lib): $(HANDOFF)/work/tile.spef
+build/tile/peacock_tile_%.lib: export VIEW_SPEF = $(HANDOFF)/work/tile.spef
 $(foreach corner,$(HANDOFF_CORNERS),build/engine/peacock_engine_$(corner).lib): $(HANDOFF)/work/engine.spef
 build/engine/peacock_engine_%.lib: export VIEW_SPEF = $(HANDOFF)/work/engine.spef
 

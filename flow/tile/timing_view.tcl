@@ -22,5 +22,9 @@ set ::clock_tree_built 1
 read_sdc $constraints
 set_kit_wire_rc
 set_propagated_clock [all_clocks]
-extract_stage timing_view_$corner
+
+# The router's own extraction gives about 9% more capacitance than sign-off's, which
+# made the engine's scan outputs through the tile up to 13 ps early for hold in the
+# engine's view. The view therefore reads the hand-off extraction.
+read_spef $::env(VIEW_SPEF)
 write_timing_model -corner $corner -library_name ${design}_$corner $results/${design}_$corner.lib
