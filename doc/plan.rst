@@ -422,8 +422,8 @@ Floorplan
   chains at the end of the span nearest to it and the engine's own chains
   in the middle, so that no tile chain crosses the spine.
 - Tiles route on M1 to M6 and the engine on M1 to M7. A tile has 555
-  pins on its 80 um edge, placed on M3 and M5 at four tracks' pitch
-  (0.144 um and 0.192 um), which gives room for about 970.
+  pins on its 81 um north edge, every one on M5 at two tracks' pitch
+  (0.096 um), which gives room for about 840.
 
 Utilization is the placed netlist's cell area, with scan flops swapped in and
 before the clock tree and repair, plus the macro and tile outlines, over the
