@@ -9,13 +9,19 @@ from the fabric router, exchanges challenges and round words with the
 transcript unit, and sits on the chip's register ring. These notes give what
 the chip team needs to place, route, power, clock, reset and test it.
 
-The figures come from the last signed-off build, run clean-2 of commit
-8f84a83, and from the sign-off runs signoff-engine-5 and signoff-tile-7 on
-that build. The tile's RTL has changed since (RTL change 1, commit a87d610,
-removed logic that the engine never reaches), so the views that the chip
-takes will come from the release build, and its run will renew the figures.
-Every figure that a run produced is given once, in the section Figures or in
-the table it belongs to, with the name of that run.
+The layout facts in these notes are read from the release build, which
+carries RTL change 1 (commit a87d610), the fixed outline, the output budgets
+as sign-off counts them, the south row's scan chains on the south edge and
+the tile's timing views from the hand-off extraction. No run record names
+this build yet, so the tables call it "release build". Its hand-off manifest
+names commit ab7c07c with uncommitted changes under the source paths. The
+sign-off figures for setup, hold, static drop and power are not yet measured
+on this layout. Until the release sign-off runs (release-tile-1.0 and
+release-engine-1.0) renew them, the section Figures gives those of the last
+signed-off build (commit 8f84a83, runs signoff-tile-7 and signoff-engine-5)
+and of the partial sign-off of the tile's present layout (slack-tile-1).
+Every figure is given once, in the section Figures or in the table it
+belongs to, with the name of the run or build that produced it.
 
 Outline
 -------
@@ -67,38 +73,57 @@ and west edges are on M4, each 0.024 um wide. Neighbouring pins are at least
 their index along the edge, so the chip's router must take each position
 from ``peacock_engine.lef``.
 
-.. table:: Pin sides as built in run clean-2 (``peacock_engine.lef``)
+.. table:: Pin sides in the release build (``build/handoff/engine/peacock_engine.lef``)
 
    =====  =====  ===============================================  ======================
    edge   layer  ports                                            span along the edge
    =====  =====  ===============================================  ======================
-   south  M5     s_axis_tvalid, s_axis_tdata[511:0],              x 194.940 to 250.140
+   south  M5     s_axis_tdata[511:0], s_axis_tvalid,              x 193.212 to 250.236
                  s_axis_tlast, s_axis_tready, rst_n (x 214.620),
-                 scan_en (x 219.900), clk (x 225.420)
+                 clk (x 225.420), scan_en (x 250.236)
+   south  M5     scan_in[39:0], scan_out[39:0]                    x 173.820 to 277.020
    east   M4     chal_valid, chal_ready, chal_data[31:0],         y 118.620 to 122.556
                  round_ready, round_valid
    east   M4     round_data[95:0]                                 y 154.332 to 180.732
    west   M4     ring_in_data[15:0], ring_in_frame,               y 117.372 to 126.492
                  ring_out_data[15:0], ring_out_frame,
                  ring_clk (y 124.860), ring_rst_n (y 120.444)
-   north  M5     scan_in[96:0], scan_out[96:0]                    x 173.820 to 277.020
+   north  M5     scan_in[96:40], scan_out[96:40]                  x 173.820 to 277.020
    =====  =====  ===============================================  ======================
 
 The clk pin is 0.192 um long and stands one track (0.048 um) from
 s_axis_tdata[334] on one side and s_axis_tdata[450] on the other. The chip's
 clock wire therefore cannot be widened or shielded at the pin.
 
-The scan pins on the north edge fall into five groups from west to east: the
-chains of tiles 0 and 4, of tiles 1 and 5, the engine's own chains 80 to 96,
-the chains of tiles 2 and 6, and those of tiles 3 and 7.
+The chains of the south row's tiles (0 to 39) enter on the south edge and
+all others on the north edge, so that no tile chain crosses the spine. Each
+tile's 20 scan pins stand together, at the end of the span nearest to its
+column:
+
+.. table:: Scan pin groups (x of the pin centres, um)
+
+   ===============  ==========================  ============================
+   group            south edge                  north edge
+   ===============  ==========================  ============================
+   first column     tile 0, 173.820 to 175.644  tile 4, 173.820 to 175.644
+   second column    tile 1, 194.460 to 196.284  tile 5, 194.460 to 196.284
+   engine's chains  \-                          80 to 96, 215.100 to 235.068
+   third column     tile 2, 254.556 to 256.380  tile 6, 254.556 to 256.380
+   fourth column    tile 3, 275.196 to 277.020  tile 7, 275.196 to 277.020
+   ===============  ==========================  ============================
+
+Tile 1's group on the south edge lies inside the stream span, between
+s_axis_tdata pins.
 
 Every port is registered next to its pin. The chip's side of each path is
 bounded by the block's port budgets. An input budget is the time that the
 chip may take from its launching clock edge to the engine's pin. An output
 budget is the time that the chip may take from the pin to its capturing
-register, setup included. Both count from the mean arrival of the port's
-clock at the engine's own registers (section Clocks). Every input was timed
-driven by a BUFx4_ASAP7_75t_L and every output against 5 fF.
+register, setup included. Both count from the clock arrival at the
+reference register that the hand-off SDC names for the port's clock, which
+lies within 0.3 ps of the mean arrival at the engine's own registers
+(sections Clocks and Constraints). Every input was timed driven by a
+BUFx4_ASAP7_75t_L and every output against 5 fF.
 
 .. table:: Port budgets in ps (``peacock_engine_func.sdc``, ``peacock_engine_shift.sdc``)
 
@@ -110,7 +135,8 @@ driven by a BUFx4_ASAP7_75t_L and every output against 5 fF.
    chal_valid, chal_data, chal_ready            clk       500          500           2,000
    round_ready, round_valid, round_data         clk       500          500           2,000
    ring_in_*, ring_out_*                        ring_clk  2,250        2,250         2,000
-   scan_in[95:0], scan_out[95:0], scan_en       clk       500          500           2,000
+   scan_in[95:0], scan_out[95:0]                clk       500          500           2,000
+   scan_en                                      clk       500          \-            2,000
    scan_in[96], scan_out[96]                    ring_clk  500          500           2,000
    ===========================================  ========  ===========  ============  ==========
 
@@ -206,46 +232,83 @@ must declare them so. Both run at 100 MHz in shift mode. Inside the block,
 clk has a balanced trunk up the feeder column to the tiles and a tree for
 the engine's own registers, and ring_clk has a small tree at the west end.
 
-``peacock_engine_clock.rpt`` gives, at SS and FF, the arrival from each
-clock pin at the engine's registers, at the tiles' clock pins and registers
-and at the SRAM clock pins. Latency there is midway between the early and
-the late arrival, with derates. The port budgets count from the mean arrival
-of the port's clock at the engine's own registers, among which are the port
-registers. The report does not list the port registers apart.
+``peacock_engine_clock.rpt`` gives, at SS, TT and FF, the earliest early,
+the mean midway and the latest late arrival from each clock pin at the
+engine's registers, at the tiles' clock pins and registers, at the SRAM
+clock pins and at the registers next to the ports of each interface,
+derates included. The hand-off SDC counts the port budgets from one
+reference register for each clock, the one nearest the mean arrival at the
+engine's registers at the three corners together. The means of the release
+build are below.
 
-The chip is balanced to that mean as follows:
+.. table:: Mean clock arrival in ps (``build/handoff/engine/peacock_engine_clock.rpt``, release build)
+
+   =====================================  ========  ====  =====  =====  =====
+   sinks                                  clock     pins  SS     TT     FF
+   =====================================  ========  ====  =====  =====  =====
+   engine's registers                     clk       4906  393.8  292.4  234.4
+   reference register                     clk       1     392.8  291.9  233.9
+   ports, operand stream                  clk       515   406.2  301.9  242.1
+   ports, challenge                       clk       34    391.3  290.1  232.5
+   ports, round output                    clk       98    390.0  290.5  233.4
+   ports, scan of the clk chains          clk       40    395.6  295.3  238.5
+   tile clock pins                        clk       8     222.7  174.6  149.5
+   registers inside the tiles             clk       8     403.8  306.9  253.6
+   SRAM clock pins                        clk       42    244.4  188.3  158.0
+   engine's registers                     ring_clk  363   112.6  82.3   65.2
+   reference register                     ring_clk  1     112.5  82.4   65.2
+   ports, ring                            ring_clk  34    111.7  81.5   64.5
+   ports, scan of the ring_clk chain      ring_clk  2     113.7  83.4   66.2
+   =====================================  ========  ====  =====  =====  =====
+
+The reference registers' arrivals are those that the SDC writer logged
+(``build/handoff/work/engine_sdc.log``). The clk mean that the writer logged
+beside them is up to 0.8 ps below the report's (393.0 against 393.8 ps at
+SS), and we have not looked into the cause.
+
+The chip is balanced to the reference register's arrival as follows:
 
 - The 12 engines are the same block, so every clk pin takes the same arrival
   from the chip's clock root, and every ring_clk pin likewise.
 - The fabric router's stream port registers and the transcript unit's
   challenge and round registers for each engine take the arrival at that
-  engine's clk pin plus the engine's mean clk arrival. The ring registers of
-  the chip's own ring node take the ring_clk arrival plus the mean ring_clk
-  arrival.
+  engine's clk pin plus the reference register's clk arrival. The ring
+  registers of the chip's own ring node take the ring_clk arrival plus the
+  reference register's ring_clk arrival.
 - A neighbouring engine on the ring then launches and captures in step with
   its neighbours without further work, since all have the same arrival at
   their pins and the same tree inside.
-- The target differs by corner (section Figures), so the chip's tree must
-  track the block's from SS to FF. Any difference between the chip's
-  register and the mean comes out of the port budget for setup and out of
-  the zero minimum for hold.
+- The target differs by corner, so the chip's tree must track the block's
+  from SS to FF. Any difference between the chip's register and the
+  reference comes out of the port budget for setup and out of the zero
+  minimum for hold.
+
+The port registers themselves sit close to the reference, except those of
+the operand stream, which arrive 13.4 ps later at SS and 8.2 ps later at
+FF. The block's timing already holds the port registers at their own
+arrivals, so a chip that balances its stream registers to the stream
+interface's mean instead of the reference gives up that difference from the
+stream inputs' budget for setup and from the zero minimum of s_axis_tready
+for hold.
 
 The Liberty views carry clock-tree path arcs from clk and ring_clk. Their
 bounds run from the earliest sink (for clk the tiles' clock pins) to the
-latest register, and neither is the mean. The chip's tree builder should
-therefore take the report's mean as the insertion delay of each engine's clk
-and ring_clk pin, rather than balance to those arcs.
+latest register, and neither is the reference. The chip's tree builder
+should therefore take the reference register's arrival as the insertion
+delay of each engine's clk and ring_clk pin, rather than balance to those
+arcs.
 
 The specification allows 595 ps from the clk pin to any register of the
 block, the tiles' registers included, and every clk register must fall
 within a window of 100 ps. Both are inside the block and the chip's tree
 adds nothing to them. The measured figures are in the section Figures.
 
-A chip run that times the engine flat with the engine's own SDC takes the
-mean over the tiles' registers too. In run flat-3 that moved the reference
-later by about 24 ps at FF, and five round_data outputs missed hold until
-the ECO of run eco-engine-1 put a buffer on each round_data output. The
-views and the block were signed off against the engine's own registers.
+A chip run that times the engine flat should read the hand-off SDC, whose
+reference registers are fixed. The block's own constraints pick the
+reference at run time, and in a flat run they take the mean over the tiles'
+registers too, which moves the reference later. In run flat-3 that moved it
+by about 24 ps at FF and five round_data outputs missed hold, and the flat
+check of the release build misses at two outputs (section Figures).
 
 Resets
 ------
@@ -253,10 +316,10 @@ Resets
 rst_n resets the clk domain and ring_rst_n the ring_clk domain. Both are
 active low and asynchronous, and each goes to a three-flop synchronizer in
 its own domain, bounded to 1.0 ns from its pin. The chip needs no timing
-relation between either reset and its clock, but note that the Liberty views
-carry setup and hold arcs on both pins, because the view writer leaves out
-the block's exceptions with -to. The chip must treat both pins as
-asynchronous and not close timing on those arcs.
+relation between either reset and its clock. The Liberty views have no hold
+arc on either pin, and their setup arc to the pin's own clock is moved so
+that it states the 1.0 ns bound (section Timing views). A chip that times
+the resets as asynchronous inputs can replace both arcs by that bound.
 
 Two rules bind the chip:
 
@@ -305,21 +368,22 @@ test enable of every clock gate. In function scan_en must be held low, and
 scan_out is then not defined. Capture runs with scan_en low, as in function,
 and has no constraints of its own.
 
-.. table:: Scan chains as stitched in run clean-2 (scan flush on the routed netlist)
+.. table:: Scan chains of the release build (scan flush on the routed netlist)
 
    =============================  ========  ===================  ==================
    chains                         clock     flops                scan_out
    =============================  ========  ===================  ==================
    10t + c, c = 0 to 8 (72)       clk       281 each             inverted
-   10t + 9 (8)                    clk       274 each             true
+   10t + 9 (8)                    clk       272 each             true
    80 to 94                       clk       307 each             inverted
    95                             clk       301                  inverted
    96                             ring_clk  363                  inverted
    =============================  ========  ===================  ==================
 
-Our own scan flush shifted 16 bits beyond each chain's length through all 97
-chains in simulation of the routed netlist, with no bit wrong. That netlist
-is the routed one before the ECO, which touched only the round_data outputs.
+Our own scan flush on the release build shifted 16 bits beyond each chain's
+length through all 97 chains in simulation of the routed netlist, with no
+bit wrong. That netlist is the routed one before the ECO, which added 97
+buffers on the round outputs only.
 No test patterns were generated and no fault coverage is known. The SRAMs
 have no built-in self-test and no test access other than through the
 functional logic.
@@ -344,11 +408,15 @@ must fill from the memory views:
                                                                Verilog model, no GDS
    ===================  ==============================  =====  ==========================
 
-The kit has no layout of any of the three, and in particular none of the
-128x64 register file. The merge must therefore wait for layouts from the
-memories' supplier, each with its origin where its LEF has it. Each empty
-cell is placed with its instance's location and orientation, so a merge by
-cell name puts every macro in place. The GDS database unit is 0.00025 um.
+Each macro instance is named ``u_macro`` inside the instance in the table
+(``u_land0.u_macro`` and so on). The kit has no layout of any of the three,
+and in particular none of the 128x64 register file. The merge must therefore
+wait for layouts from the memories' supplier, each with its origin where its
+LEF has it. Each empty cell is placed with its instance's location and
+orientation, so a merge by cell name puts every macro in place. We read the
+release build's ``peacock_engine.gds`` and found exactly these three cells
+empty, and the 26 SRAM and 8 tile placements equal to those of the final
+DEF. The GDS database unit is 0.00025 um.
 
 The kit's Verilog models do not serve for simulation of the block, because
 its register-file model has other ports and its RAM models OR the written
@@ -368,64 +436,138 @@ checked again.
 Hand-off files
 --------------
 
-``make handoff`` builds the files into ``build/handoff/tile/`` and
-``build/handoff/engine/``, and writes ``build/handoff/MANIFEST`` with the
-SHA-256 of each file and the commit that they were built from. The text
-views (LEF, Liberty, SDC and the clock reports) are also committed in
-``handoff/``. Netlists, parasitics and layouts stay in ``build/handoff/``
-only.
+``make handoff`` writes every file of both levels into
+``build/handoff/tile/`` and ``build/handoff/engine/`` from the final
+databases (the engine's after its ECO stage). It then writes
+``build/handoff/MANIFEST``, which gives the SHA-256 of every file and the
+commit of the design's sources that they were built from (the last commit
+that changed ``rtl/``, ``constraints/``, ``flow/``, ``tools/``, ``designs/``
+or ``models/``, followed by ``dirty`` where those paths had uncommitted
+changes). ``make handoff-refresh`` copies the text views and the manifest
+into ``handoff/`` of this repository, and sign-off holds those copies equal
+to the rebuilt ones. GDS, netlists and SPEF stay in ``build/handoff/`` only.
 
-.. table:: Files for each level (``<level>`` is ``engine`` or ``tile``)
+.. table:: Files of each level (``LEVEL`` is ``engine`` or ``tile``)
 
-   ==============================  ============================================================
-   file                            content
-   ==============================  ============================================================
-   peacock_<level>.gds             layout, the engine's with the tile's inside and the SRAMs as
-                                   empty cells
-   peacock_<level>.lef             abstract view: outline, pins, supply pins, obstructions
-   peacock_<level>.v               final netlist, the engine's instantiating peacock_tile and
-                                   the SRAM macros
-   peacock_<level>_ss.lib,         timing views, one for each corner, each written in a
-   _tt.lib, _ff.lib                session with its corner alone
-   peacock_<level>_ss.spef,        parasitics extracted in each corner's session, from the one
-   _tt.spef, _ff.spef              set of RC rules that the kit has for all corners
-   peacock_<level>_func.sdc,       the level's own constraints in function and shift mode
-   _shift.sdc
-   peacock_<level>_clock.rpt       clock arrivals at SS and FF
-   ==============================  ============================================================
+   ===============================  =========  ==============================================
+   file                             committed  content
+   ===============================  =========  ==============================================
+   ``peacock_LEVEL.gds``            no         layout, the engine's holding the tile's as a
+                                               cell and the SRAMs as empty cells
+   ``peacock_LEVEL.lef``            yes        abstract: outline, pins, supply pins,
+                                               obstructions
+   ``peacock_LEVEL_ss.lib``,        yes        timing views, one for each corner
+   ``_tt.lib``, ``_ff.lib``
+   ``peacock_LEVEL.v``              no         final netlist without fill, tap and decap
+                                               cells, the engine's instantiating
+                                               peacock_tile and the SRAM macros
+   ``peacock_LEVEL_ss.spef``,       no         parasitics, one extraction copied three times
+   ``_tt.spef``, ``_ff.spef``
+   ``peacock_LEVEL_func.sdc``,      yes        constraints in function and shift mode
+   ``_shift.sdc``
+   ``peacock_LEVEL_clock.rpt``      yes        clock arrivals at SS, TT and FF
+   ===============================  =========  ==============================================
+
+The SPEF is OpenROAD's extraction of the final DEF with the kit's rules and
+via resistances, as sign-off extracts. The kit's rules hold one process
+corner, so the three files of a level are the same extraction and have the
+same SHA-256.
 
 The chip places only the engine. The tile's files are there because the
 engine's layout contains the tile and its netlist instantiates it, so a flat
 netlist, flat timing or a hierarchical layout check needs them.
 
-The timing views leave out the block's exceptions with -through or -to (the
-reset bounds and the crossings), so a view may be tighter than the block on
-those paths, and they have not been compared with flat timing of the engine.
+Constraints
+-----------
+
+Each hand-off SDC reads on its own in a timing session with the hand-off
+netlist, the SPEF of a corner and the kit's Liberty (and the tile's views,
+for the engine). It does not source the sign-off command's helper. It is the
+level's own SDC of that mode with the budgets made fixed. The port delays
+count from the clock arrival at one named register for each clock, the one
+nearest the mean arrival of that clock at SS, TT and FF together, and every
+exception keeps its reason in the comment above it.
+
+.. table:: Reference registers of the release build (``build/handoff/work/LEVEL_sdc.log``)
+
+   ======  ========  ==========================================================================  ========================
+   level   clock     reference pin                                                               off the mean, SS/TT/FF
+   ======  ========  ==========================================================================  ========================
+   engine  clk       ``u_adder_tree.spine_sum[93]$_DFF_P_/CLK``                                  -0.21 / +0.05 / -0.13 ps
+   engine  ring_clk  ``u_ring_master.u_request_fifo.g_entry[2].entry_data[1]$_SDFF_PP0_/CLK``    -0.03 / +0.06 / 0.00 ps
+   tile    clk       ``u_stage.bound_a_even[13]$_DFF_P_/CLK``                                    +0.26 / -0.06 / -0.29 ps
+   ======  ========  ==========================================================================  ========================
+
+Sign-off counts the budgets from the register nearest the mean at the one
+corner that it times, so it can name another register at each corner. Where
+the worst path is a port path, the hand-off SDC then reads a little
+differently. In run handoff-1, on the signed-off build, 21 of the 24 worst
+setup and hold figures (two levels, two modes, three corners) equalled
+sign-off's within 1 ps. The other three are port paths, and the hand-off SDC
+read the engine's functional setup 2.1 ps better at SS and 1.3 ps worse at
+TT, and the tile's shift setup 1.5 ps better at SS. One SDC for each mode
+can name only one register, so these differences stay. The SDC check has
+not been run on the release build.
+
+The kit's clock-gate view (``ICGx*``) turns its CLK to GCLK arc off while SE
+is held at 1. In shift mode every gated register is then unclocked, so a
+session in shift mode needs a copy of the kit's sequential views without the
+``when`` condition on that arc. ``make handoff-check`` writes such a copy.
+
+Timing views
+------------
+
+Each timing view is written in a session with its corner alone, from the
+functional SDC without its driving cells. Since commit cde46b3 the views of
+both levels read the hand-off SPEF. Before, the tile's views were written
+from the router's own extraction, which gave the tile about 9% more
+capacitance than sign-off's. Three caveats bind a user of the views:
+
+- A view's delays carry no derate, so the chip must derate the view's cell
+  like any other cell. The view's setup and hold arcs carry no derate
+  either, and a chip's cell derates do not reach check arcs.
+- The view writer leaves out every exception with ``-through`` or ``-to``.
+  The crossings between clk and ring_clk lie inside the block and have no
+  counterpart in the view.
+- The reset bounds are restated from the port alone. rst_n and ring_rst_n
+  have no hold arc, and each setup arc to the pin's own clock is moved by
+  the latest clock arrival at the synchronizer and by the period less the
+  bound, so that it states the 1,000 ps bound. In run handoff-1 these arcs
+  were 36 to 160 ps stricter than flat timing.
+
+In run handoff-1 the engine's views were compared port by port with flat
+timing of the engine at SS and FF in functional mode. The clk ports agreed
+within 3.1 ps either way, except the scan outputs of the clk chains, which
+leave the tiles and read up to 12.7 ps optimistic for hold because the
+tile's views inside were still from the router's extraction. The views of
+the release build have not been compared with flat timing, so it is not
+known whether that optimism has gone.
 
 Figures
 -------
 
-.. table:: Figures of the signed-off build (commit 8f84a83)
+Figures marked "release build" come from the flow's own reports,
+``make handoff`` and our own checks on the release build, and none of them
+is a sign-off figure. The engine's sign-off figures are from the last
+signed-off build (commit 8f84a83), whose layout predates RTL change 1.
 
-   ===============================================  ================================  ================
+.. table:: Figures of the block
+
+   ===============================================  ================================  ==================
    figure                                           value                             run
-   ===============================================  ================================  ================
+   ===============================================  ================================  ==================
    engine setup slack at SS, own constraints        +48.5 ps                          signoff-engine-5
    engine hold slack at FF, own constraints         +6.3 ps                           signoff-engine-5
-   flat setup / hold with the tiles, SS             +7.7 / +18.8 ps                   clean-2
-   flat setup / hold with the tiles, FF             +201.5 / +7.2 ps                  clean-2
-   mean clk arrival, engine's registers, SS / FF    396.4 / 231.9 ps                  clean-2
-   clk arrival, engine's registers, SS              382.4 to 416.2 ps                 clean-2
-   clk arrival, engine's registers, FF              224.0 to 244.1 ps                 clean-2
-   latest late clk arrival, SS (limit 595 ps)       444.8 ps                          clean-2
-   clk arrival, tiles' registers, SS / FF           367.0 to 433.3 / 232.9 to         clean-2
-                                                    268.1 ps
-   clk skew over all registers, SS / FF             66.3 / 44.1 ps                    clean-2
+   engine setup / hold, flow's final report         +45.8 / +9.7 ps                   release build
+   tile setup slack at SS / hold slack at FF        +79.2 / +9.9 ps                   slack-tile-1
+   flat setup / hold with the tiles, SS             -4.7 / +24.5 ps                   release build
+   flat setup / hold with the tiles, FF             +210.7 / -4.1 ps                  release build
+   latest late clk arrival, SS (limit 595 ps)       438.5 ps                          release build
+   clk skew over all registers, SS / FF             69.2 / 49.4 ps                    release build
    (limit 100 ps)
-   mean ring_clk arrival, SS / FF                   136.2 / 78.8 ps                   clean-2
-   least SRAM clock advance at FF (at least 45 ps)  64.5 ps                           clean-2
-   clk pin capacitance, SS / TT / FF                17.3 / 17.5 / 17.9 fF             clean-2
-   ring_clk pin capacitance, SS / TT / FF           2.8 / 2.9 / 3.0 fF                clean-2
+   least SRAM clock advance at FF (at least 45 ps)  61.2 ps                           release build
+   clk pin capacitance, SS / TT / FF                18.8 / 19.1 / 19.5 fF             release build
+   ring_clk pin capacitance, SS / TT / FF           3.2 / 3.3 / 3.4 fF                release build
    engine static drop, VDD (limit 2.0%)             1.66% (11.6 mV at u_rfa0)         signoff-engine-5
    engine static drop, VSS (limit 2.0%)             1.53% (10.7 mV at u_rfb3)         signoff-engine-5
    tile static drop, VDD / VSS (limit 1.0%)         0.26% / 0.25%                     signoff-tile-7
@@ -435,7 +577,21 @@ Figures
    power at TT on the workload                      273.3 mW, 240.4 mW of it in the   signoff-engine-5
                                                     SRAMs
    power of one tile, counted eight times above     7.12 mW                           signoff-tile-7
-   ===============================================  ================================  ================
+   ===============================================  ================================  ==================
+
+The clock arrivals are in the section Clocks. The skew and the SRAM advance
+come from our own clock check (``build/engine/engine_clock.rpt``), which
+takes each register's latency as the midway of its early and late arrival.
+The latest late arrival is that of the registers inside the tiles in
+``peacock_engine_clock.rpt``.
+
+The flat check of the release build failed at two endpoints. Setup at SS
+misses by 4.7 ps on u_tile0's scan output to scan_out[3], and hold at FF by
+4.1 ps on round_valid. That check reads the block's own constraints, whose
+reference register it takes from the mean over the tiles' registers too
+(section Clocks), and it does not move the output budgets as the flow and
+sign-off do. Whether sign-off passes these two outputs on the release build
+is not yet known.
 
 Not checked
 -----------
@@ -448,21 +604,24 @@ Not checked
 - Sign-off DRC ran on 267 of the die's 1,334 windows, with the SRAMs as
   their LEF pins. Markers in 15 rules that stock blocks break too were not
   judged, and the kit has no antenna rules.
-- The engine has had no release run, and no views have been built from the
-  RTL after RTL change 1.
+- No sign-off run has been made on the engine's release layout. Its setup,
+  hold, static drop and power are those of the signed-off build, and DRC,
+  LVS and the mutants are unjudged on it.
+- The copies in ``handoff/`` are still those of the signed-off build
+  (manifest commit 99c5279), with every scan pin on the north edge. They
+  differ from the release build's files until ``make handoff-refresh`` is
+  run and committed.
+- The release build's manifest names commit ab7c07c with uncommitted
+  changes. A build from a clean tree at commit cde46b3 has not been made, so
+  it is not shown that it gives the same files.
 - Only R0 was timed and analysed. The mirrored orientations and the origin
   table in section Outline rest on the symmetry of the views.
 - The specification's split of the 3% leaves the chip no share by limit. The
   chip's share in section Figures rests on the measured drops.
 - The static drop is the only supply analysis. Dynamic drop,
   electromigration and the chip's own grid and package were not analysed.
-- The timing views were not compared with flat timing, and their arcs on
-  rst_n and ring_rst_n do not match the block's asynchronous constraints.
-- The mean arrival at the port registers alone is not reported.
+- The hand-off SDC check (``make handoff-check``) and the comparison of the
+  views with flat timing (``make view-compare``) have not been run on the
+  release build. Shift mode, TT and the tile's views were never compared
+  with flat timing.
 - No scan patterns, fault coverage or memory test exist.
-- The block's constraints source the sign-off command's SDC helper for their
-  reference pin. Whether ``peacock_engine_func.sdc`` and
-  ``peacock_engine_shift.sdc`` read without it has not been checked.
-- ``make handoff`` and its manifest had not been built when these notes were
-  written. The figures were read from the build's own copies of the views
-  and reports in run clean-2.
