@@ -14,7 +14,7 @@ carries RTL change 1 (commit a87d610), the fixed outline, the output budgets
 as sign-off counts them, the south row's scan chains on the south edge and
 the tile's timing views from the hand-off extraction. No run record names
 this build yet, so the tables call it "release build". Its hand-off manifest
-names commit ab7c07c with uncommitted changes under the source paths. The
+names commit cde46b3 with uncommitted changes under the source paths. The
 sign-off figures for setup, hold, static drop and power are not yet measured
 on this layout. Until the release sign-off runs (release-tile-1.0 and
 release-engine-1.0) renew them, the section Figures gives those of the last
@@ -307,8 +307,9 @@ A chip run that times the engine flat should read the hand-off SDC, whose
 reference registers are fixed. The block's own constraints pick the
 reference at run time, and in a flat run they take the mean over the tiles'
 registers too, which moves the reference later. In run flat-3 that moved it
-by about 24 ps at FF and five round_data outputs missed hold, and the flat
-check of the release build misses at two outputs (section Figures).
+by about 24 ps at FF and five round_data outputs missed hold. The flat
+check of the release build passes, with round_valid the thinnest output for
+hold (section Figures).
 
 Resets
 ------
@@ -560,8 +561,8 @@ signed-off build (commit 8f84a83), whose layout predates RTL change 1.
    engine hold slack at FF, own constraints         +6.3 ps                           signoff-engine-5
    engine setup / hold, flow's final report         +45.8 / +9.7 ps                   release build
    tile setup slack at SS / hold slack at FF        +79.2 / +9.9 ps                   slack-tile-1
-   flat setup / hold with the tiles, SS             -4.7 / +24.5 ps                   release build
-   flat setup / hold with the tiles, FF             +210.7 / -4.1 ps                  release build
+   flat setup / hold with the tiles, SS             +50.7 / +24.5 ps                  release build
+   flat setup / hold with the tiles, FF             +242.2 / +4.0 ps                  release build
    latest late clk arrival, SS (limit 595 ps)       438.5 ps                          release build
    clk skew over all registers, SS / FF             69.2 / 49.4 ps                    release build
    (limit 100 ps)
@@ -585,13 +586,11 @@ takes each register's latency as the midway of its early and late arrival.
 The latest late arrival is that of the registers inside the tiles in
 ``peacock_engine_clock.rpt``.
 
-The flat check of the release build failed at two endpoints. Setup at SS
-misses by 4.7 ps on u_tile0's scan output to scan_out[3], and hold at FF by
-4.1 ps on round_valid. That check reads the block's own constraints, whose
-reference register it takes from the mean over the tiles' registers too
-(section Clocks), and it does not move the output budgets as the flow and
-sign-off do. Whether sign-off passes these two outputs on the release build
-is not yet known.
+The flat check reads the block's own constraints, so its reference register
+is taken from the mean over the tiles' registers too (section Clocks), and
+it lowers the output budgets by that register's spread as the flow does. Its
+thinnest hold at FF is round_valid, at +4.0 ps. Sign-off has not yet timed
+that output on the release build.
 
 Not checked
 -----------
@@ -611,9 +610,13 @@ Not checked
   (manifest commit 99c5279), with every scan pin on the north edge. They
   differ from the release build's files until ``make handoff-refresh`` is
   run and committed.
-- The release build's manifest names commit ab7c07c with uncommitted
-  changes. A build from a clean tree at commit cde46b3 has not been made, so
-  it is not shown that it gives the same files.
+- The release build's manifest names commit cde46b3 with uncommitted
+  changes. A build from a clean tree has not been made, so it is not shown
+  that one gives the same files.
+- The release build was read while its ECO stage, the engine's views and
+  the hand-off files were being made again. The figures here are those of
+  the files after that, and the LEF, the SDCs and the clock report kept
+  their SHA-256 through it.
 - Only R0 was timed and analysed. The mirrored orientations and the origin
   table in section Outline rest on the symmetry of the views.
 - The specification's split of the 3% leaves the chip no share by limit. The
