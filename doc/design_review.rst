@@ -170,3 +170,88 @@ fixes are in the Peacock-SCE interface specification.
        reset of clk return the engine to idle.
      - Run ``refused``.
      - passes: ``refused``
+
+Five more cases were found by reading the implementation at commit f57aa25,
+after both levels had passed a whole sign-off run. Each was answered with a
+check, a run or an RTL change.
+
+.. list-table:: Cases found in the implementation
+   :header-rows: 1
+   :widths: 5 35 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - I1
+     - The bound of nine cycles from a tile's final accumulator update to
+       round_valid was derived (eight cycles) but nothing measured it. A
+       pipeline stage added to the tree or the output register would have
+       passed every check.
+     - medium
+     - Each tile asserts that sum_valid follows its last accumulator update
+       within three cycles, and the engine measures the cycles from the last
+       tile's sum_valid to round_valid, adds the tile's three and fails
+       above nine, in every round of every RTL run.
+     - Assertions in the tile's control and the round sequencer. Faults
+       round_latency_limit (bound 7) and sum_latency_limit (bound 2) in
+       ``signoff/engine.toml``.
+     - passes: 8 cycles in every run; both faults fail the bench
+       (faults-engine-2)
+   * - I2
+     - The testbench's round-rate bounds were those of three multipliers
+       with 40 cycles of slack a round, while four are built. A tile that
+       lost a multiplier would have passed.
+     - medium
+     - The bounds follow MULTIPLIERS as built and the plan's latency
+       budget: 2G + 24 cycles for a round of G groups and G + 2 for the step
+       between rounds. The rate as built is 28 pairs every five cycles,
+       against the specification's 24 for three multipliers.
+     - Runs ``workload`` and ``lengths``. Fault three_multipliers (tile
+       built with MULTIPLIERS = 3).
+     - passes: rounds 1 to 7 take 151 to 25 cycles; the three-multiplier
+       tile fails round 1 (172 against 152)
+   * - I3
+     - The tile had logic that the engine never exercises (TILE_FLAGS, set
+       by a command during a pass, and passes with a count of zero). Its
+       mutants were caught only by the tile's own bench, so the top-level
+       testbench alone reached 83.3% of the tile's mutants, under the 85%
+       that binds at a release.
+     - medium
+     - The round sequencer commands a tile only after its cmd_done and never
+       sends a count of zero, so both functions were removed (RTL change 1,
+       ``runs/rtl-change-1.rst``). Two assertions in the tile check the
+       engine's side of the rule.
+     - Assertions command_between_passes and count_not_zero in every RTL
+       run at both levels. Mutants by the top-level testbench alone.
+     - passes: tile mutants 86.7% and 90% by the top-level testbench
+       alone (mutants-tile-2)
+   * - I4
+     - Surviving mutants of the engine (92, 98, 99, 109) and the tile (108)
+       had not been analysed, and two looked like gaps in the testbench.
+     - low
+     - Each was traced. Tile 108 went with the removed code, engine 98 is
+       set aside by the sign-off command's rule, and for 92, 99 and 109 (now
+       108) no input at the ports can show the change. The reasons are in
+       ``doc/verification.rst``.
+     - Mutant runs at both levels on the current RTL.
+     - passes: engine 90% and 75%, tile 86.7% and 90% (mutants-engine-2,
+       mutants-tile-2)
+   * - I5
+     - The flow read the engine's worst setup path (tile 0's scan output to
+       scan_out[3]) at +5.9 ps where sign-off read +58.2 ps, so it repaired
+       against the wrong figure. The router's timer counts an output budget
+       from the early clock arrival at the reference register, sign-off from
+       the late one, about 52 ps later at SS.
+     - medium
+     - After each stage's parasitics the flow reads the constraints again
+       and lowers each maximum output delay by its reference register's
+       early-to-late spread at SS, so both count the same 500 ps budget
+       from the same arrival. The south row's scan chains now enter and
+       leave on the south edge, which gave the scan_out paths room.
+     - ``runs/route-engine-4.rst``, sign-off slack run beside the flow's
+       report on the same paths.
+     - passes: scan_out[1] +79.9 ps in the flow and at sign-off; engine
+       placed WNS from -54.2 to +28.1 ps

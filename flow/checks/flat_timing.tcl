@@ -135,6 +135,44 @@ step constraints {
 }
 set_propagated_clock [all_clocks]
 
+# OUTPUT BUDGETS
+# The timer counts an output's setup budget from the early clock arrival at its reference
+# register, where sign-off counts it from the late arrival, about 50 ps later at SS. Each
+# maximum output delay against a reference register is lowered by that register's spread,
+# as the layout stages do, so that both count the same budget from the same arrival.
+set budgets [file rootname $report]_budgets.sdc
+write_sdc -no_timestamp $budgets
+set spreads [dict create]
+set source [open $budgets]
+while {[gets $source line] >= 0} {
+  if {![string match "set_output_delay *-reference_pin *" $line]} {
+    continue
+  }
+  if {![regexp {^set_output_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(.+)\}\]$} \
+      $line -> value clock side pin port]} {
+    fail "output budgets: cannot read '$line'"
+  }
+  if {$side ne "max"} {
+    continue
+  }
+  if {![dict exists $spreads $pin]} {
+    with_output_to_variable text {report_arrival -digits 3 [get_pins $pin]}
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      fail "output budgets: no rising $clock arrival at $pin"
+    }
+    dict set spreads $pin [expr {$late - $early}]
+  }
+  set_output_delay [expr {$value - [dict get $spreads $pin]}] -clock [get_clocks $clock] -max \
+    -reference_pin [get_pins $pin] [get_ports $port]
+}
+close $source
+if {![dict size $spreads]} {
+  fail "output budgets: no output delay against a reference register"
+}
+dict for {pin spread} $spreads {
+  puts $report_file [format "Output budgets against %s lowered by its spread, %.1f ps" $pin $spread]
+}
+
 # RESULTS
 proc field {value} {
   format %.2f $value

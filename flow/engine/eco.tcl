@@ -3,13 +3,14 @@ set ::clock_tree_built 1
 load_stage 7_route
 set_propagated_clock [all_clocks]
 
-# ROUND WORD OUTPUTS
+# ROUND OUTPUTS
 # Flat timing at FF (run clean-2, layout route-engine-3) left five round_data outputs
-# 0.1 to 0.8 ps short of hold. Their budget counts from the clock's mean arrival, which
-# flat timing takes over the tiles' registers too, about 20 ps later than over the
-# engine's own, and each bit leaves its register through one inverter. Every round_data
-# port gets one buffer between that inverter and the pin, about 10 ps at FF; the paths
-# have over 400 ps of setup slack at SS.
+# 0.1 to 0.8 ps short of hold, and on layout route-engine-4 round_valid 4.1 ps short.
+# Their budget counts from the clock's mean arrival, which flat timing takes over the
+# tiles' registers too, about 20 ps later than over the engine's own, and each bit leaves
+# its register through one inverter. Every round_data port and round_valid get one buffer
+# between that inverter and the pin, about 10 ps at FF; the paths have over 400 ps of
+# setup slack at SS.
 set eco_buffer BUFx2_ASAP7_75t_L
 set added_count 0
 set block [ord::get_db_block]
@@ -17,15 +18,15 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-foreach port [get_ports round_data*] {
+foreach port [get_ports {round_data* round_valid}] {
   set name [get_full_name $port]
-  set index [regsub -all {[^0-9]} $name {}]
+  set suffix [string map {round_data {} round_valid valid [ {} ] {}} $name]
   set net [[$block findBTerm $name] getNet]
   insert_buffer -buffer_cell $eco_buffer -net [get_nets [$net getName]] \
-    -buffer_name eco_round_hold_$index -net_name eco_round_hold_net_$index
+    -buffer_name eco_round_hold_$suffix -net_name eco_round_hold_net_$suffix
   incr added_count
 }
-puts "eco: $added_count buffers on the round_data outputs"
+puts "eco: $added_count buffers on the round outputs"
 
 # Only the new cells move: the rest stay where they were routed.
 set locked {}
