@@ -14,7 +14,7 @@ carries RTL change 1 (commit a87d610), the fixed outline, the output budgets
 as sign-off counts them, the south row's scan chains on the south edge and
 the tile's timing views from the hand-off extraction. No run record names
 this build yet, so the tables call it "release build". Its hand-off manifest
-names commit cde46b3 with uncommitted changes under the source paths. The
+names commit aa46a70, and the copies in ``handoff/`` equal its files. The
 sign-off figures for setup, hold, static drop and power are not yet measured
 on this layout. Until the release sign-off runs (release-tile-1.0 and
 release-engine-1.0) renew them, the section Figures gives those of the last
@@ -606,17 +606,11 @@ Not checked
 - No sign-off run has been made on the engine's release layout. Its setup,
   hold, static drop and power are those of the signed-off build, and DRC,
   LVS and the mutants are unjudged on it.
-- The copies in ``handoff/`` are still those of the signed-off build
-  (manifest commit 99c5279), with every scan pin on the north edge. They
-  differ from the release build's files until ``make handoff-refresh`` is
-  run and committed.
-- The release build's manifest names commit cde46b3 with uncommitted
-  changes. A build from a clean tree has not been made, so it is not shown
-  that one gives the same files.
 - The release build was read while its ECO stage, the engine's views and
-  the hand-off files were being made again. The figures here are those of
-  the files after that, and the LEF, the SDCs and the clock report kept
-  their SHA-256 through it.
+  the hand-off files were being made again for commit aa46a70. The figures
+  here are those of the files after that, and the LEF, the SDCs and the
+  clock report kept their SHA-256 through it. Whether a second build from
+  nothing repeats the manifest has not been checked.
 - Only R0 was timed and analysed. The mirrored orientations and the origin
   table in section Outline rest on the symmetry of the views.
 - The specification's split of the 3% leaves the chip no share by limit. The
