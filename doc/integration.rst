@@ -597,12 +597,12 @@ Not checked
 
 - The SRAM merge with real SRAM views has not been done, since no layouts
   exist. DRC and LVS of the merged GDS have not been run.
-- Sign-off LVS traced the GDS's metal and vias to the cells' pins, because
-  the kit has no LVS deck. No device was extracted, the SRAMs were taken as
-  their LEF pins and the tiles were traced to their pins only.
-- Sign-off DRC ran on 267 of the die's 1,334 windows, with the SRAMs as
-  their LEF pins. Markers in 15 rules that stock blocks break too were not
-  judged, and the kit has no antenna rules.
+- In signoff-engine-5, LVS traced the GDS's metal and vias to the cells'
+  pins, because the kit has no LVS deck. No device was extracted, the SRAMs
+  were taken as their LEF pins and the tiles were traced to their pins only.
+- In signoff-engine-5, DRC ran on 267 of the die's 1,334 windows, with the
+  SRAMs as their LEF pins. Markers in 15 rules that stock blocks break too
+  were not judged, and the kit has no antenna rules.
 - No sign-off run has been made on the engine's release layout. Its setup,
   hold, static drop and power are those of the signed-off build, and DRC,
   LVS and the mutants are unjudged on it.
