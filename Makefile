@@ -9,7 +9,7 @@ include tests/tests.mk
 SIGNOFF ?= signoff
 LEVELS := tile engine
 
-.PHONY: ci model bench mutants early synth layout equivalence equivalence-placed gates checks signoff clean
+.PHONY: ci model bench mutants early synth layout equivalence equivalence-placed gates checks signoff signoff-views clean
 
 # MODEL AND CASES
 model:
@@ -77,23 +77,39 @@ ci: model bench mutants synth-tile layout-tile gates equivalence equivalence-pla
 # the sign-off command at each level, the tile first because the engine uses its views
 # and its run. The sign-off runs and our own scripts are separate prerequisites, so
 # `make -k signoff` runs both and reports every failure. SIGNOFF_FLAGS passes options
-# to the command, such as '-j 6 --record'.
+# to the command, such as '-j 8 --release'. A release compares its figures with
+# runs/signoff.csv and cannot write it, so `make signoff-record` renews the record first
+# in runs of their own, limited to the checks whose figures are recorded.
 SIGNOFF_FLAGS ?=
+RECORD_FLAGS ?= -j 8
+RECORD_CHECKS := lock,design,bench,size,placement,routing,power,slack,constrained,exceptions
 OWN_CHECKS := check-layout-tile check-layout-engine check-slices check-clock-tile check-engine-clock \
   reset-xcheck scan-flush-tile scan-flush-engine vt-mix flat-timing
 
-.PHONY: signoff-runs own-checks
+.PHONY: signoff-runs signoff-record own-checks
 signoff: signoff-runs own-checks
 
 own-checks: $(OWN_CHECKS)
 
+signoff-views: route-tile tile-views route-engine engine-views pictures handoff
+
 # [[rebuilt]] compares the committed hand-off views with build/handoff.
-signoff-runs: route-tile tile-views route-engine engine-views pictures handoff
+signoff-runs: signoff-views
 	@mkdir -p build/signoff-runs
 	$(SIGNOFF) run signoff/tile.toml $(SIGNOFF_FLAGS) > build/signoff-runs/signoff-tile.log 2>&1; \
 	  tile_status=$$?; tail -n 40 build/signoff-runs/signoff-tile.log; \
 	  $(SIGNOFF) run signoff/engine.toml $(SIGNOFF_FLAGS) > build/signoff-runs/signoff-engine.log 2>&1; \
 	  engine_status=$$?; tail -n 40 build/signoff-runs/signoff-engine.log; \
+	  test $$tile_status -eq 0 -a $$engine_status -eq 0
+
+signoff-record: signoff-views
+	@mkdir -p build/signoff-runs
+	$(SIGNOFF) run signoff/tile.toml --only $(RECORD_CHECKS) --record $(RECORD_FLAGS) \
+	  --out build/signoff-runs/record-tile > build/signoff-runs/record-tile.log 2>&1; \
+	  tile_status=$$?; tail -n 20 build/signoff-runs/record-tile.log; \
+	  $(SIGNOFF) run signoff/engine.toml --only $(RECORD_CHECKS) --record $(RECORD_FLAGS) \
+	  --out build/signoff-runs/record-engine > build/signoff-runs/record-engine.log 2>&1; \
+	  engine_status=$$?; tail -n 20 build/signoff-runs/record-engine.log; \
 	  test $$tile_status -eq 0 -a $$engine_status -eq 0
 
 clean:
