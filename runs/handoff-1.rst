@@ -1,5 +1,5 @@
 Hand-off 1: views for chip integration, and the engine's timing views against flat timing
-========================================================================================
+=========================================================================================
 
 ``make handoff`` was run on a copy of the signed-off build (layouts of runs
 route-tile-1 and route-engine-3 with its ECO, sign-off runs signoff-tile-7

@@ -36,12 +36,12 @@ sign-off deck. A scratch static estimate with the router's own analysis, on
 the same cell powers for both grids (its powers are lower than sign-off's),
 halved the worst drop:
 
-=========  ==============  ==============
-rail       old grid        new grid
-=========  ==============  ==============
-VDD        17.2 mV (2.46%) 8.7 mV (1.25%)
-VSS        17.3 mV (2.47%) 8.4 mV (1.20%)
-=========  ==============  ==============
+=========  ================  ================
+rail       old grid          new grid
+=========  ================  ================
+VDD        17.2 mV (2.46%)   8.7 mV (1.25%)
+VSS        17.3 mV (2.47%)   8.4 mV (1.20%)
+=========  ================  ================
 
 That estimate is no sign-off figure; the sign-off run below gives it.
 

@@ -1,5 +1,5 @@
 route-engine-4: output budgets as sign-off counts them, scan ports by row, and the rebuild on RTL change 1
-=========================================================================================================
+==========================================================================================================
 
 Why
 ---
@@ -49,17 +49,17 @@ outputs stays on the safe side (see below).
 
 On the signed-off layout, the same timing session with the fix gave:
 
-===================================  ==========  ==========  ==========
-path (setup, SS)                     flow before flow after  sign-off
-===================================  ==========  ==========  ==========
-u_tile0/scan_out[3] to scan_out[3]   +5.9 ps     +61.4 ps    +58.2 ps
-scan_in[38] to u_tile3/scan_in[8]    +52.6 ps    +48.8 ps    +48.5 ps
-scan_in[8] to u_tile0/scan_in[8]     \-          +53.8 ps    +57.7 ps
-adder tree to column_raw[31]         \-          +52.4 ps    +52.0 ps
-worst setup                          +5.9 ps     +48.8 ps    +48.5 ps
-worst hold (FF)                      +7.2 ps     +7.2 ps     +6.3 ps
-round_data[39] hold (FF)             \-          +31.7 ps    +44.7 ps
-===================================  ==========  ==========  ==========
+==================================  ===========  ==========  ==========
+path (setup, SS)                    flow before  flow after  sign-off
+==================================  ===========  ==========  ==========
+u_tile0/scan_out[3] to scan_out[3]  +5.9 ps      +61.4 ps    +58.2 ps
+scan_in[38] to u_tile3/scan_in[8]   +52.6 ps     +48.8 ps    +48.5 ps
+scan_in[8] to u_tile0/scan_in[8]    \-           +53.8 ps    +57.7 ps
+adder tree to column_raw[31]        \-           +52.4 ps    +52.0 ps
+worst setup                         +5.9 ps      +48.8 ps    +48.5 ps
+worst hold (FF)                     +7.2 ps      +7.2 ps     +6.3 ps
+round_data[39] hold (FF)            \-           +31.7 ps    +44.7 ps
+==================================  ===========  ==========  ==========
 
 Hold at an output still reads 13 to 17 ps worse in the flow than at
 sign-off, because the router's timer takes the reference register's late

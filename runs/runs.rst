@@ -448,6 +448,13 @@ sign-off figures from the sign-off command.
        manifests; hand-off SDC check in OpenSTA: 21 of 24 worst slacks
        within 1 ps of signoff-tile-7 and signoff-engine-5, three port-path
        setup figures off by 1.3 to 2.1 ps
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - handoff-1.rst
    * - mutants-engine-1
      - a87d610
      - engine
@@ -505,7 +512,7 @@ sign-off figures from the sign-off command.
      - \-
      - \-
      - \-
-     - handoff-1.rst
+     - mutants-1.rst
    * - handoff-1
      - f206504
      - engine
@@ -519,4 +526,3 @@ sign-off figures from the sign-off command.
      - \-
      - \-
      - handoff-1.rst
-     - mutants-1.rst
