@@ -2,31 +2,31 @@ name,figure,value
 engine,bench_fold_cycles,32768
 engine,bench_job_cycles,66518
 engine,bench_round_cycles,415
-engine,cell_area_um2,7296.49
+engine,cell_area_um2,6744.02
 engine,core_area_um2,126158
 engine,die_area_um2,127739
 engine,excepted_endpoints,508
 engine,exceptions,42
-engine,hold_slack_ns,0.006306
+engine,hold_slack_ns,0.009242
 engine,max_delays_ns,1
 engine,period_ns,1
-engine,power_mw,273.344
-engine,setup_slack_ns,0.048452
+engine,power_mw,271.681
+engine,setup_slack_ns,0.043782
 engine,synth_cells,22714
 engine,timed_endpoints,32654
-engine,wire_length_um,1.01182e+06
+engine,wire_length_um,998187
 tile,bench_fold_cycles,32768
 tile,bench_job_cycles,66518
 tile,bench_round_cycles,415
-tile,cell_area_um2,3249.43
+tile,cell_area_um2,3252.91
 tile,core_area_um2,5367.95
 tile,die_area_um2,5689.99
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.009559
+tile,hold_slack_ns,0.009896
 tile,period_ns,1
-tile,power_mw,7.1245
-tile,setup_slack_ns,0.073465
-tile,synth_cells,21396
-tile,timed_endpoints,11826
-tile,wire_length_um,132105
+tile,power_mw,7.12496
+tile,setup_slack_ns,0.079245
+tile,synth_cells,21331
+tile,timed_endpoints,11818
+tile,wire_length_um,133523
