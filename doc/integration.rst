@@ -9,19 +9,16 @@ from the fabric router, exchanges challenges and round words with the
 transcript unit, and sits on the chip's register ring. These notes give what
 the chip team needs to place, route, power, clock, reset and test it.
 
-The layout facts in these notes are read from the release build, which
-carries RTL change 1 (commit a87d610), the fixed outline, the output budgets
-as sign-off counts them, the south row's scan chains on the south edge and
-the tile's timing views from the hand-off extraction. No run record names
-this build yet, so the tables call it "release build". Its hand-off manifest
-names commit aa46a70, and the copies in ``handoff/`` equal its files. The
-sign-off figures for setup, hold, static drop and power are not yet measured
-on this layout. Until the release sign-off runs (release-tile-1.0 and
-release-engine-1.0) renew them, the section Figures gives those of the last
-signed-off build (commit 8f84a83, runs signoff-tile-7 and signoff-engine-5)
-and of the partial sign-off of the tile's present layout (slack-tile-1).
-Every figure is given once, in the section Figures or in the table it
-belongs to, with the name of the run or build that produced it.
+The facts in these notes are read from release 1.0, build clean-3 of
+commit 104ad30 (design sources of commit aa46a70), which carries RTL change
+1, the fixed outline, the output budgets as sign-off counts them, the south
+row's scan chains on the south edge and both levels' timing views from the
+hand-off extraction. Both levels gave SIGNOFF PASS under the release bars
+on that build (release-tile-1.0, release-engine-1.0), its hand-off manifest
+equals ``handoff/MANIFEST``, and the tables call it "release build" where a
+figure comes from the flow, ``make handoff`` or our own checks. Every figure
+is given once, in the section Figures or in the table it belongs to, with
+the name of the run or build that produced it.
 
 Outline
 -------
@@ -507,8 +504,11 @@ setup and hold figures (two levels, two modes, three corners) equalled
 sign-off's within 1 ps. The other three are port paths, and the hand-off SDC
 read the engine's functional setup 2.1 ps better at SS and 1.3 ps worse at
 TT, and the tile's shift setup 1.5 ps better at SS. One SDC for each mode
-can name only one register, so these differences stay. The SDC check has
-not been run on the release build.
+can name only one register, so these differences stay. On the release
+build (run sdc-check-2) the tile's 12 figures agree within 0.35 ps and every
+engine hold figure is exact, while the engine's six setup figures differ by
+1.0 to 2.1 ps, the functional ones pessimistic and the shift ones
+optimistic.
 
 The kit's clock-gate view (``ICGx*``) turns its CLK to GCLK arc off while SE
 is held at 1. In shift mode every gated register is then unclocked, so a
@@ -540,27 +540,28 @@ In run handoff-1 the engine's views were compared port by port with flat
 timing of the engine at SS and FF in functional mode. The clk ports agreed
 within 3.1 ps either way, except the scan outputs of the clk chains, which
 leave the tiles and read up to 12.7 ps optimistic for hold because the
-tile's views inside were still from the router's extraction. The views of
-the release build have not been compared with flat timing, so it is not
-known whether that optimism has gone.
+tile's views inside were still from the router's extraction. On the
+release build (run view-compare-2), with the tile's views from the hand-off
+extraction, that optimism is 6.6 ps at SS and 4.4 ps at FF, and the other
+clk ports read about 2 ps optimistic in input setup and output hold.
 
 Figures
 -------
 
-Figures marked "release build" come from the flow's own reports,
-``make handoff`` and our own checks on the release build, and none of them
-is a sign-off figure. The engine's sign-off figures are from the last
-signed-off build (commit 8f84a83), whose layout predates RTL change 1.
+Every figure comes from release 1.0, build clean-3 of commit 104ad30:
+the release sign-off runs release-tile-1.0 and release-engine-1.0, and,
+where marked "release build", the flow's own reports, ``make handoff`` and
+our own checks on that build.
 
 .. table:: Figures of the block
 
    ===============================================  ================================  ==================
    figure                                           value                             run
    ===============================================  ================================  ==================
-   engine setup slack at SS, own constraints        +48.5 ps                          signoff-engine-5
-   engine hold slack at FF, own constraints         +6.3 ps                           signoff-engine-5
+   engine setup slack at SS, own constraints        +43.8 ps                          release-engine-1.0
+   engine hold slack at FF, own constraints         +9.2 ps                           release-engine-1.0
    engine setup / hold, flow's final report         +45.8 / +9.7 ps                   release build
-   tile setup slack at SS / hold slack at FF        +79.2 / +9.9 ps                   slack-tile-1
+   tile setup slack at SS / hold slack at FF        +79.2 / +9.9 ps                   release-tile-1.0
    flat setup / hold with the tiles, SS             +50.7 / +24.5 ps                  release build
    flat setup / hold with the tiles, FF             +242.2 / +4.0 ps                  release build
    latest late clk arrival, SS (limit 595 ps)       438.5 ps                          release build
@@ -569,15 +570,15 @@ signed-off build (commit 8f84a83), whose layout predates RTL change 1.
    least SRAM clock advance at FF (at least 45 ps)  61.2 ps                           release build
    clk pin capacitance, SS / TT / FF                18.8 / 19.1 / 19.5 fF             release build
    ring_clk pin capacitance, SS / TT / FF           3.2 / 3.3 / 3.4 fF                release build
-   engine static drop, VDD (limit 2.0%)             1.66% (11.6 mV at u_rfa0)         signoff-engine-5
-   engine static drop, VSS (limit 2.0%)             1.53% (10.7 mV at u_rfb3)         signoff-engine-5
-   tile static drop, VDD / VSS (limit 1.0%)         0.26% / 0.25%                     signoff-tile-7
-   left for the chip of 3%, VDD / VSS               1.08% / 1.22% (7.5 / 8.6 mV at    signoff-engine-5,
-                                                    0.7 V)                            signoff-tile-7
-   feed points of the bump model, VDD / VSS         1,908 / 1,620                     signoff-engine-5
-   power at TT on the workload                      273.3 mW, 240.4 mW of it in the   signoff-engine-5
+   engine static drop, VDD (limit 2.0%)             1.66% (11.6 mV at u_rfa0)         release-engine-1.0
+   engine static drop, VSS (limit 2.0%)             1.53% (10.7 mV at u_rfb3)         release-engine-1.0
+   tile static drop, VDD / VSS (limit 1.0%)         0.23% / 0.23%                     release-tile-1.0
+   left for the chip of 3%, VDD / VSS               1.11% / 1.24% (7.8 / 8.7 mV at    release-engine-1.0,
+                                                    0.7 V)                            release-tile-1.0
+   feed points of the bump model, VDD / VSS         1,908 / 1,620                     release-engine-1.0
+   power at TT on the workload                      271.7 mW, 240.5 mW of it in the   release-engine-1.0
                                                     SRAMs
-   power of one tile, counted eight times above     7.12 mW                           signoff-tile-7
+   power of one tile, counted eight times above     7.12 mW                           release-tile-1.0
    ===============================================  ================================  ==================
 
 The clock arrivals are in the section Clocks. The skew and the SRAM advance
@@ -589,36 +590,34 @@ The latest late arrival is that of the registers inside the tiles in
 The flat check reads the block's own constraints, so its reference register
 is taken from the mean over the tiles' registers too (section Clocks), and
 it lowers the output budgets by that register's spread as the flow does. Its
-thinnest hold at FF is round_valid, at +4.0 ps. Sign-off has not yet timed
-that output on the release build.
+thinnest hold at FF is round_valid, at +4.0 ps. Sign-off's worst hold at
+FF on the release build is +9.2 ps.
 
 Not checked
 -----------
 
 - The SRAM merge with real SRAM views has not been done, since no layouts
   exist. DRC and LVS of the merged GDS have not been run.
-- In signoff-engine-5, LVS traced the GDS's metal and vias to the cells'
+- In release-engine-1.0, LVS traced the GDS's metal and vias to the cells'
   pins, because the kit has no LVS deck. No device was extracted, the SRAMs
   were taken as their LEF pins and the tiles were traced to their pins only.
-- In signoff-engine-5, DRC ran on 267 of the die's 1,334 windows, with the
-  SRAMs as their LEF pins. Markers in 15 rules that stock blocks break too
+- In release-engine-1.0, DRC ran on 267 of the die's 1,334 windows, with the
+  SRAMs as their LEF pins. Markers in 14 rules that stock blocks break too
   were not judged, and the kit has no antenna rules.
-- No sign-off run has been made on the engine's release layout. Its setup,
-  hold, static drop and power are those of the signed-off build, and DRC,
-  LVS and the mutants are unjudged on it.
 - The release build was read while its ECO stage, the engine's views and
   the hand-off files were being made again for commit aa46a70. The figures
   here are those of the files after that, and the LEF, the SDCs and the
-  clock report kept their SHA-256 through it. Whether a second build from
-  nothing repeats the manifest has not been checked.
+  clock report kept their SHA-256 through it. The build from nothing
+  (clean-3) gave the same manifest.
 - Only R0 was timed and analysed. The mirrored orientations and the origin
   table in section Outline rest on the symmetry of the views.
 - The specification's split of the 3% leaves the chip no share by limit. The
   chip's share in section Figures rests on the measured drops.
 - The static drop is the only supply analysis. Dynamic drop,
   electromigration and the chip's own grid and package were not analysed.
-- The hand-off SDC check (``make handoff-check``) and the comparison of the
-  views with flat timing (``make view-compare``) have not been run on the
-  release build. Shift mode, TT and the tile's views were never compared
-  with flat timing.
+- On the release build the hand-off SDCs miss sign-off by 1.0 to 2.1 ps at
+  six engine setup figures (run sdc-check-2), and the engine's views read
+  the tiles' scan outputs up to 6.6 ps optimistic for hold (view-compare-2,
+  ``runs/release-1.0.rst``). Shift mode, TT and the tile's views were never
+  compared with flat timing.
 - No scan patterns, fault coverage or memory test exist.

@@ -179,7 +179,9 @@ that bind at a release. Line and branch coverage are 99.7% and 97.5% at
 the tile and 99.4% and 98.3% at the engine, by the top-level testbench
 alone. The eleven runs of the top-level testbench took 14.7 s of simulator
 CPU time at the engine and 10.8 s at the tile, where the tile's own bench
-adds 1.5 s (mutants-engine-2, mutants-tile-2).
+adds 1.5 s (mutants-engine-2, mutants-tile-2). The release runs
+release-tile-1.0 and release-engine-1.0, where the tile's own bench does not
+count, drew the same mutants and gave the same figures.
 
 In a mutant run the mutated level is a netlist without assertions, so only
 the testbench and our macro models can catch a mutant there. Every

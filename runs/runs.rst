@@ -526,3 +526,123 @@ sign-off figures from the sign-off command.
      - \-
      - \-
      - handoff-1.rst
+   * - route-engine-5
+     - cde46b3
+     - engine
+     - GDS and views with the tile's views from the hand-off extraction,
+       every engine stage listing them; flat timing then failed (scan_out[3]
+       -4.7 ps, round_valid hold -4.1 ps at FF)
+     - +45.8
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - \-
+     - release-1.0.rst
+   * - route-engine-5
+     - aa46a70
+     - engine
+     - ECO with round_valid buffered (97 buffers), flat output budgets as
+       sign-off counts them: flat timing passes in both modes at SS and FF
+     - +45.8
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - \-
+     - release-1.0.rst
+   * - ci-5
+     - 1d8be27
+     - tile, engine
+     - .ci/run in a fresh clone with an empty HOME: 9 steps passed
+       in 21 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release-1.0.rst
+   * - clean-3
+     - 104ad30
+     - tile, engine
+     - clean checkout, empty build: both levels to GDS, views and make
+       handoff; own checks all pass; the sign-off step stopped because a
+       release cannot record
+     - +50.7 (flat)
+     - 0
+     - +24.5 (SS), +4.0 (FF)
+     - 0
+     - 0
+     - \-
+     - release-1.0.rst
+   * - record-tile-1
+     - 104ad30
+     - tile
+     - sign-off checks whose figures are recorded, with --record: pass
+     - +79.2
+     - 0
+     - +9.9
+     - \-
+     - \-
+     - 3,253
+     - release-1.0.rst
+   * - record-engine-1
+     - 104ad30
+     - engine
+     - sign-off checks whose figures are recorded, with --record: pass
+     - +43.8
+     - 0
+     - +9.2
+     - \-
+     - \-
+     - 6,744 (own cells)
+     - release-1.0.rst
+   * - release-tile-1.0
+     - 104ad30
+     - tile
+     - whole sign-off run with --release: SIGNOFF PASS, 29 checks
+     - +79.2
+     - 0
+     - +9.9
+     - \-
+     - 0
+     - 3,253
+     - release-1.0.rst
+   * - release-engine-1.0
+     - 104ad30
+     - engine
+     - whole sign-off run with --release: SIGNOFF PASS, 32 checks
+     - +43.8
+     - 0
+     - +9.2
+     - \-
+     - 0
+     - 6,744 (own cells)
+     - release-1.0.rst
+   * - sdc-check-2
+     - 104ad30
+     - tile, engine
+     - hand-off SDCs in a fresh OpenSTA session against the release runs:
+       tile within 0.35 ps, engine holds exact, six engine setup figures
+       1.0 to 2.1 ps off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release-1.0.rst
+   * - view-compare-2
+     - 104ad30
+     - engine
+     - timing views at SS and FF against flat timing on clean-3: scan
+       outputs of the clk chains 6.6 ps optimistic for hold at SS (12.7 ps
+       before), other clk ports about 2 ps
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release-1.0.rst
