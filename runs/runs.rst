@@ -646,3 +646,15 @@ sign-off figures from the sign-off command.
      - \-
      - \-
      - release-1.0.rst
+   * - ci-6
+     - a73f51f
+     - tile, engine
+     - .ci/run in a fresh clone with an empty HOME on the release commit:
+       9 steps passed in 20 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release-1.0.rst
