@@ -120,16 +120,12 @@ build/tile/peacock_tile_%.lib: build/tile/final.odb flow/tile/timing_view.tcl
 tile-views: $(TILE_VIEWS)
 
 # ENGINE VIEWS
-# The hand-off views for chip integration: the engine's abstract LEF and a timing view
-# for each corner, each written in a session with that corner alone.
-ENGINE_VIEWS := build/engine/peacock_engine.lef build/engine/peacock_engine_ss.lib \
-  build/engine/peacock_engine_tt.lib build/engine/peacock_engine_ff.lib
+# The engine's abstract LEF. Its timing views, and the tile's for chip integration, are
+# written with the hand-off.
+ENGINE_VIEWS := build/engine/peacock_engine.lef
 
 build/engine/peacock_engine.lef: build/engine/final.odb flow/engine/abstract.tcl
 	$(call if_changed,$(call flow_env,engine) $(call layout,flow/engine/abstract.tcl,build/engine/abstract.log))
-
-build/engine/peacock_engine_%.lib: build/engine/final.odb flow/engine/timing_view.tcl $(TILE_VIEWS)
-	$(call if_changed,CORNER=$* CORNERS=$* $(call flow_env,engine) $(call layout,flow/engine/timing_view.tcl,build/engine/timing_view_$*.log))
 
 engine-views: $(ENGINE_VIEWS)
 

@@ -9,8 +9,9 @@ HANDOFF_MODES := func shift
 HANDOFF_SOURCES := rtl constraints flow tools designs models
 SRAM_MASTERS := fakeram_256x128 fakeregfile_128x64 fakeram7_256x32
 
+handoff_views = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner)))
 handoff_text = $(HANDOFF)/$(1)/peacock_$(1).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/peacock_$(1)_$(corner).lib) \
+  $(foreach view,$(call handoff_views,$(1)),$(HANDOFF)/$(1)/peacock_$(view).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/peacock_$(1)_$(mode).sdc) \
   $(HANDOFF)/$(1)/peacock_$(1)_clock.rpt
 handoff_built = $(HANDOFF)/$(1)/peacock_$(1).gds $(HANDOFF)/$(1)/peacock_$(1).v \
@@ -43,10 +44,6 @@ $(HANDOFF)/$(1)/peacock_$(1).gds: build/$(1)/final.gds
 # The copies drop the writer's banner on their first line, which names its program and
 # build and is no part of the view.
 $(HANDOFF)/$(1)/peacock_$(1).lef: build/$(1)/peacock_$(1).lef
-	@mkdir -p $$(@D)
-	sed '1{/generated-by:/d}' $$< > $$@
-
-$(HANDOFF)/$(1)/peacock_$(1)_%.lib: build/$(1)/peacock_$(1)_%.lib
 	@mkdir -p $$(@D)
 	sed '1{/generated-by:/d}' $$< > $$@
 
@@ -88,16 +85,13 @@ $(HANDOFF)/$(1)/peacock_$(1)_clock.rpt: build/$(1)/final.odb $(HANDOFF)/work/$(1
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
-# The timing views of both levels read the hand-off extraction, which the flow's own
-# rules for them are given here. The engine places against the tile's views, so the
-# tile's extraction comes before the engine's floorplan.
+# The tile's views for the engine's flow read the hand-off extraction. The engine places
+# against them, so the tile's extraction comes before the engine's floorplan.
 $(foreach corner,$(HANDOFF_CORNERS),build/tile/peacock_tile_$(corner).lib): $(HANDOFF)/work/tile.spef
 build/tile/peacock_tile_%.lib: export VIEW_SPEF = $(HANDOFF)/work/tile.spef
-$(foreach corner,$(HANDOFF_CORNERS),build/engine/peacock_engine_$(corner).lib): $(HANDOFF)/work/engine.spef
-build/engine/peacock_engine_%.lib: export VIEW_SPEF = $(HANDOFF)/work/engine.spef
 
-$(HANDOFF)/tile/peacock_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tile/peacock_tile_$(corner).lib): | tile-views
-$(HANDOFF)/engine/peacock_engine.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/engine/peacock_engine_$(corner).lib): | engine-views
+$(HANDOFF)/tile/peacock_tile.lef: | tile-views
+$(HANDOFF)/engine/peacock_engine.lef: | engine-views
 
 # COMMITTED COPY
 # The text views are committed under handoff/, and sign-off holds them equal to the
@@ -148,36 +142,99 @@ handoff-check-bad: $(HANDOFF)/MANIFEST flow/handoff/sdc_check.tcl $(SEQ_LIBS:%=$
 	  > $(HANDOFF)/check/bad.log 2>&1
 	grep "^FAIL sdc_check tile func ss: the SDC still uses '/opt/signoff'" $(HANDOFF)/check/bad.log
 
-# TIMING VIEWS AGAINST FLAT TIMING
-# The engine's views at SS and FF are timed in a top of their own, and the flat engine
-# with every tile as its netlist, both from the hand-off SDC with budgets counted from the
-# clock edge. Each port's worst setup and hold slack are compared, class by class.
-VIEW_CORNERS := ss ff
+# HAND-OFF TIMING VIEWS
+# One view for each level, mode and corner, each written in a session with that corner
+# alone, from the hand-off netlists and extraction (flow/handoff/timing_view.tcl).
+# flow/handoff/finish_view.py then gives every delay arc the block's derates and the reset
+# ports their bounds, times that view in a top of its own against flat timing of the same
+# ports, and moves each port's arcs by what the view reads optimistic there, plus
+# VIEW_GUARD in ps.
+VIEW_GUARD := 0.5
+VIEWS := $(HANDOFF)/views
+view_netlists = $(HANDOFF)/$(1)/peacock_$(1).v $(if $(filter engine,$(1)),$(HANDOFF)/tile/peacock_tile.v)
+view_spefs = $(HANDOFF)/$(1)/peacock_$(1)_$(2).spef $(if $(filter engine,$(1)),$(HANDOFF)/tile/peacock_tile_$(2).spef)
+view_env = LEVEL=$(1) MODE=$(2) CORNER=$(3) FLOW_HOME=$(FLOW_HOME) \
+  LEVEL_NETLIST=$(HANDOFF)/$(1)/peacock_$(1).v LEVEL_SPEF=$(HANDOFF)/$(1)/peacock_$(1)_$(3).spef \
+  TILE_NETLIST=$(HANDOFF)/tile/peacock_tile.v TILE_SPEF=$(HANDOFF)/tile/peacock_tile_$(3).spef
+view_sdc = $(HANDOFF)/$(1)/peacock_$(1)_$(2).sdc
+HANDOFF_SCRIPTS := flow/handoff/session.tcl flow/handoff/timing_view.tcl flow/handoff/view_compare.tcl
 COMPARE := $(HANDOFF)/compare
 
-$(COMPARE)/view_top.v: $(HANDOFF)/engine/peacock_engine.v flow/handoff/view_wrapper.py
-	@mkdir -p $(@D)
-	python3 flow/handoff/view_wrapper.py $< peacock_engine view_top $@
+define handoff_view
+$(VIEWS)/$(1)_$(2)_$(3)/view_top.v: $(HANDOFF)/$(1)/peacock_$(1).v flow/handoff/view_wrapper.py
+	@mkdir -p $$(@D)
+	python3 flow/handoff/view_wrapper.py $$< peacock_$(1) view_top $$@
 
-$(COMPARE)/flat_%.tsv: $(HANDOFF)/MANIFEST flow/handoff/view_compare.tcl $(SEQ_LIBS:%=$(HANDOFF)/check/lib/%)
-	@mkdir -p $(@D)
-	KIND=flat CORNER=$* WORK=$(COMPARE) FLOW_HOME=$(FLOW_HOME) SEQ_LIB_DIR=$(HANDOFF)/check/lib \
-	  SDC=$(HANDOFF)/engine/peacock_engine_func.sdc TILE_NETLIST=$(HANDOFF)/tile/peacock_tile.v \
-	  ENGINE_NETLIST=$(HANDOFF)/engine/peacock_engine.v TILE_SPEF=$(HANDOFF)/tile/peacock_tile_$*.spef \
-	  ENGINE_SPEF=$(HANDOFF)/engine/peacock_engine_$*.spef REPORT=$@.part \
-	  $(STA) -no_init -no_splash -exit -threads 1 flow/handoff/view_compare.tcl > $(COMPARE)/flat_$*.log 2>&1
-	mv $@.part $@
+$(VIEWS)/$(1)_$(2)_$(3)/raw.lib $(VIEWS)/$(1)_$(2)_$(3)/notes.tsv &: $(call view_netlists,$(1)) \
+    $(call view_spefs,$(1),$(3)) constraints/$(1)_$(2).sdc $(HANDOFF_SCRIPTS)
+	@mkdir -p $$(@D)
+	$(call view_env,$(1),$(2),$(3)) SDC=constraints/$(1)_$(2).sdc WORK=$$(@D) RAW_LIB=$$(@D)/raw.lib \
+	  NOTES=$$(@D)/notes.tsv $$(call layout,flow/handoff/timing_view.tcl,$$(@D)/timing_view.log) > /dev/null
 
-$(COMPARE)/view_%.tsv: $(HANDOFF)/MANIFEST $(COMPARE)/view_top.v flow/handoff/view_compare.tcl \
-    $(SEQ_LIBS:%=$(HANDOFF)/check/lib/%)
-	KIND=view CORNER=$* WORK=$(COMPARE) FLOW_HOME=$(FLOW_HOME) SEQ_LIB_DIR=$(HANDOFF)/check/lib \
-	  SDC=$(HANDOFF)/engine/peacock_engine_func.sdc VIEW_LIB=$(HANDOFF)/engine/peacock_engine_$*.lib \
-	  WRAPPER=$(COMPARE)/view_top.v REPORT=$@.part \
-	  $(STA) -no_init -no_splash -exit -threads 1 flow/handoff/view_compare.tcl > $(COMPARE)/view_$*.log 2>&1
-	mv $@.part $@
+$(VIEWS)/$(1)_$(2)_$(3)/derated.lib: $(VIEWS)/$(1)_$(2)_$(3)/raw.lib $(VIEWS)/$(1)_$(2)_$(3)/notes.tsv \
+    constraints/$(1)_$(2).sdc flow/handoff/finish_view.py
+	python3 flow/handoff/finish_view.py derate $$< $$@ constraints/$(1)_$(2).sdc $(VIEWS)/$(1)_$(2)_$(3)/notes.tsv
+
+$(VIEWS)/$(1)_$(2)_$(3)/derated.tsv: $(VIEWS)/$(1)_$(2)_$(3)/derated.lib $(VIEWS)/$(1)_$(2)_$(3)/view_top.v \
+    $(call view_sdc,$(1),$(2),$(3)) $(HANDOFF_SCRIPTS)
+	KIND=view $(call view_env,$(1),$(2),$(3)) SDC=$(call view_sdc,$(1),$(2),$(3)) WORK=$$(@D) \
+	  VIEW_LIB=$$< WRAPPER=$(VIEWS)/$(1)_$(2)_$(3)/view_top.v REPORT=$$@ \
+	  $$(call layout,flow/handoff/view_compare.tcl,$$(@D)/derated.log) > /dev/null
+
+$(HANDOFF)/$(1)/peacock_$(1)_$(2)_$(3).lib: $(VIEWS)/$(1)_$(2)_$(3)/derated.lib $(COMPARE)/$(1)_$(2)_$(3)/flat.tsv \
+    $(VIEWS)/$(1)_$(2)_$(3)/derated.tsv flow/handoff/finish_view.py
+	@mkdir -p $$(@D)
+	python3 flow/handoff/finish_view.py boundary $$< $$@.part $(COMPARE)/$(1)_$(2)_$(3)/flat.tsv \
+	  $(VIEWS)/$(1)_$(2)_$(3)/derated.tsv $(VIEW_GUARD)
+	sed '1{/generated-by:/d}' $$@.part > $$@
+	rm $$@.part
+
+$(COMPARE)/$(1)_$(2)_$(3)/flat.tsv: $(call view_netlists,$(1)) $(call view_spefs,$(1),$(3)) \
+    $(call view_sdc,$(1),$(2),$(3)) $(HANDOFF_SCRIPTS)
+	@mkdir -p $$(@D)
+	KIND=flat $(call view_env,$(1),$(2),$(3)) SDC=$(call view_sdc,$(1),$(2),$(3)) WORK=$$(@D) REPORT=$$@ \
+	  $$(call layout,flow/handoff/view_compare.tcl,$$(@D)/flat.log) > /dev/null
+
+$(COMPARE)/$(1)_$(2)_$(3)/view.tsv: $(HANDOFF)/$(1)/peacock_$(1)_$(2)_$(3).lib $(VIEWS)/$(1)_$(2)_$(3)/view_top.v \
+    $(call view_sdc,$(1),$(2),$(3)) $(HANDOFF_SCRIPTS)
+	@mkdir -p $$(@D)
+	KIND=view $(call view_env,$(1),$(2),$(3)) SDC=$(call view_sdc,$(1),$(2),$(3)) WORK=$$(@D) \
+	  VIEW_LIB=$$< WRAPPER=$(VIEWS)/$(1)_$(2)_$(3)/view_top.v REPORT=$$@ \
+	  $$(call layout,flow/handoff/view_compare.tcl,$$(@D)/view.log) > /dev/null
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_view,$(level),$(mode),$(corner))))))
+
+# TIMING VIEWS AGAINST FLAT TIMING
+# Each finished view is timed in a top of its own and each level flat, both from the
+# hand-off SDC with budgets counted from the clock edge at the port. Each port's worst
+# setup and hold slack are compared class by class: the view may be up to 5 ps
+# pessimistic and never optimistic.
+COMPARE_RUNS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
 
 .PHONY: view-compare
-view-compare: $(foreach corner,$(VIEW_CORNERS),$(COMPARE)/flat_$(corner).tsv $(COMPARE)/view_$(corner).tsv) \
+view-compare: $(foreach run,$(COMPARE_RUNS),$(COMPARE)/$(run)/flat.tsv $(COMPARE)/$(run)/view.tsv) \
     flow/handoff/compare_views.py
-	python3 flow/handoff/compare_views.py $(COMPARE) $(VIEW_CORNERS) > $(COMPARE)/comparison.txt; \
+	python3 flow/handoff/compare_views.py $(COMPARE) $(COMPARE_RUNS) > $(COMPARE)/comparison.txt; \
 	  status=$$?; cat $(COMPARE)/comparison.txt; exit $$status
+
+# Release 1.0's engine view at SS, timed as it was meant to be (the chip's derates on its
+# delay arcs), must fail the comparison at the tiles' scan outputs.
+RELEASE_1_0 := e75a910
+$(COMPARE)/release-1.0/peacock_engine_ss.lib:
+	@mkdir -p $(@D)
+	git show $(RELEASE_1_0):handoff/engine/peacock_engine_ss.lib > $@
+
+.PHONY: view-compare-bad
+view-compare-bad: $(COMPARE)/release-1.0/peacock_engine_ss.lib $(COMPARE)/engine_func_ss/flat.tsv \
+    $(VIEWS)/engine_func_ss/view_top.v flow/handoff/compare_views.py
+	@mkdir -p $(COMPARE)/release-1.0/engine_func_ss
+	cp $(COMPARE)/engine_func_ss/flat.tsv $(COMPARE)/release-1.0/engine_func_ss/flat.tsv
+	KIND=view CHIP_DERATES=1 $(call view_env,engine,func,ss) SDC=$(call view_sdc,engine,func,ss) \
+	  WORK=$(COMPARE)/release-1.0/engine_func_ss VIEW_LIB=$< WRAPPER=$(VIEWS)/engine_func_ss/view_top.v \
+	  REPORT=$(COMPARE)/release-1.0/engine_func_ss/view.tsv \
+	  $(call layout,flow/handoff/view_compare.tcl,$(COMPARE)/release-1.0/view.log) > /dev/null
+	! python3 flow/handoff/compare_views.py $(COMPARE)/release-1.0 engine_func_ss > $(COMPARE)/release-1.0/comparison.txt
+	cat $(COMPARE)/release-1.0/comparison.txt
+	grep -q '^FAIL view_compare: engine_func_ss scan_out, clk chains hold: the view is .* ps optimistic' \
+	  $(COMPARE)/release-1.0/comparison.txt

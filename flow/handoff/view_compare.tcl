@@ -1,34 +1,28 @@
 set kind $::env(KIND)
+set level $::env(LEVEL)
 set corner $::env(CORNER)
-set work $::env(WORK)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set tag [string toupper $corner]
-
-# LIBRARIES
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] 0]
-  }
-  read_liberty [lindex [glob $::env(SEQ_LIB_DIR)/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib] 0]
-}
+set design peacock_$level
+set handoff_dir [file dirname [file normalize [info script]]]
+source $handoff_dir/session.tcl
 
 # DESIGN
-# The flat engine holds every copy of the tile as its netlist with the tile's parasitics.
-# The view stands alone in a top with the engine's ports.
+# Flat timing holds the level as its netlist with its parasitics, and every tile of the
+# engine as the tile's. The view stands alone in a top with the level's ports.
 if {$kind eq "flat"} {
-  foreach sram {fakeram_256x128 fakeregfile_128x64 fakeram7_256x32} {
-    read_liberty $lib_dir/$sram.lib
+  read_kit_libraries $corner [expr {$level eq "engine"}]
+  if {$level eq "engine"} {
+    read_verilog $::env(TILE_NETLIST)
   }
-  read_verilog $::env(TILE_NETLIST)
-  read_verilog $::env(ENGINE_NETLIST)
-  link_design peacock_engine
-  read_spef $::env(ENGINE_SPEF)
-  foreach cell [get_cells *] {
-    if {[get_property $cell ref_name] eq "peacock_tile"} {
-      read_spef -path [get_full_name $cell] $::env(TILE_SPEF)
+  read_verilog $::env(LEVEL_NETLIST)
+  link_design $design
+  read_spef $::env(LEVEL_SPEF)
+  if {$level eq "engine"} {
+    foreach instance [get_cells -filter "ref_name == peacock_tile" *] {
+      read_spef -path [get_full_name $instance] $::env(TILE_SPEF)
     }
   }
 } else {
+  read_kit_libraries $corner 0
   read_liberty $::env(VIEW_LIB)
   read_verilog $::env(WRAPPER)
   link_design view_top
@@ -37,8 +31,9 @@ if {$kind eq "flat"} {
 # CONSTRAINTS
 # Both sides take the hand-off SDC with its budgets counted from the clock edge at the
 # port, since a reference register inside the block is not in the view. The view keeps
-# what names ports, clocks and the design, the derates on every cell among them, as a
-# chip's SDC would. What names inner pins or the SRAMs is left out.
+# what names ports, clocks and the design, as a chip's SDC would, and leaves out what
+# names inner pins or the SRAMs. Its arcs carry the block's derates, so its cell is timed
+# at 1.0, unless the view is one of release 1.0, whose delay arcs took the chip's.
 set handle [open $::env(SDC)]
 set text [read $handle]
 close $handle
@@ -50,16 +45,22 @@ foreach line [split $text \n] {
   }
   lappend lines $line
 }
-set context $work/context_${kind}_$corner.sdc
+set context $::env(WORK)/context_${kind}.sdc
 set handle [open $context w]
 puts $handle [join $lines \n]
 close $handle
 set ::clock_tree_built 1
 read_sdc $context
 set_propagated_clock [all_clocks]
+if {$kind eq "view" && ![info exists ::env(CHIP_DERATES)]} {
+  set block [get_lib_cells -of_objects [get_cells u_block]]
+  foreach side {early late} {
+    set_timing_derate -$side -cell_delay 1.0 $block
+  }
+}
 
 # PORT SLACKS
-# The worst slack of the paths through a port; an untimed port reads as infinite.
+# The worst slack of the paths through a port; an untimed port reads as none.
 proc slack {port side} {
   set value [get_property $port slack_$side]
   if {![string is double -strict $value] || abs($value) > 1e20} {
@@ -68,10 +69,12 @@ proc slack {port side} {
   format %.3f $value
 }
 
-set report [open $::env(REPORT) w]
+set report [open $::env(REPORT).part w]
 puts $report "port\tdirection\tsetup_ps\thold_ps"
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   puts $report "[get_full_name $port]\t[get_property $port direction]\t[slack $port max]\t[slack $port min]"
 }
 close $report
-puts "view_compare $kind $corner: [llength [all_inputs]] inputs, [llength [all_outputs]] outputs"
+file rename -force $::env(REPORT).part $::env(REPORT)
+
+puts "view_compare $kind $level $corner: [llength [all_inputs]] inputs, [llength [all_outputs]] outputs"
