@@ -14,7 +14,8 @@ handoff_text = $(HANDOFF)/$(1)/peacock_$(1).lef \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/peacock_$(1)_$(mode).sdc) \
   $(HANDOFF)/$(1)/peacock_$(1)_clock.rpt
 handoff_built = $(HANDOFF)/$(1)/peacock_$(1).gds $(HANDOFF)/$(1)/peacock_$(1).v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/peacock_$(1)_$(corner).spef)
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/peacock_$(1)_$(corner).spef) \
+  $(HANDOFF)/$(1)/peacock_$(1)_pg.v
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_text,$(level)) $(call handoff_built,$(level)))
 
 tile_HANDOFF_LEFS :=
@@ -181,3 +182,12 @@ view-compare: $(foreach corner,$(VIEW_CORNERS),$(COMPARE)/flat_$(corner).tsv $(C
     flow/handoff/compare_views.py
 	python3 flow/handoff/compare_views.py $(COMPARE) $(VIEW_CORNERS) > $(COMPARE)/comparison.txt; \
 	  status=$$?; cat $(COMPARE)/comparison.txt; exit $$status
+
+# SUPPLY NETLISTS
+# The supply-aware netlist holds every instance of the final database, the fill and tap
+# cells included, with each supply pin on its net, for chip LVS and power-aware
+# simulation. The engine's file instantiates peacock_tile as a cell.
+$(HANDOFF)/%_pg.v: build/$$(*D)/final.odb flow/handoff/write_pg_netlist.tcl
+	@mkdir -p $(@D) $(HANDOFF)/work
+	DESIGN_DB=$< NETLIST=$@.part $(call layout,flow/handoff/write_pg_netlist.tcl,$(HANDOFF)/work/$(*D)_pg_netlist.log) > /dev/null
+	mv $@.part $@
