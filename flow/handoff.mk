@@ -187,7 +187,43 @@ view-compare: $(foreach corner,$(VIEW_CORNERS),$(COMPARE)/flat_$(corner).tsv $(C
 # The supply-aware netlist holds every instance of the final database, the fill and tap
 # cells included, with each supply pin on its net, for chip LVS and power-aware
 # simulation. The engine's file instantiates peacock_tile as a cell.
+PG_CELL_LEFS := $(foreach vt,L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+tile_PG_LEFS := $(PG_CELL_LEFS)
+engine_PG_LEFS := $(PG_CELL_LEFS) $(foreach macro,$(SRAM_MASTERS),$(ASAP7_DIR)/lef/$(macro).lef) \
+  $(HANDOFF)/tile/peacock_tile.lef
+
+.PHONY: handoff-pg-check handoff-pg-check-bad
 $(HANDOFF)/%_pg.v: build/$$(*D)/final.odb flow/handoff/write_pg_netlist.tcl
 	@mkdir -p $(@D) $(HANDOFF)/work
 	DESIGN_DB=$< NETLIST=$@.part $(call layout,flow/handoff/write_pg_netlist.tcl,$(HANDOFF)/work/$(*D)_pg_netlist.log) > /dev/null
 	mv $@.part $@
+
+# Each netlist is held against the level's final DEF: the same components and masters,
+# every LEF supply pin on the net that the DEF's special nets give it, and the signal
+# nets and ports as the DEF has them.
+$(HANDOFF)/pg_check/%.txt: $(HANDOFF)/$$*/peacock_$$*_pg.v build/$$*/final.def flow/handoff/pg_check.py $$($$*_PG_LEFS)
+	@mkdir -p $(@D)
+	python3 flow/handoff/pg_check.py $* $< build/$*/final.def $($*_PG_LEFS) > $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
+
+handoff-pg-check: $(HANDOFF_LEVELS:%=$(HANDOFF)/pg_check/%.txt)
+	@cat $^
+
+# Three damaged copies of the tile's netlist must each be refused for its own fault, and
+# for that alone: a logic cell without its VSS connection, a tap cell with VSS on VDD and
+# a missing filler.
+PG_BAD := $(HANDOFF)/pg_check/bad
+handoff-pg-check-bad: $(HANDOFF)/tile/peacock_tile_pg.v build/tile/final.def flow/handoff/pg_check.py $(tile_PG_LEFS)
+	@mkdir -p $(PG_BAD)
+	sed -z 's/),\n    \.VDD(VDD),\n    \.VSS(VSS));/),\n    .VDD(VDD));/' $< > $(PG_BAD)/no_vss.v
+	sed -z 's/\(\n TAPCELL_ASAP7_75t_L [^\n]*(\.VDD(VDD),\n    \.VSS(\)VSS/\1VDD/' $< > $(PG_BAD)/tap_on_vdd.v
+	sed -z 's/\n FILLER_ASAP7_75t_L [^ ]* (\.VDD(VDD),\n    \.VSS(VSS));//' $< > $(PG_BAD)/no_filler.v
+	for copy in no_vss tap_on_vdd no_filler; do \
+	  ! cmp -s $< $(PG_BAD)/$$copy.v || exit 1; \
+	  ! python3 flow/handoff/pg_check.py tile $(PG_BAD)/$$copy.v build/tile/final.def $(tile_PG_LEFS) \
+	    > $(PG_BAD)/$$copy.txt || exit 1; \
+	  test $$(grep -c '^FAIL' $(PG_BAD)/$$copy.txt) -eq 1 || exit 1; \
+	done
+	grep '^FAIL pg_check tile: .* has no connection on VSS$$' $(PG_BAD)/no_vss.txt
+	grep '^FAIL pg_check tile: .*: VSS is on VDD, the DEF puts it on VSS$$' $(PG_BAD)/tap_on_vdd.txt
+	grep '^FAIL pg_check tile: DEF component FILLER_.* is missing$$' $(PG_BAD)/no_filler.txt
