@@ -545,6 +545,71 @@ release build (run view-compare-2), with the tile's views from the hand-off
 extraction, that optimism is 6.6 ps at SS and 4.4 ps at FF, and the other
 clk ports read about 2 ps optimistic in input setup and output hold.
 
+Supply netlist
+--------------
+
+Each level has a netlist with supplies, ``peacock_LEVEL_pg.v``, for chip
+LVS and for power-aware simulation. It is written from the final database
+with the supply pins included and holds every component of the final DEF.
+Every instance has its VDD and VSS pins on the nets of those names, and the
+module has VDD and VSS as ``inout`` ports. Without the supply pins and the
+fill and tap cells it is ``peacock_LEVEL.v``, instance for instance and pin
+for pin, as we found by comparing the two files of each level on the release
+build. The file is built, not committed, and the hand-off manifest gives its
+SHA-256. With the two netlists added, the manifest in ``handoff/`` names
+commit 7252515, the last that changed the flow, and every other line of it
+equals the release build's.
+
+.. table:: Instances of the supply netlists by LEF class (release build, ``make handoff-pg-check``)
+
+   ============  ==========================================  =======  =========
+   class         masters                                     tile     engine
+   ============  ==========================================  =======  =========
+   CORE          logic cells, 114 in the tile and 154 in     22,772   58,596
+                 the engine
+   CORE TIEHIGH  TIEHIx1_ASAP7_75t_L                         0        12
+   CORE TIELOW   TIELOx1_ASAP7_75t_L                         0        31
+   CORE SPACER   FILLER_ASAP7_75t_L                          68,232   1,500,557
+   CORE SPACER   FILLER_ASAP7_75t_SL                         84       262,737
+   CORE SPACER   FILLERxp5_ASAP7_75t_L                       6,641    17,946
+   CORE SPACER   FILLERxp5_ASAP7_75t_SL                      21       3,955
+   CORE WELLTAP  TAPCELL_ASAP7_75t_L                         885      17,330
+   BLOCK         fakeram_256x128                             0        8
+   BLOCK         fakeregfile_128x64                          0        16
+   BLOCK         fakeram7_256x32                             0        2
+   BLOCK         peacock_tile                                0        8
+   all                                                       98,635   1,861,198
+   ============  ==========================================  =======  =========
+
+The physical-only cells are the four fill masters and the tap cell. Neither
+level places a decap cell. Every master in both files has a VDD and a VSS pin
+in its LEF, and none has a supply pin of another name.
+
+The netlist leaves these to the chip:
+
+- The engine's file instantiates ``peacock_tile`` as a cell with its supply
+  pins. The tile's contents come from ``peacock_tile_pg.v``, so chip LVS
+  reads both files as a hierarchy of two levels.
+- The SRAMs are cells with their supply pins and nothing inside. The kit has
+  neither a layout nor a transistor netlist of the three memories, so LVS of
+  the merged GDS cannot cover them and can only compare them at their pins
+  until the supplier's views arrive (section SRAMs).
+- The kit's cell netlists have subcircuits for the tap, tie and decap cells
+  but none for FILLER and FILLERxp5, which hold no devices. An LVS deck must
+  take the fill cells as empty cells or drop them.
+- The platform's Verilog cell models have no supply ports, so a power-aware
+  simulation needs cell models with VDD and VSS.
+
+``make handoff-pg-check`` reads each file with the level's final DEF and the
+LEF of every master. It fails unless the instances are exactly the DEF
+components with their masters, each LEF supply pin is on the special net
+that the DEF gives it, no signal pin is on a supply net, and the ports and
+signal nets equal the DEF's pins and nets. Both levels passed on the release
+build. ``make handoff-pg-check-bad`` gives the check three damaged copies of
+the tile's file (a logic cell without its VSS connection, a tap cell with
+VSS on VDD, a missing fill cell), and each was refused for its fault alone.
+No LVS run and no power-aware simulation has used these netlists yet.
+
 Figures
 -------
 
