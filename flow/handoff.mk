@@ -6,7 +6,10 @@ HANDOFF := build/handoff
 HANDOFF_LEVELS := tile engine
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
-HANDOFF_SOURCES := rtl constraints flow tools designs models
+HANDOFF_RELEASE := 1.0.1
+HANDOFF_BASELINE := handoff/releases/MANIFEST-1.0
+HANDOFF_DESIGN_SOURCES := rtl constraints designs models
+HANDOFF_FLOW_SOURCES := flow tools
 SRAM_MASTERS := fakeram_256x128 fakeregfile_128x64 fakeram7_256x32
 
 handoff_views = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner)))
@@ -28,12 +31,15 @@ handoff: $(HANDOFF)/MANIFEST
 	@cat $<
 
 # MANIFEST
-# The commit is the last one that changed the design's sources, so that the committed
-# manifest equals a rebuilt one. The tree's state can change without any file here, so
-# the manifest is written every run and replaced only when it differs.
+# It names the last commits that changed the design's sources and the flow, so that the
+# committed manifest equals a rebuilt one, and marks each file against the manifest of
+# release 1.0 (handoff/releases, a copy of the file as that release committed it). The
+# tree's state can change without any file here, so the manifest is written every run
+# and replaced only when it differs.
 .PHONY: handoff-force
-$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) flow/handoff/manifest.sh handoff-force
-	bash flow/handoff/manifest.sh $(HANDOFF) '$(HANDOFF_SOURCES)' $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) > $@.part
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) flow/handoff/manifest.sh $(HANDOFF_BASELINE) handoff-force
+	bash flow/handoff/manifest.sh $(HANDOFF) $(HANDOFF_RELEASE) '$(HANDOFF_DESIGN_SOURCES)' '$(HANDOFF_FLOW_SOURCES)' \
+	  $(HANDOFF_BASELINE) $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) > $@.part
 	if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; fi
 
 # VIEWS PER LEVEL
@@ -219,26 +225,38 @@ view-compare: $(foreach run,$(COMPARE_RUNS),$(COMPARE)/$(run)/flat.tsv $(COMPARE
 	python3 flow/handoff/compare_views.py $(COMPARE) $(COMPARE_RUNS) > $(COMPARE)/comparison.txt; \
 	  status=$$?; cat $(COMPARE)/comparison.txt; exit $$status
 
-# Release 1.0's engine view at SS, timed as it was meant to be (the chip's derates on its
-# delay arcs), must fail the comparison at the tiles' scan outputs.
+# RELEASE 1.0 VIEWS
+# Release 1.0's views, one for each level and corner, timed as they were meant to be (the
+# chip's derates on their delay arcs) against the same flat timing. view-compare-1.0
+# prints their table, and view-compare-bad must see the engine's fail at SS at the tiles'
+# scan outputs.
 RELEASE_1_0 := e75a910
-$(COMPARE)/release-1.0/peacock_engine_ss.lib:
-	@mkdir -p $(@D)
-	git show $(RELEASE_1_0):handoff/engine/peacock_engine_ss.lib > $@
+OLD := $(COMPARE)/release-1.0
 
-.PHONY: view-compare-bad
-view-compare-bad: $(COMPARE)/release-1.0/peacock_engine_ss.lib $(COMPARE)/engine_func_ss/flat.tsv \
-    $(VIEWS)/engine_func_ss/view_top.v flow/handoff/compare_views.py
-	@mkdir -p $(COMPARE)/release-1.0/engine_func_ss
-	cp $(COMPARE)/engine_func_ss/flat.tsv $(COMPARE)/release-1.0/engine_func_ss/flat.tsv
-	KIND=view CHIP_DERATES=1 $(call view_env,engine,func,ss) SDC=$(call view_sdc,engine,func,ss) \
-	  WORK=$(COMPARE)/release-1.0/engine_func_ss VIEW_LIB=$< WRAPPER=$(VIEWS)/engine_func_ss/view_top.v \
-	  REPORT=$(COMPARE)/release-1.0/engine_func_ss/view.tsv \
-	  $(call layout,flow/handoff/view_compare.tcl,$(COMPARE)/release-1.0/view.log) > /dev/null
-	! python3 flow/handoff/compare_views.py $(COMPARE)/release-1.0 engine_func_ss > $(COMPARE)/release-1.0/comparison.txt
-	cat $(COMPARE)/release-1.0/comparison.txt
-	grep -q '^FAIL view_compare: engine_func_ss scan_out, clk chains hold: the view is .* ps optimistic' \
-	  $(COMPARE)/release-1.0/comparison.txt
+define old_view
+$(OLD)/peacock_$(1)_$(3).lib:
+	@mkdir -p $$(@D)
+	git show $(RELEASE_1_0):handoff/$(1)/peacock_$(1)_$(3).lib > $$@
+
+$(OLD)/$(1)_$(2)_$(3)/view.tsv: $(OLD)/peacock_$(1)_$(3).lib $(COMPARE)/$(1)_$(2)_$(3)/flat.tsv \
+    $(VIEWS)/$(1)_$(2)_$(3)/view_top.v $(HANDOFF_SCRIPTS)
+	@mkdir -p $$(@D)
+	cp $(COMPARE)/$(1)_$(2)_$(3)/flat.tsv $$(@D)/flat.tsv
+	KIND=view CHIP_DERATES=1 $(call view_env,$(1),$(2),$(3)) SDC=$(call view_sdc,$(1),$(2),$(3)) WORK=$$(@D) \
+	  VIEW_LIB=$$< WRAPPER=$(VIEWS)/$(1)_$(2)_$(3)/view_top.v REPORT=$$@ \
+	  $$(call layout,flow/handoff/view_compare.tcl,$$(@D)/view.log) > /dev/null
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call old_view,$(level),$(mode),$(corner))))))
+
+.PHONY: view-compare-1.0 view-compare-bad
+view-compare-1.0: $(foreach run,$(COMPARE_RUNS),$(OLD)/$(run)/view.tsv) flow/handoff/compare_views.py
+	python3 flow/handoff/compare_views.py $(OLD) $(COMPARE_RUNS) > $(OLD)/comparison.txt; \
+	  cat $(OLD)/comparison.txt
+
+view-compare-bad: $(OLD)/engine_func_ss/view.tsv flow/handoff/compare_views.py
+	! python3 flow/handoff/compare_views.py $(OLD) engine_func_ss > $(OLD)/bad.txt
+	grep '^FAIL view_compare: engine_func_ss scan_out, clk chains hold: the view is .* ps optimistic' $(OLD)/bad.txt
 
 # SUPPLY NETLISTS
 # The supply-aware netlist holds every instance of the final database, the fill and tap
