@@ -4,6 +4,8 @@ import sys
 from pathlib import Path
 
 TOLERANCE_PS = 1.0
+# A hand-off slack above sign-off's is optimistic, and only rounding is allowed for.
+ROUNDING_PS = 0.05
 
 signoff = Path(sys.argv[1])
 line_pattern = re.compile(r"^sdc_check (\w+) (\w+) (\w+) setup_ps=(-?[0-9.]+) hold_ps=(-?[0-9.]+)$")
@@ -28,8 +30,14 @@ for path in sys.argv[2:]:
         reference = figures[level][key] * 1000.0
         difference = value - reference
         rows.append((level, mode, corner, check, reference, value, difference))
+        faults = []
         if abs(difference) > TOLERANCE_PS:
-            failures.append(f"{level} {mode} {corner} {check}: {value:.3f} ps against {reference:.3f} ps")
+            faults.append(f"off by more than {TOLERANCE_PS} ps")
+        if difference > ROUNDING_PS:
+            faults.append(f"optimistic by more than {ROUNDING_PS} ps")
+        if faults:
+            failures.append(f"{level} {mode} {corner} {check}: {value:.3f} ps against {reference:.3f} ps, "
+                            + " and ".join(faults))
 
 print(f"{'level':<7} {'mode':<6} {'corner':<6} {'check':<6} {'sign-off_ps':>12} {'hand-off_ps':>12} {'diff_ps':>8}")
 for level, mode, corner, check, reference, value, difference in rows:
@@ -38,4 +46,5 @@ for failure in failures:
     print(f"FAIL handoff_sdc: {failure}")
 if failures or not rows:
     sys.exit(1)
-print(f"PASS handoff_sdc: {len(rows)} figures within {TOLERANCE_PS} ps of sign-off")
+print(f"PASS handoff_sdc: {len(rows)} figures within {TOLERANCE_PS} ps of sign-off, "
+      f"none above it by more than {ROUNDING_PS} ps")

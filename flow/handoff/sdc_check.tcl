@@ -69,8 +69,9 @@ set file [open $report w]
 puts $file [format "sdc_check %s %s %s setup_ps=%.3f hold_ps=%.3f" $level $mode $corner $setup $hold]
 foreach {delay label} {max setup min hold} {
   puts $file "\n[string toupper $label] PATH"
-  with_output_to_variable text {
-    report_checks -path_delay $delay -format full_clock_expanded -digits 3
+  with_output_to_variable text [list report_checks -path_delay $delay -format full_clock_expanded -digits 3]
+  if {![string match "*Startpoint:*" $text]} {
+    fail "no worst $label path in the report"
   }
   puts $file $text
 }

@@ -1,19 +1,35 @@
 set level $::env(LEVEL)
-source [file join [file dirname [file dirname [file normalize [info script]]]] $level setup.tcl]
-read_db $::env(DESIGN_DB)
-foreach corner $corners {
-  read_spef -corner $corner $::env(SPEF)
+set corner $::env(CORNER)
+set tag [string toupper $corner]
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+
+# DESIGN
+# One corner alone is loaded, as in sign-off's session for that corner, because with
+# several loaded the helper picks the register that is nearest the mean at all of them.
+read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+read_lef $kit_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $kit_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
 }
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    read_liberty [lindex [glob $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] 0]
+  }
+}
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty $lib
+}
+read_def $::env(DESIGN_DEF)
+read_spef $::env(SPEF)
 
 # REFERENCE PINS
 # The flow's SDC counts port budgets from the register nearest the mean clock arrival,
-# which the sign-off helper finds in the layout. Here it is found once, with every corner
-# loaded, and written into the hand-off SDC as a reference pin. The functional SDC decides,
-# because with the kit's clock-gate view a held scan_en stops the clock at every gate, and
-# the tree is the same in both modes.
+# which the sign-off helper finds in the layout. The functional SDC decides, because
+# with the kit's clock-gate view a held scan_en stops the clock at every gate, and the
+# tree is the same in both modes.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
 
 set source_text [read [set handle [open $::env(FUNC_SDC)]]]
 close $handle
@@ -32,15 +48,13 @@ foreach clock $clocks {
   set pin [lindex $words $at+1]
   set name [get_full_name $pin]
   dict set references $clock $name
-  foreach corner $corners {
-    with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
-    if {![regexp [format {\(%s \^\) r (-?[0-9.]+):(-?[0-9.]+)} $clock] $text -> early late]} {
-      error "no rising $clock arrival at $name in $corner"
-    }
-    set mean [mean_clock_arrival $clock $corner]
-    puts [format "reference %s %s: %s at %.2f ps, mean %.2f ps, off by %.2f ps" \
-      $clock $corner $name [expr {($early + $late) / 2}] $mean [expr {($early + $late) / 2 - $mean}]]
+  with_output_to_variable text [list report_arrival -digits 4 $pin]
+  if {![regexp [format {\(%s \^\) r (-?[0-9.]+):(-?[0-9.]+)} $clock] $text -> early late]} {
+    error "no rising $clock arrival at $name in $corner"
   }
+  set mean [mean_clock_arrival $clock]
+  puts [format "reference %s %s: %s early %.2f late %.2f ps, midway %.2f ps, mean %.2f ps, off by %.2f ps" \
+    $clock $corner $name $early $late [expr {($early + $late) / 2}] $mean [expr {($early + $late) / 2 - $mean}]]
 }
 
 # HAND-OFF SDC
@@ -49,11 +63,12 @@ foreach {mode flow_sdc} [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] {
   set handle [open $flow_sdc]
   set lines [split [read -nonewline $handle] \n]
   close $handle
-  set output [open $::env(OUT_DIR)/peacock_${level}_$mode.sdc w]
+  set path $::env(OUT_DIR)/peacock_${level}_${mode}_$corner.sdc
+  set output [open $path w]
   foreach line $lines {
     if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} {
       puts $output "# Budgets count from the clock arrival at the register nearest the mean"
-      puts $output "# arrival of its clock at SS, TT and FF in the final layout."
+      puts $output "# arrival of its clock at $tag in the final layout, so this file serves $tag only."
       continue
     }
     foreach clock $clocks {
@@ -66,5 +81,5 @@ foreach {mode flow_sdc} [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] {
     puts $output $line
   }
   close $output
-  puts "wrote $::env(OUT_DIR)/peacock_${level}_$mode.sdc"
+  puts "wrote $path"
 }
