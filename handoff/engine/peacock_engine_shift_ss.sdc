@@ -1,16 +1,16 @@
 # CLOCKS
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 150 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 # MODE
-# Functional mode holds scan_en low, which closes every scan mux and opens the
-# clock gates to their functional enables.
-set_case_analysis 0 [get_ports scan_en]
+# Shift mode holds scan_en high, so every scan flop loads its scan input and
+# every clock gate is forced open by its test enable.
+set_case_analysis 1 [get_ports scan_en]
 
 # PORT ELECTRICAL
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -29,37 +29,24 @@ set_timing_derate -late -cell_delay 1.10 $macros
 
 # PORT BUDGETS
 # Budgets count from the clock arrival at the register nearest the mean
-# arrival of its clock at SS, TT and FF in the final layout.
-set compute [list -clock clk -reference_pin [get_pins {u_adder_tree.spine_sum[93]$_DFF_P_/CLK}]]
-set ring [list -clock ring_clk -reference_pin [get_pins {u_ring_master.u_request_fifo.g_entry[2].entry_data[1]$_SDFF_PP0_/CLK}]]
+# arrival of its clock at SS in the final layout, so this file serves SS only.
+set compute [list -clock clk -reference_pin [get_pins {u_adder_tree.spine_sum[269]$_DFF_P_/CLK}]]
+set ring [list -clock ring_clk -reference_pin [get_pins {u_ring_master.u_request_fifo.g_entry[2].entry_data[33]$_SDFF_PP0_/CLK}]]
 
-# Operand stream
-set stream_in [get_ports {s_axis_tvalid s_axis_tdata s_axis_tlast}]
-set_input_delay {*}$compute -max 400 $stream_in
-set_input_delay {*}$compute -min 0 $stream_in
-set_output_delay {*}$compute -max 400 [get_ports s_axis_tready]
-set_output_delay {*}$compute -min 0 [get_ports s_axis_tready]
-
-# Challenge
-set challenge_in [get_ports {chal_valid chal_data}]
-set_input_delay {*}$compute -max 500 $challenge_in
-set_input_delay {*}$compute -min 0 $challenge_in
-set_output_delay {*}$compute -max 500 [get_ports chal_ready]
-set_output_delay {*}$compute -min 0 [get_ports chal_ready]
-
-# Round and final words
-set_input_delay {*}$compute -max 500 [get_ports round_ready]
-set_input_delay {*}$compute -min 0 [get_ports round_ready]
-set round_out [get_ports {round_valid round_data}]
-set_output_delay {*}$compute -max 500 $round_out
-set_output_delay {*}$compute -min 0 $round_out
+# Functional ports on clk
+set compute_in [get_ports {s_axis_tvalid s_axis_tdata s_axis_tlast chal_valid chal_data round_ready}]
+set_input_delay {*}$compute -max 2000 $compute_in
+set_input_delay {*}$compute -min 0 $compute_in
+set compute_out [get_ports {s_axis_tready chal_ready round_valid round_data}]
+set_output_delay {*}$compute -max 2000 $compute_out
+set_output_delay {*}$compute -min 0 $compute_out
 
 # Register ring
 set ring_in [get_ports {ring_in_data ring_in_frame}]
-set_input_delay {*}$ring -max 2250 $ring_in
+set_input_delay {*}$ring -max 2000 $ring_in
 set_input_delay {*}$ring -min 0 $ring_in
 set ring_out [get_ports {ring_out_data ring_out_frame}]
-set_output_delay {*}$ring -max 2250 $ring_out
+set_output_delay {*}$ring -max 2000 $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
 # Scan chains 0 to 95 run on clk and chain 96 on ring_clk
@@ -67,15 +54,15 @@ set compute_chains {}
 for {set chain 0} {$chain < 96} {incr chain} {
     lappend compute_chains "scan_in\[$chain\]"
 }
-set_input_delay {*}$compute -max 500 [get_ports $compute_chains]
+set_input_delay {*}$compute -max 2000 [get_ports $compute_chains]
 set_input_delay {*}$compute -min 0 [get_ports $compute_chains]
-set_output_delay {*}$compute -max 500 [get_ports [string map {scan_in scan_out} $compute_chains]]
+set_output_delay {*}$compute -max 2000 [get_ports [string map {scan_in scan_out} $compute_chains]]
 set_output_delay {*}$compute -min 0 [get_ports [string map {scan_in scan_out} $compute_chains]]
-set_input_delay {*}$ring -max 500 [get_ports {scan_in[96]}]
+set_input_delay {*}$ring -max 2000 [get_ports {scan_in[96]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[96]}]
-set_output_delay {*}$ring -max 500 [get_ports {scan_out[96]}]
+set_output_delay {*}$ring -max 2000 [get_ports {scan_out[96]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[96]}]
-set_input_delay {*}$compute -max 500 [get_ports scan_en]
+set_input_delay {*}$compute -max 2000 [get_ports scan_en]
 set_input_delay {*}$compute -min 0 [get_ports scan_en]
 
 # RESETS
