@@ -117,12 +117,12 @@ bounded by the block's port budgets. An input budget is the time that the
 chip may take from its launching clock edge to the engine's pin. An output
 budget is the time that the chip may take from the pin to its capturing
 register, setup included. Both count from the clock arrival at the
-reference register that the hand-off SDC names for the port's clock, which
-lies within 0.3 ps of the mean arrival at the engine's own registers
-(sections Clocks and Constraints). Every input was timed driven by a
-BUFx4_ASAP7_75t_L and every output against 5 fF.
+reference register that the hand-off SDC of the corner names for the port's
+clock, the register nearest the mean arrival at the engine's own registers
+at that corner (sections Clocks and Constraints). Every input was timed
+driven by a BUFx4_ASAP7_75t_L and every output against 5 fF.
 
-.. table:: Port budgets in ps (``peacock_engine_func.sdc``, ``peacock_engine_shift.sdc``)
+.. table:: Port budgets in ps (``peacock_engine_func_CORNER.sdc``, ``peacock_engine_shift_CORNER.sdc``)
 
    ===========================================  ========  ===========  ============  ==========
    ports                                        clock     input max    output max    shift mode
@@ -233,10 +233,10 @@ the engine's own registers, and ring_clk has a small tree at the west end.
 the mean midway and the latest late arrival from each clock pin at the
 engine's registers, at the tiles' clock pins and registers, at the SRAM
 clock pins and at the registers next to the ports of each interface,
-derates included. The hand-off SDC counts the port budgets from one
+derates included. Each hand-off SDC counts the port budgets from one
 reference register for each clock, the one nearest the mean arrival at the
-engine's registers at the three corners together. The means of the release
-build are below.
+engine's registers at its own corner. The means of the release build are
+below.
 
 .. table:: Mean clock arrival in ps (``build/handoff/engine/peacock_engine_clock.rpt``, release build)
 
@@ -244,7 +244,7 @@ build are below.
    sinks                                  clock     pins  SS     TT     FF
    =====================================  ========  ====  =====  =====  =====
    engine's registers                     clk       4906  393.8  292.4  234.4
-   reference register                     clk       1     392.8  291.9  233.9
+   reference register                     clk       1     393.8  292.3  234.4
    ports, operand stream                  clk       515   406.2  301.9  242.1
    ports, challenge                       clk       34    391.3  290.1  232.5
    ports, round output                    clk       98    390.0  290.5  233.4
@@ -253,15 +253,15 @@ build are below.
    registers inside the tiles             clk       8     403.8  306.9  253.6
    SRAM clock pins                        clk       42    244.4  188.3  158.0
    engine's registers                     ring_clk  363   112.6  82.3   65.2
-   reference register                     ring_clk  1     112.5  82.4   65.2
+   reference register                     ring_clk  1     112.5  82.3   65.2
    ports, ring                            ring_clk  34    111.7  81.5   64.5
    ports, scan of the ring_clk chain      ring_clk  2     113.7  83.4   66.2
    =====================================  ========  ====  =====  =====  =====
 
-The reference registers' arrivals are those that the SDC writer logged
-(``build/handoff/work/engine_sdc.log``). The clk mean that the writer logged
-beside them is up to 0.8 ps below the report's (393.0 against 393.8 ps at
-SS), and we have not looked into the cause.
+The reference registers' midway arrivals are those that the SDC writer
+logged (``build/handoff/work/engine_sdc_CORNER.log``, run sdc-check-3), one
+register for each corner. The writer's means agree with the report's within
+0.2 ps.
 
 The chip is balanced to the reference register's arrival as follows:
 
@@ -300,10 +300,10 @@ block, the tiles' registers included, and every clk register must fall
 within a window of 100 ps. Both are inside the block and the chip's tree
 adds nothing to them. The measured figures are in the section Figures.
 
-A chip run that times the engine flat should read the hand-off SDC, whose
-reference registers are fixed. The block's own constraints pick the
-reference at run time, and in a flat run they take the mean over the tiles'
-registers too, which moves the reference later. In run flat-3 that moved it
+A chip run that times the engine flat should read the hand-off SDC of its
+corner, whose reference registers are fixed. The block's own constraints
+pick the reference at run time, and in a flat run they take the mean over
+the tiles' registers too, which moves the reference later. In run flat-3 that moved it
 by about 24 ps at FF and five round_data outputs missed hold. The flat
 check of the release build passes, with round_valid the thinnest output for
 hold (section Figures).
@@ -447,24 +447,24 @@ to the rebuilt ones. GDS, netlists and SPEF stay in ``build/handoff/`` only.
 
 .. table:: Files of each level (``LEVEL`` is ``engine`` or ``tile``)
 
-   ===============================  =========  ==============================================
-   file                             committed  content
-   ===============================  =========  ==============================================
-   ``peacock_LEVEL.gds``            no         layout, the engine's holding the tile's as a
-                                               cell and the SRAMs as empty cells
-   ``peacock_LEVEL.lef``            yes        abstract: outline, pins, supply pins,
-                                               obstructions
-   ``peacock_LEVEL_ss.lib``,        yes        timing views, one for each corner
+   =================================  =========  ==============================================
+   file                               committed  content
+   =================================  =========  ==============================================
+   ``peacock_LEVEL.gds``              no         layout, the engine's holding the tile's as a
+                                                 cell and the SRAMs as empty cells
+   ``peacock_LEVEL.lef``              yes        abstract: outline, pins, supply pins,
+                                                 obstructions
+   ``peacock_LEVEL_ss.lib``,          yes        timing views, one for each corner
    ``_tt.lib``, ``_ff.lib``
-   ``peacock_LEVEL.v``              no         final netlist without fill, tap and decap
-                                               cells, the engine's instantiating
-                                               peacock_tile and the SRAM macros
-   ``peacock_LEVEL_ss.spef``,       no         parasitics, one extraction copied three times
+   ``peacock_LEVEL.v``                no         final netlist without fill, tap and decap
+                                                 cells, the engine's instantiating
+                                                 peacock_tile and the SRAM macros
+   ``peacock_LEVEL_ss.spef``,         no         parasitics, one extraction copied three times
    ``_tt.spef``, ``_ff.spef``
-   ``peacock_LEVEL_func.sdc``,      yes        constraints in function and shift mode
-   ``_shift.sdc``
-   ``peacock_LEVEL_clock.rpt``      yes        clock arrivals at SS, TT and FF
-   ===============================  =========  ==============================================
+   ``peacock_LEVEL_MODE_CORNER.sdc``  yes        constraints, one file for each mode (``func``,
+                                                 ``shift``) and corner (``ss``, ``tt``, ``ff``)
+   ``peacock_LEVEL_clock.rpt``        yes        clock arrivals at SS, TT and FF
+   =================================  =========  ==============================================
 
 The SPEF is OpenROAD's extraction of the final DEF with the kit's rules and
 via resistances, as sign-off extracts. The kit's rules hold one process
@@ -479,36 +479,62 @@ Constraints
 -----------
 
 Each hand-off SDC reads on its own in a timing session with the hand-off
-netlist, the SPEF of a corner and the kit's Liberty (and the tile's views,
-for the engine). It does not source the sign-off command's helper. It is the
-level's own SDC of that mode with the budgets made fixed. The port delays
-count from the clock arrival at one named register for each clock, the one
-nearest the mean arrival of that clock at SS, TT and FF together, and every
-exception keeps its reason in the comment above it.
+netlist and the SPEF and kit's Liberty of its corner (and the tile's view of
+that corner, for the engine). It does not source the sign-off command's
+helper. It is the level's own SDC of that mode with the budgets made fixed.
+The port delays count from the clock arrival at one named register for each
+clock, and every exception keeps its reason in the comment above it. A chip
+reads the file of the mode and corner that it times, for example
+``peacock_engine_func_ss.sdc`` for functional timing at SS. The files of one
+mode differ only in their reference registers, and none may be read at
+another corner.
 
-.. table:: Reference registers of the release build (``build/handoff/work/LEVEL_sdc.log``)
+Each reference register is chosen as sign-off chooses it. For each corner,
+``make handoff`` loads the final DEF, the hand-off SPEF and that corner's
+Liberty alone in OpenROAD, reads the level's functional SDC and takes the
+register that the sign-off helper returns, which is the register whose
+midway between early and late arrival lies nearest the mean over the level's
+registers (clock gates and macros apart). Both modes take the functional
+choice, because the kit's clock-gate view stops the clock at every gate in
+shift mode. Each register below is the one that sign-off named at that
+corner in both modes of the release runs.
 
-   ======  ========  ==========================================================================  ========================
-   level   clock     reference pin                                                               off the mean, SS/TT/FF
-   ======  ========  ==========================================================================  ========================
-   engine  clk       ``u_adder_tree.spine_sum[93]$_DFF_P_/CLK``                                  -0.21 / +0.05 / -0.13 ps
-   engine  ring_clk  ``u_ring_master.u_request_fifo.g_entry[2].entry_data[1]$_SDFF_PP0_/CLK``    -0.03 / +0.06 / 0.00 ps
-   tile    clk       ``u_stage.bound_a_even[13]$_DFF_P_/CLK``                                    +0.26 / -0.06 / -0.29 ps
-   ======  ========  ==========================================================================  ========================
+.. table:: Reference registers of the release build, clock arrivals in ps (``build/handoff/work/LEVEL_sdc_CORNER.log``, run sdc-check-3)
 
-Sign-off counts the budgets from the register nearest the mean at the one
-corner that it times, so it can name another register at each corner. Where
-the worst path is a port path, the hand-off SDC then reads a little
-differently. In run handoff-1, on the signed-off build, 21 of the 24 worst
-setup and hold figures (two levels, two modes, three corners) equalled
-sign-off's within 1 ps. The other three are port paths, and the hand-off SDC
-read the engine's functional setup 2.1 ps better at SS and 1.3 ps worse at
-TT, and the tile's shift setup 1.5 ps better at SS. One SDC for each mode
-can name only one register, so these differences stay. On the release
-build (run sdc-check-2) the tile's 12 figures agree within 0.35 ps and every
-engine hold figure is exact, while the engine's six setup figures differ by
-1.0 to 2.1 ps, the functional ones pessimistic and the shift ones
-optimistic.
+   ======  ========  ======  =========================================================================  ===============
+   level   clock     corner  reference pin                                                              early / late
+   ======  ========  ======  =========================================================================  ===============
+   engine  clk       SS      ``u_adder_tree.spine_sum[269]$_DFF_P_/CLK``                                368.0 / 419.6
+   engine  clk       TT      ``u_feeder.gen_stage[3].gen_lane[0].word[5]$_DFF_P_/CLK``                  272.0 / 312.7
+   engine  clk       FF      ``u_feeder.gen_stage[0].gen_lane[1].word[105]$_DFFE_PP_/CLK``              218.6 / 250.2
+   engine  ring_clk  SS      ``u_ring_master.u_request_fifo.g_entry[2].entry_data[33]$_SDFF_PP0_/CLK``  103.0 / 122.1
+   engine  ring_clk  TT      ``u_ring_master.u_request_fifo.g_entry[3].entry_data[15]$_SDFF_PP0_/CLK``  75.6 / 89.1
+   engine  ring_clk  FF      ``u_ring_master.u_node.pending_address[0][1]$_DFFE_PP_/CLK``               60.1 / 70.4
+   tile    clk       SS      ``u_stage.bound_b_even[16]$_DFF_P_/CLK``                                   167.2 / 195.2
+   tile    clk       TT      ``u_stage.base_b_stage0[6]$_DFF_P_/CLK``                                   122.3 / 142.5
+   tile    clk       FF      ``u_stage.bound_b_even[9]$_DFF_P_/CLK``                                    96.6 / 111.6
+   ======  ========  ======  =========================================================================  ===============
+
+Before, one register for each clock served all three corners. It was
+picked with the three corners loaded together, and with the helper run in
+the router, where it also counts the 26 SRAM clock pins as sinks and so
+puts the clk mean 0.4 to 0.7 ps early. Registers whose midway arrivals lie
+within 0.5 ps of each other can still differ by 2 ps in their late arrival,
+because their spread from early to late differs. At TT the old clk
+register's late arrival was 2.1 ps before that of sign-off's register, and
+the engine's worst setup paths (scan_out[3] in function mode, rst_n to its
+synchronizer in shift mode) moved by as much. In run sdc-check-2 six engine
+setup figures differed from sign-off's by 1.0 to 2.1 ps, pessimistic in
+function mode and optimistic in shift mode.
+
+``make handoff-check`` reads every file at its own corner in a fresh OpenSTA
+session and compares the worst setup and hold with sign-off's. A figure
+fails where it is more than 1 ps off sign-off's, or more than 0.05 ps above
+it, which allows for rounding only. In run sdc-check-3 all 24 figures (two
+levels, two modes, three corners) equal sign-off's to 0.001 ps.
+``make handoff-check-bad`` reads the engine's SS file in shift mode at TT.
+Its setup reads 0.95 ps above sign-off's, inside 1 ps, and the check fails
+it as optimistic.
 
 The kit's clock-gate view (``ICGx*``) turns its CLK to GCLK arc off while SE
 is held at 1. In shift mode every gated register is then unclocked, so a
@@ -615,9 +641,10 @@ Not checked
   chip's share in section Figures rests on the measured drops.
 - The static drop is the only supply analysis. Dynamic drop,
   electromigration and the chip's own grid and package were not analysed.
-- On the release build the hand-off SDCs miss sign-off by 1.0 to 2.1 ps at
-  six engine setup figures (run sdc-check-2), and the engine's views read
-  the tiles' scan outputs up to 6.6 ps optimistic for hold (view-compare-2,
-  ``runs/release-1.0.rst``). Shift mode, TT and the tile's views were never
-  compared with flat timing.
+- The engine's views read the tiles' scan outputs up to 6.6 ps optimistic
+  for hold (view-compare-2, ``runs/release-1.0.rst``). Shift mode, TT and
+  the tile's views were never compared with flat timing.
+- The shift SDCs take the reference registers that the functional SDC gives.
+  Sign-off named the same registers in shift mode on the release build, but
+  the SDC writer does not check this for a new layout.
 - No scan patterns, fault coverage or memory test exist.
