@@ -15,7 +15,7 @@ SRAM_MASTERS := fakeram_256x128 fakeregfile_128x64 fakeram7_256x32
 handoff_views = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner)))
 handoff_text = $(HANDOFF)/$(1)/peacock_$(1).lef \
   $(foreach view,$(call handoff_views,$(1)),$(HANDOFF)/$(1)/peacock_$(view).lib) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/peacock_$(1)_$(mode).sdc) \
+  $(foreach view,$(call handoff_views,$(1)),$(HANDOFF)/$(1)/peacock_$(view).sdc) \
   $(HANDOFF)/$(1)/peacock_$(1)_clock.rpt
 handoff_built = $(HANDOFF)/$(1)/peacock_$(1).gds $(HANDOFF)/$(1)/peacock_$(1).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/peacock_$(1)_$(corner).spef) \
@@ -24,6 +24,8 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_text,$(level))
 
 tile_HANDOFF_LEFS :=
 engine_HANDOFF_LEFS := $(foreach macro,$(SRAM_MASTERS),$(ASAP7_DIR)/lef/$(macro).lef) build/tile/peacock_tile.lef
+tile_HANDOFF_LIBS :=
+engine_HANDOFF_LIBS := $(foreach macro,$(SRAM_MASTERS),$(ASAP7_LIB_DIR)/$(macro).lib)
 engine_HANDOFF_TILE_REPORT := $(HANDOFF)/tile/peacock_tile_clock.rpt
 
 .PHONY: handoff handoff-refresh handoff-check handoff-check-bad
@@ -35,9 +37,11 @@ handoff: $(HANDOFF)/MANIFEST
 # committed manifest equals a rebuilt one, and marks each file against the manifest of
 # release 1.0 (handoff/releases, a copy of the file as that release committed it). The
 # tree's state can change without any file here, so the manifest is written every run
-# and replaced only when it differs.
+# and replaced only when it differs. A file of a level that the manifest does not list is
+# removed, so that a renamed view leaves no stale copy.
 .PHONY: handoff-force
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) flow/handoff/manifest.sh $(HANDOFF_BASELINE) handoff-force
+	rm -f $(filter-out $(HANDOFF_FILES),$(wildcard $(HANDOFF_LEVELS:%=$(HANDOFF)/%/*)))
 	bash flow/handoff/manifest.sh $(HANDOFF) $(HANDOFF_RELEASE) '$(HANDOFF_DESIGN_SOURCES)' '$(HANDOFF_FLOW_SOURCES)' \
 	  $(HANDOFF_BASELINE) $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) > $@.part
 	if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; fi
@@ -71,26 +75,39 @@ $(HANDOFF)/work/$(1).spef: build/$(1)/final.odb flow/handoff/extract.tcl $($(1)_
 $(HANDOFF)/$(1)/peacock_$(1)_%.spef: $(HANDOFF)/work/$(1).spef
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/peacock_$(1)_func.sdc $(HANDOFF)/$(1)/peacock_$(1)_shift.sdc &: build/$(1)/final.odb \
-    $(HANDOFF)/work/$(1).spef constraints/$(1)_func.sdc constraints/$(1)_shift.sdc flow/handoff/write_sdc.tcl \
-    $(if $(filter engine,$(1)),$(TILE_VIEWS))
-	@mkdir -p $$(@D)
-	LEVEL=$(1) CORNERS='$(HANDOFF_CORNERS)' DESIGN_DB=$$< SPEF=$(HANDOFF)/work/$(1).spef \
-	  FUNC_SDC=constraints/$(1)_func.sdc SHIFT_SDC=constraints/$(1)_shift.sdc OUT_DIR=$$(@D) \
-	  $$(call flow_env,$(1)) RESULTS=$(HANDOFF)/work/$(1) \
-	  $$(call layout,flow/handoff/write_sdc.tcl,$(HANDOFF)/work/$(1)_sdc.log) > /dev/null
-	@grep -h '^reference' $(HANDOFF)/work/$(1)_sdc.log
-
+# The clock arrivals do not depend on the port budgets, so the report reads the SS file
+# with every corner loaded.
 $(HANDOFF)/$(1)/peacock_$(1)_clock.rpt: build/$(1)/final.odb $(HANDOFF)/work/$(1).spef \
-    $(HANDOFF)/$(1)/peacock_$(1)_func.sdc flow/handoff/clock_arrival.tcl $($(1)_HANDOFF_TILE_REPORT) \
+    $(HANDOFF)/$(1)/peacock_$(1)_func_ss.sdc flow/handoff/clock_arrival.tcl $($(1)_HANDOFF_TILE_REPORT) \
     $(if $(filter engine,$(1)),$(TILE_VIEWS))
 	LEVEL=$(1) CORNERS='$(HANDOFF_CORNERS)' DESIGN_DB=$$< SPEF=$(HANDOFF)/work/$(1).spef \
 	  REPORT=$$@.part TILE_REPORT=$($(1)_HANDOFF_TILE_REPORT) $$(call flow_env,$(1)) \
-	  SDC=$(HANDOFF)/$(1)/peacock_$(1)_func.sdc RESULTS=$(HANDOFF)/work/$(1) \
+	  SDC=$(HANDOFF)/$(1)/peacock_$(1)_func_ss.sdc RESULTS=$(HANDOFF)/work/$(1) \
 	  $$(call layout,flow/handoff/clock_arrival.tcl,$(HANDOFF)/work/$(1)_clock.log) > /dev/null
 	mv $$@.part $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# SDC
+# Each corner has its own SDC in both modes, with the reference register that the sign-off
+# helper finds in a session with that corner alone, as sign-off times it. The session is
+# OpenROAD's on the final DEF, because in the router the helper also counts the SRAM
+# clock pins as sinks and so finds another mean.
+define handoff_sdc
+$(HANDOFF)/$(1)/peacock_$(1)_func_$(2).sdc $(HANDOFF)/$(1)/peacock_$(1)_shift_$(2).sdc &: build/$(1)/final.odb \
+    $(HANDOFF)/work/$(1).spef constraints/$(1)_func.sdc constraints/$(1)_shift.sdc flow/handoff/write_sdc.tcl \
+    $($(1)_HANDOFF_LEFS) $(if $(filter engine,$(1)),build/tile/peacock_tile_$(2).lib)
+	@mkdir -p $$(@D)
+	LEVEL=$(1) CORNER=$(2) FLOW_HOME=$(FLOW_HOME) DESIGN_DEF=build/$(1)/final.def \
+	  MACRO_LEFS='$($(1)_HANDOFF_LEFS)' \
+	  MACRO_LIBS='$($(1)_HANDOFF_LIBS) $(if $(filter engine,$(1)),build/tile/peacock_tile_$(2).lib)' \
+	  SPEF=$(HANDOFF)/work/$(1).spef FUNC_SDC=constraints/$(1)_func.sdc SHIFT_SDC=constraints/$(1)_shift.sdc \
+	  OUT_DIR=$$(@D) $(OPENROAD) -no_init -no_splash -exit -threads 1 \
+	  -log $(HANDOFF)/work/$(1)_sdc_$(2).log flow/handoff/write_sdc.tcl > /dev/null
+	@grep -h '^reference' $(HANDOFF)/work/$(1)_sdc_$(2).log
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc,$(level),$(corner)))))
 
 # The tile's views for the engine's flow read the hand-off extraction. The engine places
 # against them, so the tile's extraction comes before the engine's floorplan.
@@ -105,13 +122,15 @@ $(HANDOFF)/engine/peacock_engine.lef: | engine-views
 # rebuilt ones ([[rebuilt]]).
 HANDOFF_COMMITTED := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_text,$(level))) $(HANDOFF)/MANIFEST
 handoff-refresh: $(HANDOFF_COMMITTED)
+	rm -f $(filter-out $(HANDOFF_COMMITTED:$(HANDOFF)/%=handoff/%),$(wildcard $(HANDOFF_LEVELS:%=handoff/%/*)))
 	for file in $(patsubst $(HANDOFF)/%,%,$(HANDOFF_COMMITTED)); do \
 	  mkdir -p handoff/$$(dirname $$file) && cp $(HANDOFF)/$$file handoff/$$file; \
 	done
 
 # SDC CHECK
 # Each hand-off SDC is read in a fresh OpenSTA session with the hand-off netlist and SPEF
-# of its corner, and its worst setup and hold must equal sign-off's within 1 ps. The
+# of its corner, and its worst setup and hold must equal sign-off's within 1 ps and never
+# exceed it by more than 0.05 ps (flow/handoff/compare_slack.py). The
 # timer's clock-gate view must pass the clock with scan_en held high, so the check reads
 # copies of the kit's sequential views without the condition on that arc.
 HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
@@ -131,7 +150,7 @@ $(HANDOFF)/check/%.rpt: $(HANDOFF)/MANIFEST flow/handoff/sdc_check.tcl $(SEQ_LIB
 	LEVEL=$(check_level) MODE=$(check_mode) CORNER=$(check_corner) FLOW_HOME=$(FLOW_HOME) \
 	  NETLIST=$(HANDOFF)/$(check_level)/peacock_$(check_level).v \
 	  SPEF=$(HANDOFF)/$(check_level)/peacock_$(check_level)_$(check_corner).spef \
-	  SDC=$(HANDOFF)/$(check_level)/peacock_$(check_level)_$(check_mode).sdc \
+	  SDC=$(HANDOFF)/$(check_level)/peacock_$(check_level)_$(check_mode)_$(check_corner).sdc \
 	  TILE_LIB=$(HANDOFF)/tile/peacock_tile_$(check_corner).lib SEQ_LIB_DIR=$(HANDOFF)/check/lib \
 	  REPORT=$@.part $(STA) -no_init -no_splash -exit -threads 1 flow/handoff/sdc_check.tcl > $(HANDOFF)/check/$*.log 2>&1; \
 	  status=$$?; tail -n 1 $(HANDOFF)/check/$*.log; exit $$status
@@ -141,13 +160,25 @@ handoff-check: $(HANDOFF_CHECKS:%=$(HANDOFF)/check/%.rpt) flow/handoff/compare_s
 	python3 flow/handoff/compare_slack.py build/signoff $(HANDOFF_CHECKS:%=$(HANDOFF)/check/%.rpt) \
 	  > $(HANDOFF)/check/comparison.txt; status=$$?; cat $(HANDOFF)/check/comparison.txt; exit $$status
 
-# The original SDC, which sources the sign-off helper, must be refused.
-handoff-check-bad: $(HANDOFF)/MANIFEST flow/handoff/sdc_check.tcl $(SEQ_LIBS:%=$(HANDOFF)/check/lib/%)
+# The original SDC, which sources the sign-off helper, must be refused. An SDC read at
+# another corner than its own, so with another corner's reference register, must fail the
+# comparison: the engine's SS file in shift mode at TT.
+handoff-check-bad: $(HANDOFF)/MANIFEST flow/handoff/sdc_check.tcl flow/handoff/compare_slack.py \
+    $(SEQ_LIBS:%=$(HANDOFF)/check/lib/%)
 	! LEVEL=tile MODE=func CORNER=ss FLOW_HOME=$(FLOW_HOME) NETLIST=$(HANDOFF)/tile/peacock_tile.v \
 	  SPEF=$(HANDOFF)/tile/peacock_tile_ss.spef SDC=constraints/tile_func.sdc SEQ_LIB_DIR=$(HANDOFF)/check/lib \
 	  REPORT=$(HANDOFF)/check/bad.rpt $(STA) -no_init -no_splash -exit -threads 1 flow/handoff/sdc_check.tcl \
 	  > $(HANDOFF)/check/bad.log 2>&1
 	grep "^FAIL sdc_check tile func ss: the SDC still uses '/opt/signoff'" $(HANDOFF)/check/bad.log
+	LEVEL=engine MODE=shift CORNER=tt FLOW_HOME=$(FLOW_HOME) NETLIST=$(HANDOFF)/engine/peacock_engine.v \
+	  SPEF=$(HANDOFF)/engine/peacock_engine_tt.spef SDC=$(HANDOFF)/engine/peacock_engine_shift_ss.sdc \
+	  TILE_LIB=$(HANDOFF)/tile/peacock_tile_tt.lib SEQ_LIB_DIR=$(HANDOFF)/check/lib \
+	  REPORT=$(HANDOFF)/check/bad_corner.rpt $(STA) -no_init -no_splash -exit -threads 1 flow/handoff/sdc_check.tcl \
+	  > $(HANDOFF)/check/bad_corner.log 2>&1
+	! python3 flow/handoff/compare_slack.py build/signoff $(HANDOFF)/check/bad_corner.rpt \
+	  > $(HANDOFF)/check/bad_corner.txt
+	cat $(HANDOFF)/check/bad_corner.txt
+	grep "^FAIL handoff_sdc: engine shift tt setup: .*optimistic" $(HANDOFF)/check/bad_corner.txt
 
 # HAND-OFF TIMING VIEWS
 # One view for each level, mode and corner, each written in a session with that corner
@@ -160,11 +191,12 @@ VIEW_GUARD := 0.5
 VIEWS := $(HANDOFF)/views
 view_netlists = $(HANDOFF)/$(1)/peacock_$(1).v $(if $(filter engine,$(1)),$(HANDOFF)/tile/peacock_tile.v)
 view_spefs = $(HANDOFF)/$(1)/peacock_$(1)_$(2).spef $(if $(filter engine,$(1)),$(HANDOFF)/tile/peacock_tile_$(2).spef)
-view_env = LEVEL=$(1) MODE=$(2) CORNER=$(3) FLOW_HOME=$(FLOW_HOME) \
+view_env = LEVEL=$(1) MODE=$(2) CORNER=$(3) FLOW_HOME=$(FLOW_HOME) SEQ_LIB_DIR=$(HANDOFF)/check/lib \
   LEVEL_NETLIST=$(HANDOFF)/$(1)/peacock_$(1).v LEVEL_SPEF=$(HANDOFF)/$(1)/peacock_$(1)_$(3).spef \
   TILE_NETLIST=$(HANDOFF)/tile/peacock_tile.v TILE_SPEF=$(HANDOFF)/tile/peacock_tile_$(3).spef
-view_sdc = $(HANDOFF)/$(1)/peacock_$(1)_$(2).sdc
-HANDOFF_SCRIPTS := flow/handoff/session.tcl flow/handoff/timing_view.tcl flow/handoff/view_compare.tcl
+view_sdc = $(HANDOFF)/$(1)/peacock_$(1)_$(2)_$(3).sdc
+HANDOFF_SCRIPTS := flow/handoff/session.tcl flow/handoff/timing_view.tcl flow/handoff/view_compare.tcl \
+  $(SEQ_LIBS:%=$(HANDOFF)/check/lib/%)
 COMPARE := $(HANDOFF)/compare
 
 define handoff_view

@@ -1,12 +1,15 @@
 # LIBRARIES
 # One corner a session. The SRAMs have a typical view only, which the constraints derate.
+# The kit's clock-gate view stops the clock while scan_en is held high, so the sequential
+# cells come from copies without that condition, as in the hand-off SDC check.
 proc read_kit_libraries {corner with_srams} {
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   set tag [string toupper $corner]
   foreach vt {LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach group {AO INVBUF OA SIMPLE} {
       read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] 0]
     }
+    read_liberty [lindex [glob $::env(SEQ_LIB_DIR)/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib] 0]
   }
   if {$with_srams} {
     foreach sram {fakeram_256x128 fakeregfile_128x64 fakeram7_256x32} {
