@@ -86,7 +86,15 @@ RECORD_CHECKS := lock,design,bench,size,placement,routing,power,slack,constraine
 OWN_CHECKS := check-layout-tile check-layout-engine check-slices check-clock-tile check-engine-clock \
   reset-xcheck scan-flush-tile scan-flush-engine vt-mix flat-timing
 
-.PHONY: signoff-runs signoff-record own-checks
+# HAND-OFF CHECKS
+# Run on the build of a release, after sign-off: the SDCs against sign-off's figures, the
+# views against flat timing, the supply netlists against the DEF, each with its bad input.
+HANDOFF_CHECK_TARGETS := handoff-check handoff-check-bad view-compare view-compare-bad view-compare-1.0 \
+  handoff-pg-check handoff-pg-check-bad
+
+.PHONY: signoff-runs signoff-record own-checks handoff-checks
+handoff-checks: $(HANDOFF_CHECK_TARGETS)
+
 signoff: signoff-runs own-checks
 
 own-checks: $(OWN_CHECKS)

@@ -151,7 +151,7 @@ $(HANDOFF)/check/%.rpt: $(HANDOFF)/MANIFEST flow/handoff/sdc_check.tcl $(SEQ_LIB
 	  NETLIST=$(HANDOFF)/$(check_level)/peacock_$(check_level).v \
 	  SPEF=$(HANDOFF)/$(check_level)/peacock_$(check_level)_$(check_corner).spef \
 	  SDC=$(HANDOFF)/$(check_level)/peacock_$(check_level)_$(check_mode)_$(check_corner).sdc \
-	  TILE_LIB=$(HANDOFF)/tile/peacock_tile_$(check_corner).lib SEQ_LIB_DIR=$(HANDOFF)/check/lib \
+	  TILE_LIB=build/tile/peacock_tile_$(check_corner).lib SEQ_LIB_DIR=$(HANDOFF)/check/lib \
 	  REPORT=$@.part $(STA) -no_init -no_splash -exit -threads 1 flow/handoff/sdc_check.tcl > $(HANDOFF)/check/$*.log 2>&1; \
 	  status=$$?; tail -n 1 $(HANDOFF)/check/$*.log; exit $$status
 	mv $@.part $@
@@ -172,7 +172,7 @@ handoff-check-bad: $(HANDOFF)/MANIFEST flow/handoff/sdc_check.tcl flow/handoff/c
 	grep "^FAIL sdc_check tile func ss: the SDC still uses '/opt/signoff'" $(HANDOFF)/check/bad.log
 	LEVEL=engine MODE=shift CORNER=tt FLOW_HOME=$(FLOW_HOME) NETLIST=$(HANDOFF)/engine/peacock_engine.v \
 	  SPEF=$(HANDOFF)/engine/peacock_engine_tt.spef SDC=$(HANDOFF)/engine/peacock_engine_shift_ss.sdc \
-	  TILE_LIB=$(HANDOFF)/tile/peacock_tile_tt.lib SEQ_LIB_DIR=$(HANDOFF)/check/lib \
+	  TILE_LIB=build/tile/peacock_tile_tt.lib SEQ_LIB_DIR=$(HANDOFF)/check/lib \
 	  REPORT=$(HANDOFF)/check/bad_corner.rpt $(STA) -no_init -no_splash -exit -threads 1 flow/handoff/sdc_check.tcl \
 	  > $(HANDOFF)/check/bad_corner.log 2>&1
 	! python3 flow/handoff/compare_slack.py build/signoff $(HANDOFF)/check/bad_corner.rpt \
