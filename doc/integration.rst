@@ -544,32 +544,92 @@ session in shift mode needs a copy of the kit's sequential views without the
 Timing views
 ------------
 
-Each timing view is written in a session with its corner alone, from the
-functional SDC without its driving cells. Since commit cde46b3 the views of
-both levels read the hand-off SPEF. Before, the tile's views were written
-from the router's own extraction, which gave the tile about 9% more
-capacitance than sign-off's. Three caveats bind a user of the views:
+Each level has one timing view for each mode and corner,
+``peacock_LEVEL_MODE_CORNER.lib`` (``func`` or ``shift``, ``ss``, ``tt`` or
+``ff``), with the library name ``peacock_LEVEL_MODE_CORNER`` and the cell
+``peacock_LEVEL``. A chip reads the view of the mode and corner that it
+times, beside the SDC of the same name. The functional views leave out the
+scan paths, which scan_en holds closed, and the shift views the functional
+ones, so neither serves the other mode.
 
-- A view's delays carry no derate, so the chip must derate the view's cell
-  like any other cell. The view's setup and hold arcs carry no derate
-  either, and a chip's cell derates do not reach check arcs.
-- The view writer leaves out every exception with ``-through`` or ``-to``.
-  The crossings between clk and ring_clk lie inside the block and have no
-  counterpart in the view.
-- The reset bounds are restated from the port alone. rst_n and ring_rst_n
-  have no hold arc, and each setup arc to the pin's own clock is moved by
-  the latest clock arrival at the synchronizer and by the period less the
-  bound, so that it states the 1,000 ps bound. In run handoff-1 these arcs
-  were 36 to 160 ps stricter than flat timing.
+Each view is written in a session with its corner alone, from the hand-off
+netlists and the hand-off SPEF of that corner, with every tile of the engine
+as its own netlist and parasitics. No view is written from another view.
+The session reads the level's own SDC of the mode without its driving cells
+(``flow/handoff/timing_view.tcl``), and the kit's sequential views without
+the clock gates' scan_en condition, as in ``make handoff-check``.
 
-In run handoff-1 the engine's views were compared port by port with flat
-timing of the engine at SS and FF in functional mode. The clk ports agreed
-within 3.1 ps either way, except the scan outputs of the clk chains, which
-leave the tiles and read up to 12.7 ps optimistic for hold because the
-tile's views inside were still from the router's extraction. On the
-release build (run view-compare-2), with the tile's views from the hand-off
-extraction, that optimism is 6.6 ps at SS and 4.4 ps at FF, and the other
-clk ports read about 2 ps optimistic in input setup and output hold.
+The views carry the block's on-chip variation in every arc. The writer puts
+the SDC's derates (0.95 early, 1.05 late, 0.90 and 1.10 on the SRAMs) into
+the setup and hold arcs, but leaves the clock-to-output and clock-tree
+arcs underated, and the chip's cell derates reach delay arcs and not check
+arcs. ``flow/handoff/finish_view.py`` therefore scales every delay arc by
+0.95 (early arcs, those with an ``sdf_cond``) or 1.05 (late arcs). The
+chip's SDC must then time the block's cell at a derate of 1.0, for example
+
+::
+
+  set_timing_derate -early -cell_delay 1.0 [get_cells u_engine*]
+  set_timing_derate -late -cell_delay 1.0 [get_cells u_engine*]
+
+and keep its own derates on its cells and nets, the nets to the block's
+pins among them. A chip that leaves the block at its own derate of 0.95 and
+1.05 reads its delay arcs 5% pessimistic on both sides and its check arcs
+as given.
+
+Liberty gives a pin one lumped capacitance, so a driver outside the block
+sees neither the RC of the port's net nor the slew that reaches the block's
+first cell, and the table between its transition points is linear. For the
+clk pin (18.8 fF at SS), a BUFx4 driver gave 24.90 ps into the lumped pin
+against 23.13 ps into the extracted net, and the view's arc behind the pin
+was within 0.15 ps of flat timing. To keep the view from ever reading
+optimistic, the finishing step times each view in a top of its own against
+flat timing of the level, both with the hand-off SDC's driving cell
+(BUFx4_ASAP7_75t_L at every input) and load (5 fF at every output), and
+moves the arcs of each port by what the view reads optimistic there, plus a
+guard of 0.5 ps:
+
+.. table:: Boundary corrections of release 1.0.1 (largest optimism before the step, ps)
+
+   ======  ===========  =============
+   level   func         shift
+   ======  ===========  =============
+   tile    0.91 - 1.14  0.91 - 1.14
+   engine  2.10 - 2.31  2.10 - 2.31
+   ======  ===========  =============
+
+The setup arcs of an input move up by the setup optimism, its hold arcs by
+the hold optimism, and an output's late arcs up and early arcs down by its
+setup and hold optimism. A driver weaker than BUFx4 at the clk pin makes
+the lumped pin later still, so a chip that drives clk with a weaker cell
+should time the pin with its own driver again.
+
+The writer leaves out every exception with ``-through`` or ``-to``. The
+crossings between clk and ring_clk lie inside the block and have no
+counterpart in the view. The reset bounds are restated from the port alone:
+rst_n and ring_rst_n have no hold arc, and each setup arc to the pin's own
+clock is moved by the latest clock arrival at the synchronizer and by the
+period less the bound, so that it states the 1,000 ps bound. The chip then
+checks that arc against the clock with its uncertainty (30 ps on clk, 150 ps
+on ring_clk) and the latest arrival at the synchronizer, where flat timing of
+the bound ignores both, so the two arcs read 32 to 41 ps and 155 to 159 ps
+stricter than flat timing. A chip that times the resets as asynchronous
+inputs can replace both arcs by the bound above. The view carries no
+common-path credit for the block's clock tree. Port paths have one end
+outside the block and need none, but a chip path that leaves the block and
+returns to it loses the credit of the shared trunk, which is pessimistic.
+
+``make view-compare`` times every view in a top of its own and the level
+flat, both in the router's timer from the hand-off SDC of its mode and
+corner with the budgets counted from the clock edge at the port, and
+compares each port's worst setup and hold slack class by class. A class
+fails where the view reads more optimistic than flat timing by more than
+0.005 ps, or more pessimistic by more than 5 ps (45 ps and 165 ps for the
+setup of rst_n and ring_rst_n, for the reason above). On the release build
+every class of all 12 views reads 0.50 to 3.91 ps pessimistic
+(``runs/release-1.0.1.rst``). ``make view-compare-bad`` gives the check
+release 1.0's engine view at SS, which it fails at the tiles' scan outputs
+(3.07 ps optimistic for hold).
 
 Supply netlist
 --------------
