@@ -255,3 +255,69 @@ check, a run or an RTL change.
        report on the same paths.
      - passes: scan_out[1] +79.9 ps in the flow and at sign-off; engine
        placed WNS from -54.2 to +28.1 ps
+
+Four more cases were found in the hand-off views of release 1.0 (commit
+e75a910). Each was answered with a check of the hand-off and release 1.0.1
+(``runs/release-1.0.1.rst``). The design sources and the layout did not
+change.
+
+.. list-table:: Cases found in the hand-off views
+   :header-rows: 1
+   :widths: 5 35 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - H1
+     - The engine's timing views read some port classes up to 3.1 ps
+       optimistic against flat timing (the clk chains' scan outputs for
+       hold), and shift mode, TT and the tile's views were never compared.
+       A lumped pin capacitance gives the driver outside the block a longer
+       delay than the port's extracted net, and the engine's view was
+       written with the tiles as their own views. A chip that times twelve
+       engines against the views would close on slack the block lacks.
+     - high
+     - Each view is written from the hand-off netlists and SPEF with every
+       tile as its netlist, one per level, mode and corner, and each port's
+       arcs are moved by what the view reads optimistic against flat timing
+       at the hand-off SDC's boundary, plus 0.5 ps.
+     - ``make view-compare`` (both levels, both modes, SS, TT, FF, every
+       port class). ``make view-compare-bad`` with release 1.0's engine
+       view.
+     - passes: every class 0.50 to 3.91 ps pessimistic, the resets apart;
+       release 1.0's view fails by 3.07 ps
+   * - H2
+     - The views' clock-to-output arcs carried no derate while their check
+       arcs carried the block's, and a chip's cell derate reaches only the
+       first kind. Neither rule for the chip's SDC held for both.
+     - medium
+     - Every delay arc takes the block's early or late derate, so the views
+       carry the 5% OCV in every arc and the chip times the block's cell at
+       1.0 (``doc/integration.rst``, Timing views).
+     - ``make view-compare``, which times each view at a cell derate of 1.0
+       against flat timing with the block's derates.
+     - passes with H1
+   * - H3
+     - The hand-off SDC named one reference register for each clock at all
+       three corners, found in the router's timer, where sign-off's helper
+       also counts the SRAM clock pins. Six engine setup figures differed
+       from sign-off's by 1.0 to 2.1 ps, the three in shift mode
+       optimistic.
+     - medium
+     - One SDC for each mode and corner, each with the register that the
+       helper finds with that corner alone loaded in OpenROAD.
+     - ``make handoff-check`` (within 1 ps, never more than 0.05 ps above
+       sign-off). ``make handoff-check-bad`` with the SS file read at TT.
+     - passes: all 24 figures equal sign-off's to 0.001 ps
+   * - H4
+     - The hand-off had no netlist with supply connections, which chip LVS
+       and power-aware simulation read.
+     - medium
+     - ``peacock_LEVEL_pg.v`` for both levels, every DEF component with its
+       supply pins, the tile a cell in the engine's, listed in the manifest.
+     - ``make handoff-pg-check`` against the final DEF and the LEFs.
+       ``make handoff-pg-check-bad`` with three damaged copies.
+     - passes at both levels; the three copies are refused

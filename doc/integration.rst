@@ -9,16 +9,16 @@ from the fabric router, exchanges challenges and round words with the
 transcript unit, and sits on the chip's register ring. These notes give what
 the chip team needs to place, route, power, clock, reset and test it.
 
-The facts in these notes are read from release 1.0, build clean-3 of
-commit 104ad30 (design sources of commit aa46a70), which carries RTL change
-1, the fixed outline, the output budgets as sign-off counts them, the south
-row's scan chains on the south edge and both levels' timing views from the
-hand-off extraction. Both levels gave SIGNOFF PASS under the release bars
-on that build (release-tile-1.0, release-engine-1.0), its hand-off manifest
-equals ``handoff/MANIFEST``, and the tables call it "release build" where a
-figure comes from the flow, ``make handoff`` or our own checks. Every figure
-is given once, in the section Figures or in the table it belongs to, with
-the name of the run or build that produced it.
+The notes describe release 1.0.1. Its layout, netlists, GDS, LEF and SPEF
+are those of release 1.0 (build clean-3 of commit 104ad30, design sources of
+commit aa46a70), which carries RTL change 1, the fixed outline, the output
+budgets as sign-off counts them and the south row's scan chains on the
+south edge. Release 1.0.1 replaces the timing views and SDCs and adds the
+supply netlists (``runs/release-1.0.1.rst``), and ``handoff/MANIFEST`` marks
+every file against release 1.0's. The tables call the build of release
+1.0.1 "release build" where a figure comes from the flow, ``make handoff``
+or our own checks. Every figure is given once, in the section Figures or in
+the table it belongs to, with the name of the run or build that produced it.
 
 Outline
 -------
@@ -437,13 +437,16 @@ Hand-off files
 ``make handoff`` writes every file of both levels into
 ``build/handoff/tile/`` and ``build/handoff/engine/`` from the final
 databases (the engine's after its ECO stage). It then writes
-``build/handoff/MANIFEST``, which gives the SHA-256 of every file and the
-commit of the design's sources that they were built from (the last commit
-that changed ``rtl/``, ``constraints/``, ``flow/``, ``tools/``, ``designs/``
-or ``models/``, followed by ``dirty`` where those paths had uncommitted
-changes). ``make handoff-refresh`` copies the text views and the manifest
-into ``handoff/`` of this repository, and sign-off holds those copies equal
-to the rebuilt ones. GDS, netlists and SPEF stay in ``build/handoff/`` only.
+``build/handoff/MANIFEST``, which names the release, the last commit that
+changed the design's sources (``rtl/``, ``constraints/``, ``designs/``,
+``models/``) and the last that changed the flow (``flow/``, ``tools/``),
+each followed by ``dirty`` where those paths had uncommitted changes. It
+gives the SHA-256 of every file and marks each as ``same``, ``changed`` or
+``new`` against release 1.0's manifest (``handoff/releases/MANIFEST-1.0``),
+and lists release 1.0's files that are gone. ``make handoff-refresh`` copies
+the text views and the manifest into ``handoff/`` of this repository, and
+sign-off holds those copies equal to the rebuilt ones. GDS, netlists and
+SPEF stay in ``build/handoff/`` only.
 
 .. table:: Files of each level (``LEVEL`` is ``engine`` or ``tile``)
 
@@ -454,8 +457,7 @@ to the rebuilt ones. GDS, netlists and SPEF stay in ``build/handoff/`` only.
                                                  cell and the SRAMs as empty cells
    ``peacock_LEVEL.lef``              yes        abstract: outline, pins, supply pins,
                                                  obstructions
-   ``peacock_LEVEL_ss.lib``,          yes        timing views, one for each corner
-   ``_tt.lib``, ``_ff.lib``
+   ``peacock_LEVEL_MODE_CORNER.lib``  yes        timing views, one for each mode and corner
    ``peacock_LEVEL.v``                no         final netlist without fill, tap and decap
                                                  cells, the engine's instantiating
                                                  peacock_tile and the SRAM macros
@@ -464,6 +466,8 @@ to the rebuilt ones. GDS, netlists and SPEF stay in ``build/handoff/`` only.
    ``peacock_LEVEL_MODE_CORNER.sdc``  yes        constraints, one file for each mode (``func``,
                                                  ``shift``) and corner (``ss``, ``tt``, ``ff``)
    ``peacock_LEVEL_clock.rpt``        yes        clock arrivals at SS, TT and FF
+   ``peacock_LEVEL_pg.v``             no         netlist with supplies and physical cells
+                                                 (section Supply netlist)
    =================================  =========  ==============================================
 
 The SPEF is OpenROAD's extraction of the final DEF with the kit's rules and
@@ -479,8 +483,10 @@ Constraints
 -----------
 
 Each hand-off SDC reads on its own in a timing session with the hand-off
-netlist and the SPEF and kit's Liberty of its corner (and the tile's view of
-that corner, for the engine). It does not source the sign-off command's
+netlist and the SPEF and kit's Liberty of its corner (and, for the engine,
+the tile's functional view of that corner or the tile as its netlist and
+SPEF). ``make handoff-check`` reads the tile's views that the engine's
+sign-off reads, those the flow writes for placing the engine. It does not source the sign-off command's
 helper. It is the level's own SDC of that mode with the budgets made fixed.
 The port delays count from the clock arrival at one named register for each
 clock, and every exception keeps its reason in the comment above it. A chip
@@ -642,9 +648,7 @@ module has VDD and VSS as ``inout`` ports. Without the supply pins and the
 fill and tap cells it is ``peacock_LEVEL.v``, instance for instance and pin
 for pin, as we found by comparing the two files of each level on the release
 build. The file is built, not committed, and the hand-off manifest gives its
-SHA-256. With the two netlists added, the manifest in ``handoff/`` names
-commit 7252515, the last that changed the flow, and every other line of it
-equals the release build's.
+SHA-256.
 
 .. table:: Instances of the supply netlists by LEF class (release build, ``make handoff-pg-check``)
 
@@ -766,9 +770,9 @@ Not checked
   chip's share in section Figures rests on the measured drops.
 - The static drop is the only supply analysis. Dynamic drop,
   electromigration and the chip's own grid and package were not analysed.
-- The engine's views read the tiles' scan outputs up to 6.6 ps optimistic
-  for hold (view-compare-2, ``runs/release-1.0.rst``). Shift mode, TT and
-  the tile's views were never compared with flat timing.
+- The views' boundary corrections are measured with the hand-off SDC's
+  driving cell and load only, and the views were compared with flat timing
+  in the router's timer only (``runs/release-1.0.1.rst``).
 - The shift SDCs take the reference registers that the functional SDC gives.
   Sign-off named the same registers in shift mode on the release build, but
   the SDC writer does not check this for a new layout.
