@@ -703,20 +703,21 @@ No LVS run and no power-aware simulation has used these netlists yet.
 Figures
 -------
 
-Every figure comes from release 1.0, build clean-3 of commit 104ad30:
-the release sign-off runs release-tile-1.0 and release-engine-1.0, and,
+Every figure comes from release 1.0.1, build rel-101 of commit 83cf194:
+the release sign-off runs release-tile-1.0.1 and release-engine-1.0.1, and,
 where marked "release build", the flow's own reports, ``make handoff`` and
-our own checks on that build.
+our own checks on that build. Each equals release 1.0's on build clean-3,
+since the layout did not change.
 
 .. table:: Figures of the block
 
    ===============================================  ================================  ==================
    figure                                           value                             run
    ===============================================  ================================  ==================
-   engine setup slack at SS, own constraints        +43.8 ps                          release-engine-1.0
-   engine hold slack at FF, own constraints         +9.2 ps                           release-engine-1.0
+   engine setup slack at SS, own constraints        +43.8 ps                          release-engine-1.0.1
+   engine hold slack at FF, own constraints         +9.2 ps                           release-engine-1.0.1
    engine setup / hold, flow's final report         +45.8 / +9.7 ps                   release build
-   tile setup slack at SS / hold slack at FF        +79.2 / +9.9 ps                   release-tile-1.0
+   tile setup slack at SS / hold slack at FF        +79.2 / +9.9 ps                   release-tile-1.0.1
    flat setup / hold with the tiles, SS             +50.7 / +24.5 ps                  release build
    flat setup / hold with the tiles, FF             +242.2 / +4.0 ps                  release build
    latest late clk arrival, SS (limit 595 ps)       438.5 ps                          release build
@@ -725,15 +726,15 @@ our own checks on that build.
    least SRAM clock advance at FF (at least 45 ps)  61.2 ps                           release build
    clk pin capacitance, SS / TT / FF                18.8 / 19.1 / 19.5 fF             release build
    ring_clk pin capacitance, SS / TT / FF           3.2 / 3.3 / 3.4 fF                release build
-   engine static drop, VDD (limit 2.0%)             1.66% (11.6 mV at u_rfa0)         release-engine-1.0
-   engine static drop, VSS (limit 2.0%)             1.53% (10.7 mV at u_rfb3)         release-engine-1.0
-   tile static drop, VDD / VSS (limit 1.0%)         0.23% / 0.23%                     release-tile-1.0
-   left for the chip of 3%, VDD / VSS               1.11% / 1.24% (7.8 / 8.7 mV at    release-engine-1.0,
-                                                    0.7 V)                            release-tile-1.0
-   feed points of the bump model, VDD / VSS         1,908 / 1,620                     release-engine-1.0
-   power at TT on the workload                      271.7 mW, 240.5 mW of it in the   release-engine-1.0
+   engine static drop, VDD (limit 2.0%)             1.66% (11.6 mV at u_rfa0)         release-engine-1.0.1
+   engine static drop, VSS (limit 2.0%)             1.53% (10.7 mV at u_rfb3)         release-engine-1.0.1
+   tile static drop, VDD / VSS (limit 1.0%)         0.23% / 0.23%                     release-tile-1.0.1
+   left for the chip of 3%, VDD / VSS               1.11% / 1.24% (7.8 / 8.7 mV at    release-engine-1.0.1,
+                                                    0.7 V)                            release-tile-1.0.1
+   feed points of the bump model, VDD / VSS         1,908 / 1,620                     release-engine-1.0.1
+   power at TT on the workload                      271.7 mW, 240.5 mW of it in the   release-engine-1.0.1
                                                     SRAMs
-   power of one tile, counted eight times above     7.12 mW                           release-tile-1.0
+   power of one tile, counted eight times above     7.12 mW                           release-tile-1.0.1
    ===============================================  ================================  ==================
 
 The clock arrivals are in the section Clocks. The skew and the SRAM advance

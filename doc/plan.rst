@@ -584,21 +584,25 @@ Hand-off to chip integration
 stage, ``flow/engine/eco.tcl``: one hold buffer on each round_data output,
 ``runs/route-engine-3.rst``): the GDS (the engine's with the tile's GDS
 inside and the SRAMs as empty cells to be merged from the kit's views), the
-abstract LEF, a timing view for each of SS, TT and FF, the final netlist, the
-SPEF of each corner, an SDC for each mode that needs nothing of the sign-off
-installation, and the clock-arrival report for balancing the chip's tree.
+abstract LEF, a timing view and an SDC for each mode and for each of SS, TT
+and FF, the final netlist with and without supplies, the SPEF of each
+corner, and the clock-arrival report for balancing the chip's tree. The SDCs
+need nothing of the sign-off installation.
 ``MANIFEST`` identifies every file. The text views are committed in
 ``handoff/``, whose notes give the files, the empty SRAM cells and what a
 user of the timing views must know.
 
 Each timing view is written in a session with its corner alone, from the
-functional constraints without their driving cells, so the fast view
-carries the fast clock-to-output and no driving cell is counted into the
-clock arc. The writer leaves out path exceptions with -through or -to. The
-reset bounds are therefore restated from their ports alone and their setup
-arcs moved to the bound; the crossing bounds lie inside the block. The views
-were compared with flat timing of the engine at SS and FF
-(``runs/handoff-1.rst``).
+hand-off netlists and SPEF with every tile as its netlist and from the
+mode's constraints without their driving cells, so the fast view carries
+the fast clock-to-output and no driving cell is counted into the clock arc.
+Every arc carries the block's derates, and each port's arcs are corrected
+for the lumped pin against flat timing. The writer leaves out path
+exceptions with -through or -to. The reset bounds are therefore restated
+from their ports alone and their setup arcs moved to the bound; the
+crossing bounds lie inside the block. ``make view-compare`` holds every view
+of both levels, both modes and three corners to flat timing
+(``runs/release-1.0.1.rst``).
 
 What the chip does with these files is in ``doc/integration.rst``.
 

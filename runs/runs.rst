@@ -658,3 +658,78 @@ sign-off figures from the sign-off command.
      - \-
      - \-
      - release-1.0.rst
+   * - sdc-check-3
+     - 323fc6e
+     - tile, engine
+     - one hand-off SDC for each mode and corner against the release-1.0
+       sign-off runs: all 24 figures equal sign-off's to 0.001 ps
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release-1.0.1.rst
+   * - view-compare-3
+     - 83cf194
+     - tile, engine
+     - 12 hand-off views (two modes, SS, TT, FF) against flat timing on the
+       dev build of the release-1.0 layout: every class 0.50 to 3.91 ps
+       pessimistic, the resets apart; release 1.0's engine view 3.07 ps
+       optimistic
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release-1.0.1.rst
+   * - release-tile-1.0.1
+     - 83cf194
+     - tile
+     - whole sign-off run with --release against the committed record:
+       SIGNOFF PASS, 29 checks, figures equal to release-tile-1.0
+     - +79.2
+     - 0
+     - +9.9
+     - \-
+     - 0
+     - 3,253
+     - release-1.0.1.rst
+   * - release-engine-1.0.1
+     - 83cf194
+     - engine
+     - whole sign-off run with --release against the committed record:
+       SIGNOFF PASS, 32 checks, figures equal to release-engine-1.0
+     - +43.8
+     - 0
+     - +9.2
+     - \-
+     - 0
+     - 6,744 (own cells)
+     - release-1.0.1.rst
+   * - handoff-checks-1
+     - 83cf194
+     - tile, engine
+     - make handoff-checks on build rel-101: SDCs, views and supply
+       netlists pass, each bad input refused, every committed hand-off file
+       rebuilt byte for byte
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release-1.0.1.rst
+   * - ci-7
+     - 990a37e
+     - tile, engine
+     - .ci/run in a fresh clone with an empty HOME: 9 steps passed in 15
+       minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release-1.0.1.rst
