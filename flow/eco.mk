@@ -7,6 +7,7 @@ ECO1 := build/eco1
 ECO1_LAYOUT := build/engine_eco1
 ECO1_PATCHES := eco/eco1/rtl.patch $(wildcard eco/eco1/testbench.patch eco/eco1/model.patch)
 ECO1_FROZEN := $(shell find rtl tb model tests/cases -type f) designs/engine.json
+ECO1_BENCH_TESTS :=
 
 .PHONY: eco1-copy eco1-layout eco1-views
 .PRECIOUS: $(ECO1_LAYOUT)/final.odb
@@ -21,7 +22,7 @@ $(ECO1)/copy.done: $(ECO1_FROZEN) $(ECO1_PATCHES) flow/eco/design_json.py
 	  patch -p1 -d $(ECO1) --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
 	python3 $(ECO1)/model/peacock_model.py write > $(ECO1)/model.log
-	python3 flow/eco/design_json.py designs/engine.json $(ECO1) > $(ECO1)/designs/engine.json
+	python3 flow/eco/design_json.py designs/engine.json $(ECO1) $(ECO1_BENCH_TESTS) > $(ECO1)/designs/engine.json
 	touch $@
 
 $(ECO1)/designs/engine.json: $(ECO1)/copy.done ;
