@@ -11,7 +11,7 @@ def = "build/engine_eco1/final.def"
 gds = "build/engine_eco1/final.gds"
 
 [frozen]
-start = "build/engine/final.odb"
+start = "build/engine/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
 reason = "a metal-only change: the flag's flip-flop exists with its D on a tie-low cell, which stays in place with its output open"
 

@@ -109,15 +109,25 @@ foreach net $true_nets {
 puts [format "eco1: %d true copies of final_word, the nearest %s at %.1f um from the flag" \
   [llength $true_nets] [$best_net getName] [expr {double($best_distance) / $dbu}]]
 
+# ROUTING RULES
+# The router reworks the long nets of the placement's layer rule on every call, seven of
+# which miss it, and moves their neighbours. The ECO's wires are short, so the rule is
+# dropped and no other net is routed again.
+set signal_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    lappend signal_nets [$net getName]
+  }
+}
+set_net_routing -reset [get_nets $signal_nets]
+
 # REWIRE
-# The tie cell stays in place with its output left open, so that no cell, place or
+# The tie cell stays in place on its net, now without a load, so that no cell, place or
 # base layer changes.
 global_route -start_incremental
 odb::dbWire_destroy [$tie_net getWire]
 odb::dbWire_destroy [$best_net getWire]
 $flag_d disconnect
-$tie_iterm disconnect
-odb::dbNet_destroy $tie_net
 $flag_d connect $best_net
 global_route -end_incremental
 detailed_route -output_drc $results/eco1_drc.rpt
@@ -132,3 +142,9 @@ extract_stage final
 align_output_budgets {read_stage_parasitics final}
 report_stage final
 report_power -corner ss >> $results/final.rpt
+
+# FLAG PATHS
+set flag_d_pin [get_pins "[$flag getName]/D"]
+report_checks -to $flag_d_pin -path_delay max -corner ss -format full_clock_expanded >> $results/final.rpt
+report_checks -to $flag_d_pin -path_delay min -corner ff -format full_clock_expanded >> $results/final.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $results/final.rpt
