@@ -62,8 +62,8 @@ engine_SCAN_PARTS := $(CHECK_DIR)/tile/netlist.v
 engine_SCAN_MODELS := $(sram_models)
 
 # Chains are stitched after global placement, so the latest stage from 3 on is
-# the stitched layout of a level.
-scan_def = $(lastword $(sort $(wildcard build/$(1)/[3-9]_*.def)))
+# the stitched layout of a level. An ECO names its own DEF.
+scan_def = $(or $($(1)_SCAN_DEF),$(lastword $(sort $(wildcard build/$(1)/[3-9]_*.def))))
 
 # $(call scan_flush,TOP,DIR,CLOCKS,HIGH_INPUTS,MODELS,NETLISTS)
 define scan_flush
