@@ -1,14 +1,15 @@
 # HAND-OFF
-# The views that chip integration takes, for each level, from the final databases
-# (the engine's after its ECO stage), under build/handoff/LEVEL/.
+# The views that chip integration takes, for each level, from its released database,
+# under build/handoff/LEVEL/. From release 1.1 the engine's is the database of ECO 1, and
+# its SDCs are compared with that ECO's sign-off run.
 STA ?= sta
 HANDOFF := build/handoff
 HANDOFF_LEVELS := tile engine
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
-HANDOFF_RELEASE := 1.0.1
-HANDOFF_BASELINE := handoff/releases/MANIFEST-1.0
-HANDOFF_DESIGN_SOURCES := rtl constraints designs models
+HANDOFF_RELEASE := 1.1
+HANDOFF_BASELINE := handoff/releases/MANIFEST-1.0.1
+HANDOFF_DESIGN_SOURCES := rtl constraints designs models eco
 HANDOFF_FLOW_SOURCES := flow tools
 SRAM_MASTERS := fakeram_256x128 fakeregfile_128x64 fakeram7_256x32
 
@@ -21,6 +22,11 @@ handoff_built = $(HANDOFF)/$(1)/peacock_$(1).gds $(HANDOFF)/$(1)/peacock_$(1).v 
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/peacock_$(1)_$(corner).spef) \
   $(HANDOFF)/$(1)/peacock_$(1)_pg.v
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_text,$(level)) $(call handoff_built,$(level)))
+
+tile_HANDOFF_SOURCE := build/tile
+engine_HANDOFF_SOURCE := build/engine_eco1
+tile_HANDOFF_SIGNOFF := tile
+engine_HANDOFF_SIGNOFF := engine_eco1
 
 tile_HANDOFF_LEFS :=
 engine_HANDOFF_LEFS := $(foreach macro,$(SRAM_MASTERS),$(ASAP7_DIR)/lef/$(macro).lef) build/tile/peacock_tile.lef
@@ -48,25 +54,25 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) flow/handoff/manifest.sh $(HANDOFF_BASELIN
 
 # VIEWS PER LEVEL
 define handoff_level
-$(HANDOFF)/$(1)/peacock_$(1).gds: build/$(1)/final.gds
+$(HANDOFF)/$(1)/peacock_$(1).gds: $($(1)_HANDOFF_SOURCE)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 # The copies drop the writer's banner on their first line, which names its program and
 # build and is no part of the view.
-$(HANDOFF)/$(1)/peacock_$(1).lef: build/$(1)/peacock_$(1).lef
+$(HANDOFF)/$(1)/peacock_$(1).lef: $($(1)_HANDOFF_SOURCE)/peacock_$(1).lef
 	@mkdir -p $$(@D)
 	sed '1{/generated-by:/d}' $$< > $$@
 
-$(HANDOFF)/$(1)/peacock_$(1).v: build/$(1)/final.odb flow/common/write_netlist.tcl
+$(HANDOFF)/$(1)/peacock_$(1).v: $($(1)_HANDOFF_SOURCE)/final.odb flow/common/write_netlist.tcl
 	@mkdir -p $$(@D) $(HANDOFF)/work
 	DESIGN_DB=$$< NETLIST=$$@ $$(call layout,flow/common/write_netlist.tcl,$(HANDOFF)/work/$(1)_netlist.log) > /dev/null
 
 # OpenROAD extracts the final DEF as sign-off does. Its header carries the date, which is
 # blanked so that every run gives the same file.
-$(HANDOFF)/work/$(1).spef: build/$(1)/final.odb flow/handoff/extract.tcl $($(1)_HANDOFF_LEFS)
+$(HANDOFF)/work/$(1).spef: $($(1)_HANDOFF_SOURCE)/final.odb flow/handoff/extract.tcl $($(1)_HANDOFF_LEFS)
 	@mkdir -p $$(@D)
-	DESIGN_DEF=build/$(1)/final.def MACRO_LEFS='$($(1)_HANDOFF_LEFS)' SPEF=$$@.part FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_DEF=$($(1)_HANDOFF_SOURCE)/final.def MACRO_LEFS='$($(1)_HANDOFF_LEFS)' SPEF=$$@.part FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads 2 -log $(HANDOFF)/work/$(1)_extract.log flow/handoff/extract.tcl > /dev/null
 	sed '1,5s/^\*DATE .*/*DATE ""/' $$@.part > $$@
 	rm $$@.part
@@ -77,7 +83,7 @@ $(HANDOFF)/$(1)/peacock_$(1)_%.spef: $(HANDOFF)/work/$(1).spef
 
 # The clock arrivals do not depend on the port budgets, so the report reads the SS file
 # with every corner loaded.
-$(HANDOFF)/$(1)/peacock_$(1)_clock.rpt: build/$(1)/final.odb $(HANDOFF)/work/$(1).spef \
+$(HANDOFF)/$(1)/peacock_$(1)_clock.rpt: $($(1)_HANDOFF_SOURCE)/final.odb $(HANDOFF)/work/$(1).spef \
     $(HANDOFF)/$(1)/peacock_$(1)_func_ss.sdc flow/handoff/clock_arrival.tcl $($(1)_HANDOFF_TILE_REPORT) \
     $(if $(filter engine,$(1)),$(TILE_VIEWS))
 	LEVEL=$(1) CORNERS='$(HANDOFF_CORNERS)' DESIGN_DB=$$< SPEF=$(HANDOFF)/work/$(1).spef \
@@ -94,11 +100,11 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 # OpenROAD's on the final DEF, because in the router the helper also counts the SRAM
 # clock pins as sinks and so finds another mean.
 define handoff_sdc
-$(HANDOFF)/$(1)/peacock_$(1)_func_$(2).sdc $(HANDOFF)/$(1)/peacock_$(1)_shift_$(2).sdc &: build/$(1)/final.odb \
+$(HANDOFF)/$(1)/peacock_$(1)_func_$(2).sdc $(HANDOFF)/$(1)/peacock_$(1)_shift_$(2).sdc &: $($(1)_HANDOFF_SOURCE)/final.odb \
     $(HANDOFF)/work/$(1).spef constraints/$(1)_func.sdc constraints/$(1)_shift.sdc flow/handoff/write_sdc.tcl \
     $($(1)_HANDOFF_LEFS) $(if $(filter engine,$(1)),build/tile/peacock_tile_$(2).lib)
 	@mkdir -p $$(@D)
-	LEVEL=$(1) CORNER=$(2) FLOW_HOME=$(FLOW_HOME) DESIGN_DEF=build/$(1)/final.def \
+	LEVEL=$(1) CORNER=$(2) FLOW_HOME=$(FLOW_HOME) DESIGN_DEF=$($(1)_HANDOFF_SOURCE)/final.def \
 	  MACRO_LEFS='$($(1)_HANDOFF_LEFS)' \
 	  MACRO_LIBS='$($(1)_HANDOFF_LIBS) $(if $(filter engine,$(1)),build/tile/peacock_tile_$(2).lib)' \
 	  SPEF=$(HANDOFF)/work/$(1).spef FUNC_SDC=constraints/$(1)_func.sdc SHIFT_SDC=constraints/$(1)_shift.sdc \
@@ -115,7 +121,7 @@ $(foreach corner,$(HANDOFF_CORNERS),build/tile/peacock_tile_$(corner).lib): $(HA
 build/tile/peacock_tile_%.lib: export VIEW_SPEF = $(HANDOFF)/work/tile.spef
 
 $(HANDOFF)/tile/peacock_tile.lef: | tile-views
-$(HANDOFF)/engine/peacock_engine.lef: | engine-views
+$(HANDOFF)/engine/peacock_engine.lef: | eco1-views
 
 # COMMITTED COPY
 # The text views are committed under handoff/, and sign-off holds them equal to the
@@ -157,7 +163,8 @@ $(HANDOFF)/check/%.rpt: $(HANDOFF)/MANIFEST flow/handoff/sdc_check.tcl $(SEQ_LIB
 	mv $@.part $@
 
 handoff-check: $(HANDOFF_CHECKS:%=$(HANDOFF)/check/%.rpt) flow/handoff/compare_slack.py
-	python3 flow/handoff/compare_slack.py build/signoff $(HANDOFF_CHECKS:%=$(HANDOFF)/check/%.rpt) \
+	python3 flow/handoff/compare_slack.py build/signoff $(foreach level,$(HANDOFF_LEVELS),$(level)=$($(level)_HANDOFF_SIGNOFF)) \
+	  $(HANDOFF_CHECKS:%=$(HANDOFF)/check/%.rpt) \
 	  > $(HANDOFF)/check/comparison.txt; status=$$?; cat $(HANDOFF)/check/comparison.txt; exit $$status
 
 # The original SDC, which sources the sign-off helper, must be refused. An SDC read at
@@ -175,7 +182,7 @@ handoff-check-bad: $(HANDOFF)/MANIFEST flow/handoff/sdc_check.tcl flow/handoff/c
 	  TILE_LIB=build/tile/peacock_tile_tt.lib SEQ_LIB_DIR=$(HANDOFF)/check/lib \
 	  REPORT=$(HANDOFF)/check/bad_corner.rpt $(STA) -no_init -no_splash -exit -threads 1 flow/handoff/sdc_check.tcl \
 	  > $(HANDOFF)/check/bad_corner.log 2>&1
-	! python3 flow/handoff/compare_slack.py build/signoff $(HANDOFF)/check/bad_corner.rpt \
+	! python3 flow/handoff/compare_slack.py build/signoff engine=$(engine_HANDOFF_SIGNOFF) $(HANDOFF)/check/bad_corner.rpt \
 	  > $(HANDOFF)/check/bad_corner.txt
 	cat $(HANDOFF)/check/bad_corner.txt
 	grep "^FAIL handoff_sdc: engine shift tt setup: .*optimistic" $(HANDOFF)/check/bad_corner.txt
@@ -300,7 +307,7 @@ engine_PG_LEFS := $(PG_CELL_LEFS) $(foreach macro,$(SRAM_MASTERS),$(ASAP7_DIR)/l
   $(HANDOFF)/tile/peacock_tile.lef
 
 .PHONY: handoff-pg-check handoff-pg-check-bad
-$(HANDOFF)/%_pg.v: build/$$(*D)/final.odb flow/handoff/write_pg_netlist.tcl
+$(HANDOFF)/%_pg.v: $$($$(*D)_HANDOFF_SOURCE)/final.odb flow/handoff/write_pg_netlist.tcl
 	@mkdir -p $(@D) $(HANDOFF)/work
 	DESIGN_DB=$< NETLIST=$@.part $(call layout,flow/handoff/write_pg_netlist.tcl,$(HANDOFF)/work/$(*D)_pg_netlist.log) > /dev/null
 	mv $@.part $@
@@ -308,9 +315,9 @@ $(HANDOFF)/%_pg.v: build/$$(*D)/final.odb flow/handoff/write_pg_netlist.tcl
 # Each netlist is held against the level's final DEF: the same components and masters,
 # every LEF supply pin on the net that the DEF's special nets give it, and the signal
 # nets and ports as the DEF has them.
-$(HANDOFF)/pg_check/%.txt: $(HANDOFF)/$$*/peacock_$$*_pg.v build/$$*/final.def flow/handoff/pg_check.py $$($$*_PG_LEFS)
+$(HANDOFF)/pg_check/%.txt: $(HANDOFF)/$$*/peacock_$$*_pg.v $$($$*_HANDOFF_SOURCE)/final.def flow/handoff/pg_check.py $$($$*_PG_LEFS)
 	@mkdir -p $(@D)
-	python3 flow/handoff/pg_check.py $* $< build/$*/final.def $($*_PG_LEFS) > $@.part || { cat $@.part; exit 1; }
+	python3 flow/handoff/pg_check.py $* $< $($*_HANDOFF_SOURCE)/final.def $($*_PG_LEFS) > $@.part || { cat $@.part; exit 1; }
 	mv $@.part $@
 
 handoff-pg-check: $(HANDOFF_LEVELS:%=$(HANDOFF)/pg_check/%.txt)

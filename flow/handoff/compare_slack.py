@@ -13,7 +13,18 @@ figures = {}
 rows = []
 failures = []
 
-for path in sys.argv[2:]:
+# A level whose hand-off comes from another configuration's database is named as
+# LEVEL=CONFIGURATION before the reports.
+configurations = {}
+reports = []
+for argument in sys.argv[2:]:
+    if "=" in argument:
+        level, configuration = argument.split("=", 1)
+        configurations[level] = configuration
+    else:
+        reports.append(argument)
+
+for path in reports:
     first = Path(path).read_text().splitlines()[0]
     match = line_pattern.match(first)
     if not match:
@@ -21,7 +32,8 @@ for path in sys.argv[2:]:
         continue
     level, mode, corner, setup, hold = match.groups()
     if level not in figures:
-        figures[level] = json.loads((signoff / level / "report.json").read_text())["figures"]
+        report = signoff / configurations.get(level, level) / "report.json"
+        figures[level] = json.loads(report.read_text())["figures"]
     for check, value in (("setup", float(setup)), ("hold", float(hold))):
         key = f"{check}_slack_{mode}_{corner.upper()}_ns"
         if key not in figures[level]:
