@@ -337,6 +337,27 @@ The Peacock-SCE interface specification (section Stream rules) adds a rule
 for the host, which must stop the fabric router's stream to an engine before
 it clears that engine's ERROR.STREAM.
 
+Round port
+----------
+
+The transcript unit takes n + 1 words from round_data for a job of length n
+and sends n challenges. From release 1.1, bit 95 of round_data (bit 31 of
+the g2 field) is FINAL: 1 on the last word of a job, {0, b(rho), a(rho)},
+and 0 on every round word. The transcript unit does not see CTRL.length,
+which the host writes over the ring, so FINAL is how it knows that no
+chal_ready will follow. A transcript unit built for release 1.0 or 1.0.1
+reads every field as before, because every field holds a canonical element
+and bit 31 of each was 0 there. It must not wait for chal_ready after a
+word with FINAL set.
+
+FINAL is part of the word. It is held with the other bits while round_valid
+waits for round_ready, and a word of the next job, whether it follows a
+tlast abort, a reset or the previous job back to back, carries 0 until that
+job's own last word. Between words bit 95 keeps the last word's value, as the
+other bits do, so the transcript unit should read it only with round_valid
+high. The word's fields are tabled in the Peacock-SCE interface
+specification, section Round word.
+
 Register ring
 -------------
 

@@ -95,7 +95,7 @@ Engine ports
      - out
      - 96
      - clk
-     - {g2, g1, g0}, 32 bits each
+     - a round or final word (see Round word)
    * - ring_in_data
      - in
      - 16
@@ -155,10 +155,59 @@ A job runs as follows, with n = CTRL.length (4 to 11, default 11).
 3. The engine sends round 0's word {g2, g1, g0}, raises chal_ready once the
    word has been accepted, and takes challenge rho_0. Rounds 1 to n-1 follow
    the same way, each on the vectors bound with the previous challenge.
-4. After rho_(n-1) the engine sends the final word {0, b(rho), a(rho)} and
-   returns to idle. No challenge follows the final word.
+4. After rho_(n-1) the engine sends the final word {0, b(rho), a(rho)} with
+   FINAL set and returns to idle. No challenge follows the final word.
 
 So a job returns n + 1 words on round_data and takes n challenges.
+
+Round word
+~~~~~~~~~~
+
+Every field holds a canonical element (below p = 2^31 - 1), so bit 31 of each
+32-bit field is free. From release 1.1, bit 95 (bit 31 of the g2 field) is
+the FINAL flag, so that the transcript unit, which does not see CTRL.length,
+can tell the final word from a round word. In releases 1.0 and 1.0.1 it is 0
+on every word. A receiver that ignores bit 95 reads every other field as
+before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - round word (rounds 0 to n-1)
+     - final word
+     - since
+   * - 30:0
+     - g0
+     - a(rho)
+     - 1.0
+   * - 31
+     - 0
+     - 0
+     - 1.0
+   * - 62:32
+     - g1
+     - b(rho)
+     - 1.0
+   * - 63
+     - 0
+     - 0
+     - 1.0
+   * - 94:64
+     - g2
+     - 0
+     - 1.0
+   * - 95
+     - 0
+     - 1 (FINAL)
+     - 1.1
+
+FINAL belongs to the word. It is loaded with the other fields, held with them
+while round_valid waits for round_ready, and is 1 only on the last word of a
+job. A round word of the next job, after a tlast abort, after a reset or
+started back to back, carries 0. Outside a word (round_valid low) bit 95
+holds the last word's value, as the other fields do. A reset of clk clears
+it one cycle after the other fields, which the minimum reset length covers.
 
 Operand layout
 ~~~~~~~~~~~~~~
