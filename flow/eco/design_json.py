@@ -1,5 +1,5 @@
 """Write the design file of a patched copy: every source path moves into the copy, and
-the bench gets the extra runs given after the copy's folder.
+the bench gets the extra runs given after the copy's folder."""
 
 import json
 import sys
