@@ -7,7 +7,7 @@ ECO1 := build/eco1
 ECO1_LAYOUT := build/engine_eco1
 ECO1_PATCHES := eco/eco1/rtl.patch $(wildcard eco/eco1/testbench.patch eco/eco1/model.patch)
 ECO1_FROZEN := $(shell find rtl tb model tests/cases -type f) designs/engine.json
-ECO1_BENCH_TESTS :=
+ECO1_BENCH_TESTS := +test=final_flag
 
 .PHONY: eco1-copy eco1-layout eco1-views
 .PRECIOUS: $(ECO1_LAYOUT)/final.odb
