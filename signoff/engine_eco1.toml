@@ -60,3 +60,25 @@ built = "build/handoff/engine/peacock_engine_clock.rpt"
 [[rebuilt]]
 committed = "handoff/MANIFEST"
 built = "build/handoff/MANIFEST"
+
+# FAULTS
+# The base configuration's faults, retargeted at the copy, and two of the flag.
+[[fault]]
+patch = "tests/faults/eco1/round_latency_limit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/sum_latency_limit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/three_multipliers.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/flag_never_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/flag_on_round_word.patch"
+fails = "bench"
