@@ -9,7 +9,7 @@
      foreach (job_words[i]) begin
        job_words[i] = 'x;
      end
-@@ -901,6 +901,56 @@
+@@ -901,6 +901,60 @@
      ring_wait_all();
    endtask
  
@@ -60,13 +60,33 @@
 +    run_job(data);
 +    $display("back to back: first beat of the second job %0d cycles after the final word of the first",
 +             u_stream.first_accept[0] - accepted);
++
++    // rst_n with the final word waiting, then the job after it
++    reset_during(data, 5);
++    run_job(data);
 +    check_idle_registers();
 +  endtask
 +
    // rst_n in mid-traffic, then the job after it
    task automatic reset_during(CaseData data, int scenario);
      StreamJob stream;
-@@ -1130,6 +1180,7 @@
+@@ -914,6 +968,7 @@
+       1: pauses = '{512 + 300};
+       2: policy.hold_round = 2;
+       3: policy.hold_challenge = 1;
++      5: policy.hold_round = data.n;
+       default: policy.hold_round = 0;
+     endcase
+     start_job(data, stream, policy, pauses);
+@@ -924,6 +979,7 @@
+       end
+       2: while (!u_transcript.showing(2)) @(posedge clk);
+       3: while (!u_transcript.awaiting(1)) @(posedge clk);
++      5: while (!u_transcript.showing(data.n)) @(posedge clk);
+       default: begin
+         while (!stream_fold_done) @(posedge clk);
+         repeat ($urandom_range(30)) @(posedge clk);
+@@ -1130,6 +1186,7 @@
        "reset_clk":    test_reset_clk();
        "reset_ring":   test_reset_ring();
        "reset_both":   test_reset_both();
