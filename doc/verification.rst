@@ -268,3 +268,104 @@ Not run
 - The scan flush is untimed.
 - The gate-level runs were not repeated after the round latency checks
   were added.
+
+ECO 1 testbench
+---------------
+
+From release 1.1 the engine marks the final word with a flag in
+round_data[95] (bit 31 of the g2 field), and every round word has that bit
+clear. The frozen RTL, testbench and model stay as release 1.0 built them.
+The ECO's own testbench and model are the patches ``eco/eco1/testbench.patch``
+and ``eco/eco1/model.patch``, which ``make eco1-copy`` applies with the RTL
+patch to a copy under ``build/eco1``. The copy's model then writes the
+copy's cases into ``build/eco1/tests/cases``, and the copy's testbench reads
+them from there.
+
+- The model writes the flag into the final word of every case it writes,
+  and its check holds every stored word to it. ``check --flag WORD`` inverts
+  the flag of one stored word, and on the case ``len4`` it was seen to fail
+  the check on the final word (word 4) and on a round word (word 2). The
+  case ``scan_broken`` is not written by the model and is copied unchanged.
+- The transcript checks the flag of every word of every job in every run,
+  with a message of its own, when round_valid rises (0 on round words, 1 on
+  the final word) and in every cycle that the word waits. The full-word
+  compare against ``round.hex`` follows, as before. STATUS, ERROR and the
+  other ports are checked by the unchanged checks of all twelve runs.
+
+The copy's bench adds one run to the eleven above:
+
+================  ==========================================================
+run               content
+================  ==========================================================
+``final_flag``    a length-11 job (case ``workload``) whose final word is held
+                  with round_ready low for 2,000 cycles; a length-4 job
+                  aborted by a missing tlast on B while the previous final
+                  word is still on round_data, then a full length-4 job; two
+                  length-4 jobs back to back, the second start posted in the
+                  cycle that the first's final word is taken; rst_n for 32
+                  cycles with the final word waiting, then a length-4 job
+================  ==========================================================
+
+In the back-to-back pair the second job's first beat was accepted 34
+cycles after the first's final word. In run eco1-mutants-2 the twelve runs
+took 16.6 s of simulation (``rtl_simulation_s``), 2.9 s of them in
+``final_flag``, against the 40 s that the design file allows.
+
+Faults
+~~~~~~
+
+The ECO configuration carries the three faults of the base configuration,
+retargeted at the copy's RTL, and two faults of the flag. In run
+eco1-faults-2 (``--only lock,design,bench,faults``, commit 223d194) every
+one of them failed the bench, and the bench passed without a fault.
+
+========================  ====================================  ===========================
+fault                     change                                runs that failed
+========================  ====================================  ===========================
+``round_latency_limit``   the engine's round latency limit      all 12
+                          set to 7
+``sum_latency_limit``     each tile's sum latency limit set     all 12
+                          to 2
+``three_multipliers``     the tile built with three             ``workload``, ``lengths``,
+                          multipliers                           ``final_flag``
+``flag_never_set``        round_data[95] held at 0              all 12 (final word with
+                                                                flag 0)
+``flag_on_round_word``    the flag also set on the last round   all 12 (word n - 1 with
+                          word                                  flag 1)
+========================  ====================================  ===========================
+
+Mutants
+~~~~~~~
+
+Run eco1-mutants-2 (``signoff run signoff/engine_eco1.toml --only
+lock,design,bench,coverage,mutants``, commit 223d194) drew the ECO
+configuration's mutants over the copy's RTL with the top-level testbench
+alone. An earlier run (eco1-mutants, commit cb4e191), before the reset
+with the final word waiting was added to ``final_flag``, drew the same
+mutants and gave the same verdicts.
+
+==================  ===============  ======
+draw                caught           bar
+==================  ===============  ======
+all modules         27 of 30 (90%)   85%
+control logic       15 of 20 (75%)   70%
+==================  ===============  ======
+
+Line and branch coverage are 99.4% and 98.3% in the same run. The
+survivors are the base engine's, at the same places and with the same
+changes: 0, 17 and 25 over all modules, and 92, 96, 99, 102 and 108 in
+control logic, for the reasons given in section Mutants and coverage. Mutant 98 was again set
+aside by the sign-off's own rule, and so was mutant 15 over all modules
+(the feeder's input clock-gate enable stuck at 1), which that section does
+not name for the base draw. No test was added for a survivor.
+
+The following are not checked, or rest on reasoning alone:
+
+- No mutant of this draw falls in the flag's own logic. The flag rests on
+  the transcript's checks and on the two flag faults.
+- Like the rest of round_data, the flag is not judged while round_valid is
+  low. The RTL gives 0 from the second cycle of a reset, but no run checks
+  it. A lost reset of final_word would show only there, because the next
+  start clears final_word before the first word is loaded.
+- The ECO's testbench was not run on a netlist (gate-level runs), and the
+  faults were not tried against the gate-level runs.
