@@ -5,9 +5,9 @@
 # database (flow/engine/eco1.tcl) that writes build/engine_eco1.
 ECO1 := build/eco1
 ECO1_LAYOUT := build/engine_eco1
-ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/reset_check.patch $(wildcard eco/eco1/testbench.patch eco/eco1/model.patch)
+ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/reset_check.patch eco/eco1/testbench.patch eco/eco1/model.patch
 ECO1_FROZEN := $(shell find rtl tb model tests/cases -type f) tests/reset_xcheck_tb.sv designs/engine.json
-ECO1_BENCH_TESTS :=
+ECO1_BENCH_TESTS := +test=final_flag
 
 .PHONY: eco1-copy eco1-layout eco1-views eco1-bench
 .PRECIOUS: $(ECO1_LAYOUT)/final.odb

@@ -13,7 +13,7 @@ gds = "build/engine_eco1/final.gds"
 [frozen]
 start = "build/engine/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-reason = "a metal-only change: the flag's flip-flop exists with its D on a tie-low cell, which stays in place with its output open"
+reason = "a metal-only change: the flag's flip-flop exists with its D on a tie-low cell, which stays in place on its net, now without a load"
 
 # ECO GOALS
 # The change moves one pin from one net to another. No cell may be added, removed,
@@ -60,3 +60,25 @@ built = "build/handoff/engine/peacock_engine_clock.rpt"
 [[rebuilt]]
 committed = "handoff/MANIFEST"
 built = "build/handoff/MANIFEST"
+
+# FAULTS
+# The base configuration's faults, retargeted at the copy, and two of the flag.
+[[fault]]
+patch = "tests/faults/eco1/round_latency_limit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/sum_latency_limit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/three_multipliers.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/flag_never_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1/flag_on_round_word.patch"
+fails = "bench"
