@@ -67,7 +67,7 @@ eco1-views: $(ECO1_LAYOUT)/peacock_engine.lef
 # its netlist with the patched RTL, flat timing, the Vt mix, insertion and skew, the scan
 # flush and the four-state reset check.
 ECO1_CHECKS := eco1-equivalence eco1-flat-timing eco1-vt-mix eco1-clock scan-flush-engine_eco1 \
-  eco1-reset-xcheck eco1-reset-xcheck-netlist
+  eco1-reset-xcheck eco1-reset-xcheck-netlist eco1-reset-xcheck-bad eco1-equivalence-bad
 .PHONY: eco1-checks $(filter eco1-%,$(ECO1_CHECKS))
 eco1-checks: $(ECO1_CHECKS)
 
@@ -162,4 +162,37 @@ build/signoff-runs/bench-engine_eco1.done: $(ECO1)/copy.done signoff/engine_eco1
 	$(SIGNOFF) run signoff/engine_eco1.toml --only lock,design,bench --out build/signoff-runs/bench-engine_eco1 \
 	  > build/signoff-runs/bench-engine_eco1.log 2>&1; \
 	  status=$$?; tail -n 25 build/signoff-runs/bench-engine_eco1.log; exit $$status
+	touch $@
+
+# BAD INPUTS
+# The reset check must fail on a copy of the patched RTL whose flag register never loads
+# and so keeps its unknown start. The equivalence check must refuse a copy of the ECO's
+# netlist whose flag takes final_word's inverted copy, the first that its fan-out offers.
+ECO1_BAD := $(ECO1_CHECK_DIR)/bad
+
+eco1-reset-xcheck-bad: $(ECO1_BAD)/reset_xcheck.caught
+
+$(ECO1_BAD)/reset_xcheck.caught: $(ECO1)/copy.done $(eco1_reset_models)
+	@mkdir -p $(@D)/rtl
+	@rm -f $@
+	sed 's/^    round_data\[95\] <= final_word;$$/    round_data[95] <= round_data[95];/' \
+	  $(ECO1)/rtl/engine/peacock_round_sequencer.sv > $(@D)/rtl/peacock_round_sequencer.sv
+	! cmp -s $(ECO1)/rtl/engine/peacock_round_sequencer.sv $(@D)/rtl/peacock_round_sequencer.sv
+	@printf '%s\n' $(subst $(ECO1)/rtl/engine/peacock_round_sequencer.sv,$(@D)/rtl/peacock_round_sequencer.sv,$(eco1_reset_rtl)) \
+	  $(eco1_reset_models) $(ECO1)/tests/reset_xcheck_tb.sv > $(@D)/reset_xcheck.f
+	@! $(call simulate,$(@D)/reset_xcheck.f,reset_xcheck_tb,$(SIM_SEED),$(@D)/reset_xcheck.log)
+	grep -m 1 'the final-word flag is x' $(@D)/reset_xcheck.log
+	@touch $@
+
+eco1-equivalence-bad: $(ECO1_BAD)/equivalence.caught
+
+$(ECO1_BAD)/equivalence.caught: private engine_eco1_VT := LVT SLVT
+$(ECO1_BAD)/equivalence.caught: $(ECO1_LAYOUT)/logic.v build/engine_eco1/synth.v $(engine_eco1_RTL) \
+    tools/eqcheck_job.tcl tools/remove_ports.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	sed -z 's/\(round_data\[95\]\$$_DFF_P_  ([^;]*\.D(\)_24511_)/\1_05194_)/' $< > $(@D)/inverted_flag.v
+	! cmp -s $< $(@D)/inverted_flag.v
+	$(call placed_equivalence,engine_eco1,$(@D)/inverted_flag.v,$(ECO1_BAD)/equivalence); \
+	  status=$$?; tail -n 3 $(ECO1_BAD)/equivalence/run.log; test $$status -eq 1
 	touch $@
