@@ -321,3 +321,35 @@ change.
      - ``make handoff-pg-check`` against the final DEF and the LEFs.
        ``make handoff-pg-check-bad`` with three damaged copies.
      - passes at both levels; the three copies are refused
+
+One case was found after release in the round port's use by the transcript
+unit. It was answered by ECO 1 on release 1.0's layout (``runs/eco-1.rst``),
+which release 1.1 hands off.
+
+.. list-table:: Cases found after release
+   :header-rows: 1
+   :widths: 5 35 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1
+     - The final word {0, b(rho), a(rho)} looked like a round word. The
+       transcript unit does not see CTRL.length, so after the final word it
+       would wait for a chal_ready that never comes. A flag added to mark
+       the word must not leak into the next job's words (after a tlast
+       abort, a reset or a back-to-back start) and must stay with the word
+       while round_ready is held low.
+     - high
+     - FINAL in round_data[95], loaded from final_word with the rest of the
+       word. Metal-only: the flag's existing flip-flop takes final_word in
+       place of its tie-low cell (``flow/engine/eco1.tcl``).
+     - The ECO bench's flag check on every word and its run final_flag
+       (lengths 4 and 11, final word held 2,000 cycles, tlast abort, reset
+       over the final word, back to back). The faults flag_never_set and
+       flag_on_round_word. The four-state reset check with the flag held
+       known and 0 before the first job.
+     - see ``runs/eco-1.rst``
