@@ -61,9 +61,10 @@ engine_SCAN_LEFS := $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeram7_
 engine_SCAN_PARTS := $(CHECK_DIR)/tile/netlist.v
 engine_SCAN_MODELS := $(sram_models)
 
-# Chains are stitched after global placement, so the latest stage from 3 on is
-# the stitched layout of a level. An ECO names its own DEF.
-scan_def = $(or $($(1)_SCAN_DEF),$(lastword $(sort $(wildcard build/$(1)/[3-9]_*.def))))
+# Chains are stitched after global placement. The flush reads a level's final DEF
+# where it exists and the latest stage from 3 on before that, and an ECO names its own.
+# Sorted by name, 7_route came after 7_eco, so the engine's final stage was missed.
+scan_def = $(or $($(1)_SCAN_DEF),$(wildcard build/$(1)/final.def),$(lastword $(sort $(wildcard build/$(1)/[3-9]_*.def))))
 
 # $(call scan_flush,TOP,DIR,CLOCKS,HIGH_INPUTS,MODELS,NETLISTS)
 define scan_flush
