@@ -352,4 +352,5 @@ which release 1.1 hands off.
        over the final word, back to back). The faults flag_never_set and
        flag_on_round_word. The four-state reset check with the flag held
        known and 0 before the first job.
-     - see ``runs/eco-1.rst``
+     - passes: both faults fail the bench, and ECO 1 signs off under the
+       release bars (release-engine_eco1-1.1)

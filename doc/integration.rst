@@ -9,16 +9,18 @@ from the fabric router, exchanges challenges and round words with the
 transcript unit, and sits on the chip's register ring. These notes give what
 the chip team needs to place, route, power, clock, reset and test it.
 
-The notes describe release 1.0.1. Its layout, netlists, GDS, LEF and SPEF
-are those of release 1.0 (build clean-3 of commit 104ad30, design sources of
-commit aa46a70), which carries RTL change 1, the fixed outline, the output
-budgets as sign-off counts them and the south row's scan chains on the
-south edge. Release 1.0.1 replaces the timing views and SDCs and adds the
-supply netlists (``runs/release-1.0.1.rst``), and ``handoff/MANIFEST`` marks
-every file against release 1.0's. The tables call the build of release
-1.0.1 "release build" where a figure comes from the flow, ``make handoff``
-or our own checks. Every figure is given once, in the section Figures or in
-the table it belongs to, with the name of the run or build that produced it.
+The notes describe release 1.1. Its tile is release 1.0's, and its engine
+is release 1.0's layout after ECO 1 (``runs/eco-1.rst``), which adds the
+FINAL flag of the round word (section Round port) by wires alone: the same
+cells in the same places, fill included, with three nets routed again. The
+engine's netlists, supply netlist included, GDS, SPEF, timing views and
+clock report therefore change, and its LEF and SDCs do not.
+Release 1.0.1 (``runs/release-1.0.1.rst``) had replaced release 1.0's timing
+views and SDCs and added the supply netlists. ``handoff/MANIFEST`` marks
+every file against release 1.0.1's. The tables call the build of release
+1.1 "release build" where a figure comes from the flow, ``make handoff`` or
+our own checks. Every figure is given once, in the section Figures or in the
+table it belongs to, with the name of the run or build that produced it.
 
 Outline
 -------
@@ -456,15 +458,16 @@ Hand-off files
 --------------
 
 ``make handoff`` writes every file of both levels into
-``build/handoff/tile/`` and ``build/handoff/engine/`` from the final
-databases (the engine's after its ECO stage). It then writes
-``build/handoff/MANIFEST``, which names the release, the last commit that
-changed the design's sources (``rtl/``, ``constraints/``, ``designs/``,
-``models/``) and the last that changed the flow (``flow/``, ``tools/``),
-each followed by ``dirty`` where those paths had uncommitted changes. It
-gives the SHA-256 of every file and marks each as ``same``, ``changed`` or
-``new`` against release 1.0's manifest (``handoff/releases/MANIFEST-1.0``),
-and lists release 1.0's files that are gone. ``make handoff-refresh`` copies
+``build/handoff/tile/`` and ``build/handoff/engine/`` from the released
+databases: the tile's final database and, from release 1.1, ECO 1's
+(``build/engine_eco1``). It then writes ``build/handoff/MANIFEST``, which
+names the release, the last commit that changed the design's sources
+(``rtl/``, ``constraints/``, ``designs/``, ``models/``, ``eco/``) and the
+last that changed the flow (``flow/``, ``tools/``), each followed by
+``dirty`` where those paths had uncommitted changes. It gives the SHA-256 of
+every file and marks each as ``same``, ``changed`` or ``new`` against
+release 1.0.1's manifest (``handoff/releases/MANIFEST-1.0.1``), and lists
+that release's files that are gone. ``make handoff-refresh`` copies
 the text views and the manifest into ``handoff/`` of this repository, and
 sign-off holds those copies equal to the rebuilt ones. GDS, netlists and
 SPEF stay in ``build/handoff/`` only.
@@ -724,42 +727,42 @@ No LVS run and no power-aware simulation has used these netlists yet.
 Figures
 -------
 
-Every figure comes from release 1.0.1, build rel-101 of commit 83cf194:
-the release sign-off runs release-tile-1.0.1 and release-engine-1.0.1, and,
-where marked "release build", the flow's own reports, ``make handoff`` and
-our own checks on that build. Each equals release 1.0's on build clean-3,
-since the layout did not change.
+Every figure comes from release 1.1, build rel-11 of commit 68ed673: the
+release sign-off runs release-tile-1.1 and release-engine_eco1-1.1 (ECO 1's
+configuration), and, where marked "release build", the flow's own reports,
+``make handoff`` and our own checks on the ECO's database in that build.
+Each equals release 1.0.1's but where ``runs/eco-1.rst`` says otherwise.
 
 .. table:: Figures of the block
 
    ===============================================  ================================  ==================
    figure                                           value                             run
    ===============================================  ================================  ==================
-   engine setup slack at SS, own constraints        +43.8 ps                          release-engine-1.0.1
-   engine hold slack at FF, own constraints         +9.2 ps                           release-engine-1.0.1
+   engine setup slack at SS, own constraints        +43.8 ps                          release-engine_eco1-1.1
+   engine hold slack at FF, own constraints         +9.2 ps                           release-engine_eco1-1.1
    engine setup / hold, flow's final report         +45.8 / +9.7 ps                   release build
-   tile setup slack at SS / hold slack at FF        +79.2 / +9.9 ps                   release-tile-1.0.1
+   tile setup slack at SS / hold slack at FF        +79.2 / +9.9 ps                   release-tile-1.1
    flat setup / hold with the tiles, SS             +50.7 / +24.5 ps                  release build
-   flat setup / hold with the tiles, FF             +242.2 / +4.0 ps                  release build
+   flat setup / hold with the tiles, FF             +242.6 / +3.5 ps                  release build
    latest late clk arrival, SS (limit 595 ps)       438.5 ps                          release build
-   clk skew over all registers, SS / FF             69.2 / 49.4 ps                    release build
+   clk skew over all registers, SS / FF             69.1 / 49.4 ps                    release build
    (limit 100 ps)
    least SRAM clock advance at FF (at least 45 ps)  61.2 ps                           release build
    clk pin capacitance, SS / TT / FF                18.8 / 19.1 / 19.5 fF             release build
    ring_clk pin capacitance, SS / TT / FF           3.2 / 3.3 / 3.4 fF                release build
-   engine static drop, VDD (limit 2.0%)             1.66% (11.6 mV at u_rfa0)         release-engine-1.0.1
-   engine static drop, VSS (limit 2.0%)             1.53% (10.7 mV at u_rfb3)         release-engine-1.0.1
-   tile static drop, VDD / VSS (limit 1.0%)         0.23% / 0.23%                     release-tile-1.0.1
-   left for the chip of 3%, VDD / VSS               1.11% / 1.24% (7.8 / 8.7 mV at    release-engine-1.0.1,
-                                                    0.7 V)                            release-tile-1.0.1
-   feed points of the bump model, VDD / VSS         1,908 / 1,620                     release-engine-1.0.1
-   power at TT on the workload                      271.7 mW, 240.5 mW of it in the   release-engine-1.0.1
+   engine static drop, VDD (limit 2.0%)             1.66% (11.6 mV at u_rfa0)         release-engine_eco1-1.1
+   engine static drop, VSS (limit 2.0%)             1.53% (10.7 mV at u_rfb3)         release-engine_eco1-1.1
+   tile static drop, VDD / VSS (limit 1.0%)         0.23% / 0.23%                     release-tile-1.1
+   left for the chip of 3%, VDD / VSS               1.11% / 1.24% (7.8 / 8.7 mV at    release-engine_eco1-1.1,
+                                                    0.7 V)                            release-tile-1.1
+   feed points of the bump model, VDD / VSS         1,908 / 1,620                     release-engine_eco1-1.1
+   power at TT on the workload                      271.7 mW, 240.5 mW of it in the   release-engine_eco1-1.1
                                                     SRAMs
-   power of one tile, counted eight times above     7.12 mW                           release-tile-1.0.1
+   power of one tile, counted eight times above     7.12 mW                           release-tile-1.1
    ===============================================  ================================  ==================
 
 The clock arrivals are in the section Clocks. The skew and the SRAM advance
-come from our own clock check (``build/engine/engine_clock.rpt``), which
+come from our own clock check (``build/engine_eco1/engine_clock.rpt``), which
 takes each register's latency as the midway of its early and late arrival.
 The latest late arrival is that of the registers inside the tiles in
 ``peacock_engine_clock.rpt``.
@@ -767,7 +770,7 @@ The latest late arrival is that of the registers inside the tiles in
 The flat check reads the block's own constraints, so its reference register
 is taken from the mean over the tiles' registers too (section Clocks), and
 it lowers the output budgets by that register's spread as the flow does. Its
-thinnest hold at FF is round_valid, at +4.0 ps. Sign-off's worst hold at
+thinnest hold at FF is round_valid, at +3.5 ps. Sign-off's worst hold at
 FF on the release build is +9.2 ps.
 
 Not checked

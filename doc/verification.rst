@@ -363,9 +363,13 @@ The following are not checked, or rest on reasoning alone:
 
 - No mutant of this draw falls in the flag's own logic. The flag rests on
   the transcript's checks and on the two flag faults.
-- Like the rest of round_data, the flag is not judged while round_valid is
-  low. The RTL gives 0 from the second cycle of a reset, but no run checks
-  it. A lost reset of final_word would show only there, because the next
-  start clears final_word before the first word is loaded.
-- The ECO's testbench was not run on a netlist (gate-level runs), and the
-  faults were not tried against the gate-level runs.
+- Like the rest of round_data, the flag is not judged by the bench while
+  round_valid is low. The four-state reset check of the ECO
+  (``make eco1-reset-xcheck``, and ``eco1-reset-xcheck-netlist`` on the
+  ECO's netlists) holds it known in every cycle after the reset has settled
+  and 0 until the first job, and it fails on a copy whose flag register never
+  loads (``make eco1-reset-xcheck-bad``). No run resets the engine with the
+  flag at 1 and then reads the flag with round_valid low.
+- Sign-off's gate simulation ran all twelve runs of the ECO's bench on the
+  resynthesized netlist and on the ECO's final netlist (run eco1-dev2,
+  24 of 24). The faults were not tried against the gate-level runs.

@@ -733,3 +733,123 @@ sign-off figures from the sign-off command.
      - \-
      - \-
      - release-1.0.1.rst
+   * - eco1-frozen
+     - ce612ee
+     - engine, ECO 1
+     - first form of the stage (tie net removed, long-net rule kept):
+       sign-off --only frozen, every item 0 changes, 15 nets rerouted
+       against the goal of 10 and the tie cell counted as removed
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 6,744 (own cells)
+     - eco-1.rst
+   * - eco1-mutants-2
+     - 223d194
+     - engine, ECO 1
+     - the copy's bench, coverage and mutants: 27 of 30 and 15 of 20
+       caught, survivors the base engine's
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - verification.rst
+   * - eco1-faults-2
+     - 223d194
+     - engine, ECO 1
+     - the copy's bench and its five faults: each fault fails the bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - verification.rst
+   * - record-engine_eco1
+     - 14b42de
+     - engine, ECO 1
+     - sign-off --record on the recorded checks, build eco-dev: 10 passed,
+       the row engine_eco1 of runs/signoff.csv
+     - +43.8
+     - 0
+     - +9.2
+     - \-
+     - 0
+     - 6,744 (own cells)
+     - eco-1.rst
+   * - eco1-dev2
+     - 14b42de
+     - engine, ECO 1
+     - sign-off --only on the layout, timing and deck checks, build
+       eco-dev: 13 passed (DRC, LVS, IR, clocks, gate simulation among
+       them)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - eco-1.rst
+   * - ci-8
+     - dfd4ce8
+     - tile, engine
+     - .ci/run in a fresh clone with an empty HOME: 10 steps passed in 26.5
+       minutes, with three sign-off runs on the machine
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - eco-1.rst
+   * - release-tile-1.1
+     - 68ed673
+     - tile
+     - sign-off --release on build rel-11: SIGNOFF PASS, 29 checks
+     - +79.2
+     - 0
+     - +9.9
+     - \-
+     - 0
+     - 3,253
+     - eco-1.rst
+   * - release-engine-1.1
+     - 68ed673
+     - engine, release 1.0
+     - sign-off --release on build rel-11: SIGNOFF PASS, 31 checks
+     - +43.8
+     - 0
+     - +9.2
+     - \-
+     - 0
+     - 6,744 (own cells)
+     - eco-1.rst
+   * - release-engine_eco1-1.1
+     - 68ed673
+     - engine, ECO 1
+     - sign-off --release on build rel-11: SIGNOFF PASS, 33 checks, 3 nets
+       rerouted, no cell changed
+     - +43.8
+     - 0
+     - +9.2
+     - \-
+     - 0
+     - 6,744 (own cells)
+     - eco-1.rst
+   * - handoff-checks-2
+     - 68ed673
+     - tile, engine
+     - make handoff-checks on build rel-11: SDCs (the engine's against ECO
+       1's run), views and supply netlists pass, each bad input refused,
+       every committed hand-off file rebuilt byte for byte
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - eco-1.rst
