@@ -137,7 +137,7 @@ runs against the committed record: release-tile-1.1 (29 checks),
 release-engine-1.1 (release 1.0's engine, 31 checks) and
 release-engine_eco1-1.1 (ECO 1, 33 checks, [[rebuilt]] 15 of 15, [frozen] 7
 of 7 and every goal met, five faults caught). The two engine runs ran side by
-side at ``-j 8`` each, in about 160 minutes. The layout, views and our own
+side at ``-j 8`` each, in about 135 minutes. The layout, views and our own
 checks had been built from commit dfd4ce8 and the clone was moved to
 68ed673, which adds only the record row, before the sign-off runs, so make
 rebuilt nothing. Every figure of the tile's and the base engine's reports
