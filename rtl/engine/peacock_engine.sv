@@ -320,271 +320,323 @@ module peacock_engine (
 
   // LANDING BANKS A (0 TO 3) AND B (4 TO 7)
   peacock_land_ram u_land0 (
-    .clk   (clk),
-    .ce    (land_ce[0]),
-    .we    (land_we[0]),
-    .addr  (land_addr[0]),
-    .wdata (land_wdata[0]),
-    .rdata (land_rdata[0])
+    .clk     (clk),
+    .rst_n   (reset_sync_n),
+    .scan_en (scan_en),
+    .ce      (land_ce[0]),
+    .we      (land_we[0]),
+    .addr    (land_addr[0]),
+    .wdata   (land_wdata[0]),
+    .rdata   (land_rdata[0])
   );
 
   peacock_land_ram u_land1 (
-    .clk   (clk),
-    .ce    (land_ce[1]),
-    .we    (land_we[1]),
-    .addr  (land_addr[1]),
-    .wdata (land_wdata[1]),
-    .rdata (land_rdata[1])
+    .clk     (clk),
+    .rst_n   (reset_sync_n),
+    .scan_en (scan_en),
+    .ce      (land_ce[1]),
+    .we      (land_we[1]),
+    .addr    (land_addr[1]),
+    .wdata   (land_wdata[1]),
+    .rdata   (land_rdata[1])
   );
 
   peacock_land_ram u_land2 (
-    .clk   (clk),
-    .ce    (land_ce[2]),
-    .we    (land_we[2]),
-    .addr  (land_addr[2]),
-    .wdata (land_wdata[2]),
-    .rdata (land_rdata[2])
+    .clk     (clk),
+    .rst_n   (reset_sync_n),
+    .scan_en (scan_en),
+    .ce      (land_ce[2]),
+    .we      (land_we[2]),
+    .addr    (land_addr[2]),
+    .wdata   (land_wdata[2]),
+    .rdata   (land_rdata[2])
   );
 
   peacock_land_ram u_land3 (
-    .clk   (clk),
-    .ce    (land_ce[3]),
-    .we    (land_we[3]),
-    .addr  (land_addr[3]),
-    .wdata (land_wdata[3]),
-    .rdata (land_rdata[3])
+    .clk     (clk),
+    .rst_n   (reset_sync_n),
+    .scan_en (scan_en),
+    .ce      (land_ce[3]),
+    .we      (land_we[3]),
+    .addr    (land_addr[3]),
+    .wdata   (land_wdata[3]),
+    .rdata   (land_rdata[3])
   );
 
   peacock_land_ram u_land4 (
-    .clk   (clk),
-    .ce    (land_ce[4]),
-    .we    (land_we[4]),
-    .addr  (land_addr[4]),
-    .wdata (land_wdata[0]),
-    .rdata (land_rdata[4])
+    .clk     (clk),
+    .rst_n   (reset_sync_n),
+    .scan_en (scan_en),
+    .ce      (land_ce[4]),
+    .we      (land_we[4]),
+    .addr    (land_addr[4]),
+    .wdata   (land_wdata[0]),
+    .rdata   (land_rdata[4])
   );
 
   peacock_land_ram u_land5 (
-    .clk   (clk),
-    .ce    (land_ce[5]),
-    .we    (land_we[5]),
-    .addr  (land_addr[5]),
-    .wdata (land_wdata[1]),
-    .rdata (land_rdata[5])
+    .clk     (clk),
+    .rst_n   (reset_sync_n),
+    .scan_en (scan_en),
+    .ce      (land_ce[5]),
+    .we      (land_we[5]),
+    .addr    (land_addr[5]),
+    .wdata   (land_wdata[1]),
+    .rdata   (land_rdata[5])
   );
 
   peacock_land_ram u_land6 (
-    .clk   (clk),
-    .ce    (land_ce[6]),
-    .we    (land_we[6]),
-    .addr  (land_addr[6]),
-    .wdata (land_wdata[2]),
-    .rdata (land_rdata[6])
+    .clk     (clk),
+    .rst_n   (reset_sync_n),
+    .scan_en (scan_en),
+    .ce      (land_ce[6]),
+    .we      (land_we[6]),
+    .addr    (land_addr[6]),
+    .wdata   (land_wdata[2]),
+    .rdata   (land_rdata[6])
   );
 
   peacock_land_ram u_land7 (
-    .clk   (clk),
-    .ce    (land_ce[7]),
-    .we    (land_we[7]),
-    .addr  (land_addr[7]),
-    .wdata (land_wdata[3]),
-    .rdata (land_rdata[7])
+    .clk     (clk),
+    .rst_n   (reset_sync_n),
+    .scan_en (scan_en),
+    .ce      (land_ce[7]),
+    .we      (land_we[7]),
+    .addr    (land_addr[7]),
+    .wdata   (land_wdata[3]),
+    .rdata   (land_rdata[7])
   );
 
   // EQUALITY-WEIGHT TABLES
   peacock_table_ram u_eq_row (
-    .clk   (clk),
-    .ce    (row_ce),
-    .we    (table_we),
-    .addr  (table_addr),
-    .wdata (table_wdata_q),
-    .rdata (row_rdata)
+    .clk     (clk),
+    .rst_n   (reset_sync_n),
+    .scan_en (scan_en),
+    .ce      (row_ce),
+    .we      (table_we),
+    .addr    (table_addr),
+    .wdata   (table_wdata_q),
+    .rdata   (row_rdata)
   );
 
   peacock_table_ram u_eq_col (
-    .clk   (clk),
-    .ce    (col_ce),
-    .we    (table_we),
-    .addr  (table_addr),
-    .wdata (table_wdata_q),
-    .rdata (col_rdata)
+    .clk     (clk),
+    .rst_n   (reset_sync_n),
+    .scan_en (scan_en),
+    .ce      (col_ce),
+    .we      (table_we),
+    .addr    (table_addr),
+    .wdata   (table_wdata_q),
+    .rdata   (col_rdata)
   );
 
   // TILE REGISTER FILES
   peacock_rf_ram u_rfa0 (
-    .clk   (clk),
-    .ren   (rfa_ren[0]),
-    .raddr (rfa_raddr[0]),
-    .rdata (rfa_rdata[0]),
-    .wen   (rfa_wen[0]),
-    .waddr (rfa_waddr[0]),
-    .wdata (rfa_wdata[0]),
-    .wmask (rfa_wmask[0])
+    .clk     (clk),
+    .rst_n   (tile_rst_n[0]),
+    .scan_en (scan_en),
+    .ren     (rfa_ren[0]),
+    .raddr   (rfa_raddr[0]),
+    .rdata   (rfa_rdata[0]),
+    .wen     (rfa_wen[0]),
+    .waddr   (rfa_waddr[0]),
+    .wdata   (rfa_wdata[0]),
+    .wmask   (rfa_wmask[0])
   );
 
   peacock_rf_ram u_rfa1 (
-    .clk   (clk),
-    .ren   (rfa_ren[1]),
-    .raddr (rfa_raddr[1]),
-    .rdata (rfa_rdata[1]),
-    .wen   (rfa_wen[1]),
-    .waddr (rfa_waddr[1]),
-    .wdata (rfa_wdata[1]),
-    .wmask (rfa_wmask[1])
+    .clk     (clk),
+    .rst_n   (tile_rst_n[1]),
+    .scan_en (scan_en),
+    .ren     (rfa_ren[1]),
+    .raddr   (rfa_raddr[1]),
+    .rdata   (rfa_rdata[1]),
+    .wen     (rfa_wen[1]),
+    .waddr   (rfa_waddr[1]),
+    .wdata   (rfa_wdata[1]),
+    .wmask   (rfa_wmask[1])
   );
 
   peacock_rf_ram u_rfa2 (
-    .clk   (clk),
-    .ren   (rfa_ren[2]),
-    .raddr (rfa_raddr[2]),
-    .rdata (rfa_rdata[2]),
-    .wen   (rfa_wen[2]),
-    .waddr (rfa_waddr[2]),
-    .wdata (rfa_wdata[2]),
-    .wmask (rfa_wmask[2])
+    .clk     (clk),
+    .rst_n   (tile_rst_n[2]),
+    .scan_en (scan_en),
+    .ren     (rfa_ren[2]),
+    .raddr   (rfa_raddr[2]),
+    .rdata   (rfa_rdata[2]),
+    .wen     (rfa_wen[2]),
+    .waddr   (rfa_waddr[2]),
+    .wdata   (rfa_wdata[2]),
+    .wmask   (rfa_wmask[2])
   );
 
   peacock_rf_ram u_rfa3 (
-    .clk   (clk),
-    .ren   (rfa_ren[3]),
-    .raddr (rfa_raddr[3]),
-    .rdata (rfa_rdata[3]),
-    .wen   (rfa_wen[3]),
-    .waddr (rfa_waddr[3]),
-    .wdata (rfa_wdata[3]),
-    .wmask (rfa_wmask[3])
+    .clk     (clk),
+    .rst_n   (tile_rst_n[3]),
+    .scan_en (scan_en),
+    .ren     (rfa_ren[3]),
+    .raddr   (rfa_raddr[3]),
+    .rdata   (rfa_rdata[3]),
+    .wen     (rfa_wen[3]),
+    .waddr   (rfa_waddr[3]),
+    .wdata   (rfa_wdata[3]),
+    .wmask   (rfa_wmask[3])
   );
 
   peacock_rf_ram u_rfa4 (
-    .clk   (clk),
-    .ren   (rfa_ren[4]),
-    .raddr (rfa_raddr[4]),
-    .rdata (rfa_rdata[4]),
-    .wen   (rfa_wen[4]),
-    .waddr (rfa_waddr[4]),
-    .wdata (rfa_wdata[4]),
-    .wmask (rfa_wmask[4])
+    .clk     (clk),
+    .rst_n   (tile_rst_n[4]),
+    .scan_en (scan_en),
+    .ren     (rfa_ren[4]),
+    .raddr   (rfa_raddr[4]),
+    .rdata   (rfa_rdata[4]),
+    .wen     (rfa_wen[4]),
+    .waddr   (rfa_waddr[4]),
+    .wdata   (rfa_wdata[4]),
+    .wmask   (rfa_wmask[4])
   );
 
   peacock_rf_ram u_rfa5 (
-    .clk   (clk),
-    .ren   (rfa_ren[5]),
-    .raddr (rfa_raddr[5]),
-    .rdata (rfa_rdata[5]),
-    .wen   (rfa_wen[5]),
-    .waddr (rfa_waddr[5]),
-    .wdata (rfa_wdata[5]),
-    .wmask (rfa_wmask[5])
+    .clk     (clk),
+    .rst_n   (tile_rst_n[5]),
+    .scan_en (scan_en),
+    .ren     (rfa_ren[5]),
+    .raddr   (rfa_raddr[5]),
+    .rdata   (rfa_rdata[5]),
+    .wen     (rfa_wen[5]),
+    .waddr   (rfa_waddr[5]),
+    .wdata   (rfa_wdata[5]),
+    .wmask   (rfa_wmask[5])
   );
 
   peacock_rf_ram u_rfa6 (
-    .clk   (clk),
-    .ren   (rfa_ren[6]),
-    .raddr (rfa_raddr[6]),
-    .rdata (rfa_rdata[6]),
-    .wen   (rfa_wen[6]),
-    .waddr (rfa_waddr[6]),
-    .wdata (rfa_wdata[6]),
-    .wmask (rfa_wmask[6])
+    .clk     (clk),
+    .rst_n   (tile_rst_n[6]),
+    .scan_en (scan_en),
+    .ren     (rfa_ren[6]),
+    .raddr   (rfa_raddr[6]),
+    .rdata   (rfa_rdata[6]),
+    .wen     (rfa_wen[6]),
+    .waddr   (rfa_waddr[6]),
+    .wdata   (rfa_wdata[6]),
+    .wmask   (rfa_wmask[6])
   );
 
   peacock_rf_ram u_rfa7 (
-    .clk   (clk),
-    .ren   (rfa_ren[7]),
-    .raddr (rfa_raddr[7]),
-    .rdata (rfa_rdata[7]),
-    .wen   (rfa_wen[7]),
-    .waddr (rfa_waddr[7]),
-    .wdata (rfa_wdata[7]),
-    .wmask (rfa_wmask[7])
+    .clk     (clk),
+    .rst_n   (tile_rst_n[7]),
+    .scan_en (scan_en),
+    .ren     (rfa_ren[7]),
+    .raddr   (rfa_raddr[7]),
+    .rdata   (rfa_rdata[7]),
+    .wen     (rfa_wen[7]),
+    .waddr   (rfa_waddr[7]),
+    .wdata   (rfa_wdata[7]),
+    .wmask   (rfa_wmask[7])
   );
 
   peacock_rf_ram u_rfb0 (
-    .clk   (clk),
-    .ren   (rfb_ren[0]),
-    .raddr (rfb_raddr[0]),
-    .rdata (rfb_rdata[0]),
-    .wen   (rfb_wen[0]),
-    .waddr (rfb_waddr[0]),
-    .wdata (rfb_wdata[0]),
-    .wmask (rfb_wmask[0])
+    .clk     (clk),
+    .rst_n   (tile_rst_n[0]),
+    .scan_en (scan_en),
+    .ren     (rfb_ren[0]),
+    .raddr   (rfb_raddr[0]),
+    .rdata   (rfb_rdata[0]),
+    .wen     (rfb_wen[0]),
+    .waddr   (rfb_waddr[0]),
+    .wdata   (rfb_wdata[0]),
+    .wmask   (rfb_wmask[0])
   );
 
   peacock_rf_ram u_rfb1 (
-    .clk   (clk),
-    .ren   (rfb_ren[1]),
-    .raddr (rfb_raddr[1]),
-    .rdata (rfb_rdata[1]),
-    .wen   (rfb_wen[1]),
-    .waddr (rfb_waddr[1]),
-    .wdata (rfb_wdata[1]),
-    .wmask (rfb_wmask[1])
+    .clk     (clk),
+    .rst_n   (tile_rst_n[1]),
+    .scan_en (scan_en),
+    .ren     (rfb_ren[1]),
+    .raddr   (rfb_raddr[1]),
+    .rdata   (rfb_rdata[1]),
+    .wen     (rfb_wen[1]),
+    .waddr   (rfb_waddr[1]),
+    .wdata   (rfb_wdata[1]),
+    .wmask   (rfb_wmask[1])
   );
 
   peacock_rf_ram u_rfb2 (
-    .clk   (clk),
-    .ren   (rfb_ren[2]),
-    .raddr (rfb_raddr[2]),
-    .rdata (rfb_rdata[2]),
-    .wen   (rfb_wen[2]),
-    .waddr (rfb_waddr[2]),
-    .wdata (rfb_wdata[2]),
-    .wmask (rfb_wmask[2])
+    .clk     (clk),
+    .rst_n   (tile_rst_n[2]),
+    .scan_en (scan_en),
+    .ren     (rfb_ren[2]),
+    .raddr   (rfb_raddr[2]),
+    .rdata   (rfb_rdata[2]),
+    .wen     (rfb_wen[2]),
+    .waddr   (rfb_waddr[2]),
+    .wdata   (rfb_wdata[2]),
+    .wmask   (rfb_wmask[2])
   );
 
   peacock_rf_ram u_rfb3 (
-    .clk   (clk),
-    .ren   (rfb_ren[3]),
-    .raddr (rfb_raddr[3]),
-    .rdata (rfb_rdata[3]),
-    .wen   (rfb_wen[3]),
-    .waddr (rfb_waddr[3]),
-    .wdata (rfb_wdata[3]),
-    .wmask (rfb_wmask[3])
+    .clk     (clk),
+    .rst_n   (tile_rst_n[3]),
+    .scan_en (scan_en),
+    .ren     (rfb_ren[3]),
+    .raddr   (rfb_raddr[3]),
+    .rdata   (rfb_rdata[3]),
+    .wen     (rfb_wen[3]),
+    .waddr   (rfb_waddr[3]),
+    .wdata   (rfb_wdata[3]),
+    .wmask   (rfb_wmask[3])
   );
 
   peacock_rf_ram u_rfb4 (
-    .clk   (clk),
-    .ren   (rfb_ren[4]),
-    .raddr (rfb_raddr[4]),
-    .rdata (rfb_rdata[4]),
-    .wen   (rfb_wen[4]),
-    .waddr (rfb_waddr[4]),
-    .wdata (rfb_wdata[4]),
-    .wmask (rfb_wmask[4])
+    .clk     (clk),
+    .rst_n   (tile_rst_n[4]),
+    .scan_en (scan_en),
+    .ren     (rfb_ren[4]),
+    .raddr   (rfb_raddr[4]),
+    .rdata   (rfb_rdata[4]),
+    .wen     (rfb_wen[4]),
+    .waddr   (rfb_waddr[4]),
+    .wdata   (rfb_wdata[4]),
+    .wmask   (rfb_wmask[4])
   );
 
   peacock_rf_ram u_rfb5 (
-    .clk   (clk),
-    .ren   (rfb_ren[5]),
-    .raddr (rfb_raddr[5]),
-    .rdata (rfb_rdata[5]),
-    .wen   (rfb_wen[5]),
-    .waddr (rfb_waddr[5]),
-    .wdata (rfb_wdata[5]),
-    .wmask (rfb_wmask[5])
+    .clk     (clk),
+    .rst_n   (tile_rst_n[5]),
+    .scan_en (scan_en),
+    .ren     (rfb_ren[5]),
+    .raddr   (rfb_raddr[5]),
+    .rdata   (rfb_rdata[5]),
+    .wen     (rfb_wen[5]),
+    .waddr   (rfb_waddr[5]),
+    .wdata   (rfb_wdata[5]),
+    .wmask   (rfb_wmask[5])
   );
 
   peacock_rf_ram u_rfb6 (
-    .clk   (clk),
-    .ren   (rfb_ren[6]),
-    .raddr (rfb_raddr[6]),
-    .rdata (rfb_rdata[6]),
-    .wen   (rfb_wen[6]),
-    .waddr (rfb_waddr[6]),
-    .wdata (rfb_wdata[6]),
-    .wmask (rfb_wmask[6])
+    .clk     (clk),
+    .rst_n   (tile_rst_n[6]),
+    .scan_en (scan_en),
+    .ren     (rfb_ren[6]),
+    .raddr   (rfb_raddr[6]),
+    .rdata   (rfb_rdata[6]),
+    .wen     (rfb_wen[6]),
+    .waddr   (rfb_waddr[6]),
+    .wdata   (rfb_wdata[6]),
+    .wmask   (rfb_wmask[6])
   );
 
   peacock_rf_ram u_rfb7 (
-    .clk   (clk),
-    .ren   (rfb_ren[7]),
-    .raddr (rfb_raddr[7]),
-    .rdata (rfb_rdata[7]),
-    .wen   (rfb_wen[7]),
-    .waddr (rfb_waddr[7]),
-    .wdata (rfb_wdata[7]),
-    .wmask (rfb_wmask[7])
+    .clk     (clk),
+    .rst_n   (tile_rst_n[7]),
+    .scan_en (scan_en),
+    .ren     (rfb_ren[7]),
+    .raddr   (rfb_raddr[7]),
+    .rdata   (rfb_rdata[7]),
+    .wen     (rfb_wen[7]),
+    .waddr   (rfb_waddr[7]),
+    .wdata   (rfb_wdata[7]),
+    .wmask   (rfb_wmask[7])
   );
 
   // INTERNAL RING

@@ -2,6 +2,8 @@
 
 module peacock_land_ram (
   input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -9,8 +11,23 @@ module peacock_land_ram (
   output logic [127:0] rdata
 );
 
+  // MACRO CLOCK
+  // The gate takes the registered ce that the macro samples on the same edge, so it
+  // stops only edges on which the macro would do nothing.
+  logic macro_clk;
+
+  peacock_clock_gate #(
+    .DRIVE (5)
+  ) u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
