@@ -78,7 +78,8 @@
       "+test=ring",
       "+test=reset_clk",
       "+test=reset_ring",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=final_flag"
     ],
     "timescale": "1ns/1ps"
   },

@@ -20,3 +20,10 @@ fails = "bench"
 patch = "tests/faults/three_multipliers.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/flag_never_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flag_on_round_word.patch"
+fails = "bench"

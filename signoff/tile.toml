@@ -138,6 +138,16 @@ files = ["tb/peacock_tile_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+verilator+seed+1", "+verilator+seed+2"]
 
+# FAULTS
+# The tile's bench runs the engine's RTL around it, so it must fail on the flag's faults too.
+[[fault]]
+patch = "tests/faults/flag_never_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flag_on_round_word.patch"
+fails = "bench"
+
 # HAND-OFF VIEWS
 # The text views committed under handoff/ must equal those that make handoff
 # rebuilds from the final database.

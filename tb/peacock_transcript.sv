@@ -129,6 +129,10 @@ module peacock_transcript
               rise_cycle[word_index] = cycle;
               shown_word = round_data;
               words_checked++;
+              if (round_data[95] !== (word_index == n)) begin
+                fail($sformatf("%s word %0d has the final flag %b, expected %b",
+                               job.name, word_index, round_data[95], word_index == n));
+              end
               if (round_data !== job.round_word[word_index]) begin
                 fail($sformatf("%s word %0d is %024h, expected %024h", job.name, word_index, round_data, job.round_word[word_index]));
               end
@@ -141,6 +145,8 @@ module peacock_transcript
             end
             if (round_valid !== 1'b1) begin
               fail($sformatf("round_valid dropped before word %0d was accepted", word_index));
+            end else if (round_data[95] !== shown_word[95]) begin
+              fail($sformatf("the final flag of word %0d changed before the word was accepted", word_index));
             end else if (round_data !== shown_word) begin
               fail($sformatf("round_data changed before word %0d was accepted", word_index));
             end
