@@ -5,7 +5,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include tests/tests.mk
-include flow/eco.mk
+include flow/spares.mk
 
 SIGNOFF ?= signoff
 LEVELS := tile engine
@@ -68,26 +68,25 @@ build/signoff-runs/early-%.done: signoff/%.toml
 	touch $@
 
 # OWN CHECKS
-checks: check-layout-tile check-slices check-bad reset-xcheck scan-flush-tile scan-flush-bad
+checks: check-layout-tile check-slices check-bad reset-xcheck reset-xcheck-bad scan-flush-tile scan-flush-bad
 
 # CONTINUOUS INTEGRATION
-ci: model bench eco1-bench mutants synth-tile layout-tile gates equivalence equivalence-placed checks early
+ci: model bench mutants synth-tile layout-tile gates equivalence equivalence-placed checks early
 
 # FULL RUN
-# Every level from a clean checkout to GDS and hand-off views, ECO 1 included, our own
-# scripts, then the sign-off command for each configuration: the tile first because the
-# engine uses its views and its run, then release 1.0's engine and ECO 1 side by side.
-# The sign-off runs and our own scripts are separate prerequisites, so `make -k signoff`
-# runs both and reports every failure. SIGNOFF_FLAGS passes options to the command, such
-# as '-j 8 --release'. A release compares its figures with runs/signoff.csv and cannot
-# write it, so `make signoff-record` renews the record first in runs of their own,
-# limited to the checks whose figures are recorded, and `make signoff-record-eco1` does
-# that for ECO 1 alone.
+# Every level from a clean checkout to GDS and hand-off views, our own scripts, then the
+# sign-off command on the tile and then on the engine, which uses the tile's views and
+# its run. The sign-off runs and our own scripts are separate prerequisites, so
+# `make -k signoff` runs both and reports every failure. SIGNOFF_FLAGS passes options to
+# the command, such as '-j 8 --release'. A release compares its figures with
+# runs/signoff.csv and cannot write it, so `make signoff-record` renews the record first
+# in runs of their own, limited to the checks whose figures are recorded.
 SIGNOFF_FLAGS ?=
 RECORD_FLAGS ?= -j 8
 RECORD_CHECKS := lock,design,bench,size,placement,routing,power,slack,constrained,exceptions
 OWN_CHECKS := check-layout-tile check-layout-engine check-slices check-clock-tile check-engine-clock \
-  reset-xcheck scan-flush-tile scan-flush-engine vt-mix flat-timing $(ECO1_CHECKS)
+  reset-xcheck reset-xcheck-bad reset-xcheck-netlist scan-flush-tile scan-flush-engine vt-mix flat-timing \
+  equivalence-final equivalence-final-bad
 
 # HAND-OFF CHECKS
 # Run on the build of a release, after sign-off: the SDCs against sign-off's figures, the
@@ -95,26 +94,23 @@ OWN_CHECKS := check-layout-tile check-layout-engine check-slices check-clock-til
 HANDOFF_CHECK_TARGETS := handoff-check handoff-check-bad view-compare view-compare-bad view-compare-1.0 \
   handoff-pg-check handoff-pg-check-bad
 
-.PHONY: signoff-runs signoff-record signoff-record-eco1 own-checks handoff-checks
+.PHONY: signoff-runs signoff-record own-checks handoff-checks
 handoff-checks: $(HANDOFF_CHECK_TARGETS)
 
 signoff: signoff-runs own-checks
 
 own-checks: $(OWN_CHECKS)
 
-signoff-views: route-tile tile-views route-engine engine-views eco1-layout eco1-views pictures handoff
+signoff-views: route-tile tile-views route-engine engine-views pictures handoff
 
 # [[rebuilt]] compares the committed hand-off views with build/handoff.
 signoff-runs: signoff-views
 	@mkdir -p build/signoff-runs
 	$(SIGNOFF) run signoff/tile.toml $(SIGNOFF_FLAGS) > build/signoff-runs/signoff-tile.log 2>&1; \
 	  tile_status=$$?; tail -n 40 build/signoff-runs/signoff-tile.log; \
-	  $(SIGNOFF) run signoff/engine.toml $(SIGNOFF_FLAGS) > build/signoff-runs/signoff-engine.log 2>&1 & \
-	  engine_job=$$!; \
-	  $(SIGNOFF) run signoff/engine_eco1.toml $(SIGNOFF_FLAGS) > build/signoff-runs/signoff-engine_eco1.log 2>&1; \
-	  eco_status=$$?; wait $$engine_job; engine_status=$$?; \
-	  tail -n 40 build/signoff-runs/signoff-engine.log; tail -n 40 build/signoff-runs/signoff-engine_eco1.log; \
-	  test $$tile_status -eq 0 -a $$engine_status -eq 0 -a $$eco_status -eq 0
+	  $(SIGNOFF) run signoff/engine.toml $(SIGNOFF_FLAGS) > build/signoff-runs/signoff-engine.log 2>&1; \
+	  engine_status=$$?; tail -n 40 build/signoff-runs/signoff-engine.log; \
+	  test $$tile_status -eq 0 -a $$engine_status -eq 0
 
 signoff-record: signoff-views
 	@mkdir -p build/signoff-runs
@@ -125,12 +121,6 @@ signoff-record: signoff-views
 	  --out build/signoff-runs/record-engine > build/signoff-runs/record-engine.log 2>&1; \
 	  engine_status=$$?; tail -n 20 build/signoff-runs/record-engine.log; \
 	  test $$tile_status -eq 0 -a $$engine_status -eq 0
-
-signoff-record-eco1: signoff-views
-	@mkdir -p build/signoff-runs
-	$(SIGNOFF) run signoff/engine_eco1.toml --only $(RECORD_CHECKS) --record $(RECORD_FLAGS) \
-	  --out build/signoff-runs/record-engine_eco1 > build/signoff-runs/record-engine_eco1.log 2>&1; \
-	  status=$$?; tail -n 20 build/signoff-runs/record-engine_eco1.log; exit $$status
 
 clean:
 	rm -rf build/*

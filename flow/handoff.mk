@@ -1,7 +1,6 @@
 # HAND-OFF
 # The views that chip integration takes, for each level, from its released database,
-# under build/handoff/LEVEL/. From release 1.1 the engine's is the database of ECO 1, and
-# its SDCs are compared with that ECO's sign-off run.
+# under build/handoff/LEVEL/, and each level's SDCs are compared with its sign-off run.
 STA ?= sta
 HANDOFF := build/handoff
 HANDOFF_LEVELS := tile engine
@@ -9,7 +8,7 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_RELEASE := 1.1
 HANDOFF_BASELINE := handoff/releases/MANIFEST-1.0.1
-HANDOFF_DESIGN_SOURCES := rtl constraints designs models eco
+HANDOFF_DESIGN_SOURCES := rtl constraints designs models
 HANDOFF_FLOW_SOURCES := flow tools
 SRAM_MASTERS := fakeram_256x128 fakeregfile_128x64 fakeram7_256x32
 
@@ -24,9 +23,9 @@ handoff_built = $(HANDOFF)/$(1)/peacock_$(1).gds $(HANDOFF)/$(1)/peacock_$(1).v 
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_text,$(level)) $(call handoff_built,$(level)))
 
 tile_HANDOFF_SOURCE := build/tile
-engine_HANDOFF_SOURCE := build/engine_eco1
+engine_HANDOFF_SOURCE := build/engine
 tile_HANDOFF_SIGNOFF := tile
-engine_HANDOFF_SIGNOFF := engine_eco1
+engine_HANDOFF_SIGNOFF := engine
 
 tile_HANDOFF_LEFS :=
 engine_HANDOFF_LEFS := $(foreach macro,$(SRAM_MASTERS),$(ASAP7_DIR)/lef/$(macro).lef) build/tile/peacock_tile.lef
@@ -121,7 +120,7 @@ $(foreach corner,$(HANDOFF_CORNERS),build/tile/peacock_tile_$(corner).lib): $(HA
 build/tile/peacock_tile_%.lib: export VIEW_SPEF = $(HANDOFF)/work/tile.spef
 
 $(HANDOFF)/tile/peacock_tile.lef: | tile-views
-$(HANDOFF)/engine/peacock_engine.lef: | eco1-views
+$(HANDOFF)/engine/peacock_engine.lef: | engine-views
 
 # COMMITTED COPY
 # The text views are committed under handoff/, and sign-off holds them equal to the

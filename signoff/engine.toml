@@ -7,6 +7,29 @@ synth = "build/engine/synth.v"
 def = "build/engine/final.def"
 gds = "build/engine/final.gds"
 
+# HAND-OFF VIEWS
+# The text views committed under handoff/ must equal those that make handoff
+# rebuilds from the final database.
+[[rebuilt]]
+committed = "handoff/engine/peacock_engine.lef"
+built = "build/handoff/engine/peacock_engine.lef"
+
+[[rebuilt]]
+committed = "handoff/engine/peacock_engine_*.lib"
+built = "build/handoff/engine/peacock_engine_*.lib"
+
+[[rebuilt]]
+committed = "handoff/engine/peacock_engine_*.sdc"
+built = "build/handoff/engine/peacock_engine_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/engine/peacock_engine_clock.rpt"
+built = "build/handoff/engine/peacock_engine_clock.rpt"
+
+[[rebuilt]]
+committed = "handoff/MANIFEST"
+built = "build/handoff/MANIFEST"
+
 # FAULTS
 [[fault]]
 patch = "tests/faults/round_latency_limit.patch"

@@ -3,7 +3,8 @@ include tools/checks.mk
 OPENROAD ?= openroad
 CHECK_DIR := build/own_checks
 
-.PHONY: reset-xcheck reset-xcheck-random scan-flush-bad
+.PHONY: reset-xcheck reset-xcheck-bad reset-xcheck-netlist reset-xcheck-random scan-flush-bad \
+  equivalence-final equivalence-final-bad
 .PRECIOUS: $(CHECK_DIR)/%/netlist.v $(CHECK_DIR)/%/scan_flush.pass
 .SECONDEXPANSION:
 
@@ -23,6 +24,22 @@ $(CHECK_DIR)/reset_xcheck.pass: $(reset_xcheck_files) designs/engine.json
 	    echo "reset-xcheck: FAIL, the simulator exited $$status (log $(CHECK_DIR)/reset_xcheck.log)"; fi; \
 	  exit $$status
 	@echo "reset-xcheck: PASS"
+	@touch $@
+
+# A copy of the RTL whose final-word flag register never loads must fail, because the
+# flag then keeps its unknown start.
+reset-xcheck-bad: $(CHECK_DIR)/bad/reset_xcheck.caught
+
+$(CHECK_DIR)/bad/reset_xcheck.caught: $(reset_xcheck_files) designs/engine.json
+	@mkdir -p $(@D)
+	@rm -f $@
+	sed 's/^    round_data\[95\] <= final_word;$$/    round_data[95] <= round_data[95];/' \
+	  rtl/engine/peacock_round_sequencer.sv > $(@D)/peacock_round_sequencer.sv
+	! cmp -s rtl/engine/peacock_round_sequencer.sv $(@D)/peacock_round_sequencer.sv
+	@printf '%s\n' $(subst rtl/engine/peacock_round_sequencer.sv,$(@D)/peacock_round_sequencer.sv,$(reset_xcheck_files)) \
+	  > $(@D)/reset_xcheck.f
+	@! $(call simulate,$(@D)/reset_xcheck.f,reset_xcheck_tb,$(SIM_SEED),$(@D)/reset_xcheck.log)
+	grep -m 1 'the final-word flag is x' $(@D)/reset_xcheck.log
 	@touch $@
 
 # The same bench from random register values, which close the clock gates that
@@ -97,6 +114,52 @@ $(CHECK_DIR)/%/scan_flush.pass: $(CHECK_DIR)/%/netlist.v $$($$*_SCAN_PARTS) $(CH
 	@$(call simulate_netlist,$(@D)/scan_flush.f,scan_flush_tb,$(SIM_SEED),$(@D)/scan_flush.log); \
 	  status=$$?; grep -h 'scan_flush: ' $(@D)/scan_flush.log; exit $$status
 	@touch $@
+
+# RESET X-CHECK ON THE NETLISTS
+# The same bench on the engine's netlist from its final DEF, each tile being the netlist
+# from the tile's final DEF.
+reset-xcheck-netlist: $(CHECK_DIR)/engine/reset_xcheck_netlist.pass
+
+$(CHECK_DIR)/engine/reset_xcheck_netlist.pass: $(CHECK_DIR)/engine/netlist.v $(CHECK_DIR)/tile/netlist.v \
+    $(CHECK_DIR)/cells.v $(sram_models) tests/reset_xcheck_tb.sv
+	@rm -f $@
+	@printf '%s\n' $(CHECK_DIR)/cells.v $(sram_models) $(CHECK_DIR)/tile/netlist.v $< \
+	  tests/reset_xcheck_tb.sv > $(@D)/reset_xcheck_netlist.f
+	@$(call simulate_netlist,$(@D)/reset_xcheck_netlist.f,reset_xcheck_tb,$(SIM_SEED),$(@D)/reset_xcheck_netlist.log); \
+	  status=$$?; grep -h 'reset_xcheck: ' $(@D)/reset_xcheck_netlist.log; exit $$status
+	@touch $@
+
+# FINAL EQUIVALENCE
+# The engine's hand-off netlist, proved against the RTL as the placed netlists are. The
+# bad input moves the final-word flag's D onto final_word's inverted copy and must be
+# refused as not equivalent. A flag tied low is no use there, because the checker then
+# finds no relation between the registers and answers inconclusive.
+FINAL_NETLIST := $(HANDOFF)/engine/peacock_engine.v
+FINAL_CHECK := $(CHECK_DIR)/engine
+
+equivalence-final: $(FINAL_CHECK)/equivalence_final.pass
+
+equivalence-final-bad: $(FINAL_CHECK)/bad/equivalence_final.caught
+
+# Repair and the clock trunk leave SLVT cells in the layout, which synthesis never uses.
+$(FINAL_CHECK)/equivalence_final.pass $(FINAL_CHECK)/bad/equivalence_final.caught: private engine_VT := LVT SLVT
+
+$(FINAL_CHECK)/equivalence_final.pass: $(FINAL_NETLIST) build/engine/rtl.f $(engine_RTL) \
+    tools/eqcheck_job.tcl tools/remove_ports.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	$(call placed_equivalence,engine,$<,$(FINAL_CHECK)/equivalence_final); \
+	  status=$$?; tail -n 3 $(FINAL_CHECK)/equivalence_final/run.log; exit $$status
+	touch $@
+
+$(FINAL_CHECK)/bad/equivalence_final.caught: $(FINAL_NETLIST) build/engine/rtl.f $(engine_RTL) \
+    tests/invert_flag.py tools/eqcheck_job.tcl tools/remove_ports.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	python3 tests/invert_flag.py $< $(@D)/inverted_flag.v
+	$(call placed_equivalence,engine,$(@D)/inverted_flag.v,$(@D)/equivalence_final); \
+	  status=$$?; tail -n 3 $(@D)/equivalence_final/run.log; test $$status -eq 1
+	touch $@
 
 # BAD INPUT
 # Chain 1 of the fixture has a flop that cannot shift. The trace must pass and
