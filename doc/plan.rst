@@ -199,7 +199,8 @@ After the challenge of round n - 4 every tile runs BIND_LAST and returns
 cycles), which runs round n - 3 as EVAL on four words and rounds n - 2 and
 n - 1 as BIND_EVAL with two and one groups (about 40 cycles in all). The
 final BIND_LAST (about 10 cycles) gives the word {0, b(rho), a(rho)}. From
-release 1.1 that word also carries FINAL in bit 95 (ECO 1 below).
+release 1.1 that word also carries FINAL in bit 95 (section The final
+word's flag).
 
 Job control and errors
 ----------------------
@@ -577,30 +578,28 @@ neither case can be reached from the engine's ports. Both were removed,
 and two assertions in the tile's control now check the engine's side of
 that rule in every run.
 
-ECO 1: the final word's flag
------------------------------
+The final word's flag
+---------------------
 
 The transcript unit does not see CTRL.length, so it could not tell the final
 word from a round word. From release 1.1, bit 95 of round_data is 1 on the
 final word and 0 on every round word (the interface specification, section
-Round word). The change was made after release on the frozen layout. The
-frozen RTL, testbench, model and flow are left as they are, so ``make``
-still rebuilds release 1.0's engine. Patches in ``eco/eco1/`` are applied to
-a copy of the sources under ``build/eco1``, and the stage
-``flow/engine/eco1.tcl`` changes the engine's final database by wires alone.
+Round word).
 
-In release 1.0 the flag's bit had a flip-flop of its own,
-``u_round_sequencer.round_data[95]``, clocked by the round word's gated
-clock, with its D on a tie-low cell. The patched RTL loads it from
-final_word, which the sequencer sets in the SETTLE state before the final
-pass and clears at every start, abort and reset. The flip-flop has no reset
-term in front of its D, so the RTL gives it none. The gate is open in reset
-and final_word is cleared at the reset's first edge, so the flag is 0 from
-the second, well inside the 32-cycle minimum reset. The stage moves the D
-pin from the tie net to the nearest true copy of final_word and leaves the
-tie cell in place. The run, the figures and a spare-cell plan for the next
-base-layer release are in ``runs/eco-1.rst``, and its own sign-off
-configuration is ``signoff/engine_eco1.toml``.
+The flag's flip-flop, ``u_round_sequencer.round_data[95]``, is clocked by
+the round word's gated clock and loads final_word, which the sequencer sets
+in the SETTLE state before the final pass and clears at every start, abort
+and reset. The RTL gives the flip-flop no reset term of its own, as in
+release 1.1, where the flip-flop of the frozen layout had none. The gate is
+open in reset and final_word is cleared at the reset's first edge, so the
+flag is 0 from the second, well inside the 32-cycle minimum reset.
+
+Release 1.1 (commit 68ed673) made the change as ECO 1 on release 1.0's
+frozen layout. Patches were applied to a copy of the sources, and a
+metal-only stage moved the flag's D pin from its tie-low cell to the nearest
+true copy of final_word (run record ECO 1). From release 1.2 the flag is in
+the mainline sources, and the flow builds the engine with it from
+synthesis on.
 
 Hand-off to chip integration
 ----------------------------
@@ -608,7 +607,7 @@ Hand-off to chip integration
 ``make handoff`` builds what chip integration takes of both levels under
 ``build/handoff/``, from the released databases (the engine's after the ECO
 stage, ``flow/engine/eco.tcl``: one hold buffer on each round_data output,
-``runs/route-engine-3.rst``, and from release 1.1 after ECO 1): the GDS (the engine's with the tile's GDS
+``runs/route-engine-3.rst``): the GDS (the engine's with the tile's GDS
 inside and the SRAMs as empty cells to be merged from the kit's views), the
 abstract LEF, a timing view and an SDC for each mode and for each of SS, TT
 and FF, the final netlist with and without supplies, the SPEF of each

@@ -134,6 +134,10 @@ Own checks
   A scratch copy without the reset in the clock-gate enable was seen to
   fail it. ``make reset-xcheck-random`` repeats it from random register
   values, since an unknown clock-gate enable passes edges in four states.
+  ``make reset-xcheck-netlist`` runs the same bench on the engine's netlist
+  from its final DEF, with the tiles' netlist from theirs.
+- ``make equivalence-final`` proves the engine's hand-off netlist against
+  the RTL, with scan_en held low and the scan outputs removed on both sides.
 - ``make scan-flush-LEVEL`` traces every chain of a level's stitched netlist
   and shifts a pattern through it, counting the inversion of each scan flop
   and inverter. ``make scan-flush-bad`` must see chain 1 of the case
@@ -269,30 +273,28 @@ Not run
 - The gate-level runs were not repeated after the round latency checks
   were added.
 
-ECO 1 testbench
----------------
+Final word's flag
+-----------------
 
 From release 1.1 the engine marks the final word with a flag in
 round_data[95] (bit 31 of the g2 field), and every round word has that bit
-clear. The frozen RTL, testbench and model stay as release 1.0 built them.
-The ECO's own testbench and model are the patches ``eco/eco1/testbench.patch``
-and ``eco/eco1/model.patch``, which ``make eco1-copy`` applies with the RTL
-patch to a copy under ``build/eco1``. The copy's model then writes the
-copy's cases into ``build/eco1/tests/cases``, and the copy's testbench reads
-them from there.
+clear. Release 1.1 made the change as ECO 1, with the testbench, model and
+reset check patched in a copy of the sources (commit 68ed673). From release
+1.2 the flag is in the mainline sources, and the configurations of both
+levels run the flag's checks and faults.
 
 - The model writes the flag into the final word of every case it writes,
   and its check holds every stored word to it. ``check --flag WORD`` inverts
   the flag of one stored word, and on the case ``len4`` it was seen to fail
   the check on the final word (word 4) and on a round word (word 2). The
-  case ``scan_broken`` is not written by the model and is copied unchanged.
+  case ``scan_broken`` is not written by the model.
 - The transcript checks the flag of every word of every job in every run,
   with a message of its own, when round_valid rises (0 on round words, 1 on
   the final word) and in every cycle that the word waits. The full-word
   compare against ``round.hex`` follows, as before. STATUS, ERROR and the
   other ports are checked by the unchanged checks of all twelve runs.
 
-The copy's bench adds one run to the eleven above:
+The bench adds one run to the eleven above:
 
 ================  ==========================================================
 run               content
@@ -307,17 +309,20 @@ run               content
 ================  ==========================================================
 
 In the back-to-back pair the second job's first beat was accepted 34
-cycles after the first's final word. In run eco1-mutants-2 the twelve runs
-took 16.6 s of simulation (``rtl_simulation_s``), 2.9 s of them in
-``final_flag``, against the 40 s that the design file allows.
+cycles after the first's final word. In run eco1-mutants-2 (release 1.1)
+the twelve runs took 16.6 s of simulation (``rtl_simulation_s``), 2.9 s of
+them in ``final_flag``, against the 40 s that the design file allows.
 
 Faults
 ~~~~~~
 
-The ECO configuration carries the three faults of the base configuration,
-retargeted at the copy's RTL, and two faults of the flag. In run
-eco1-faults-2 (``--only lock,design,bench,faults``, commit 223d194) every
-one of them failed the bench, and the bench passed without a fault.
+The engine's configuration carries the five faults below. The tile's
+carries the two flag faults, because its bench runs the engine's RTL around
+the tile. In release 1.1 the five were
+retargeted at the copy of the sources, and in run eco1-faults-2 (``--only
+lock,design,bench,faults``, commit 223d194) every one of them failed the
+bench, and the bench passed without a fault. The faults have not yet been
+run on the mainline sources.
 
 ========================  ====================================  ===========================
 fault                     change                                runs that failed
@@ -337,12 +342,12 @@ fault                     change                                runs that failed
 Mutants
 ~~~~~~~
 
-Run eco1-mutants-2 (``signoff run signoff/engine_eco1.toml --only
-lock,design,bench,coverage,mutants``, commit 223d194) drew the ECO
-configuration's mutants over the copy's RTL with the top-level testbench
-alone. An earlier run (eco1-mutants, commit cb4e191), before the reset
-with the final word waiting was added to ``final_flag``, drew the same
-mutants and gave the same verdicts.
+Run eco1-mutants-2 (release 1.1's ECO configuration, ``--only
+lock,design,bench,coverage,mutants``, commit 223d194) drew the mutants over
+the copy's RTL with the top-level testbench alone. An earlier run
+(eco1-mutants, commit cb4e191), before the reset with the final word waiting
+was added to ``final_flag``, drew the same mutants and gave the same
+verdicts. The mainline's draw has not been run.
 
 ==================  ===============  ======
 draw                caught           bar
@@ -364,12 +369,21 @@ The following are not checked, or rest on reasoning alone:
 - No mutant of this draw falls in the flag's own logic. The flag rests on
   the transcript's checks and on the two flag faults.
 - Like the rest of round_data, the flag is not judged by the bench while
-  round_valid is low. The four-state reset check of the ECO
-  (``make eco1-reset-xcheck``, and ``eco1-reset-xcheck-netlist`` on the
-  ECO's netlists) holds it known in every cycle after the reset has settled
-  and 0 until the first job, and it fails on a copy whose flag register never
-  loads (``make eco1-reset-xcheck-bad``). No run resets the engine with the
-  flag at 1 and then reads the flag with round_valid low.
-- Sign-off's gate simulation ran all twelve runs of the ECO's bench on the
-  resynthesized netlist and on the ECO's final netlist (run eco1-dev2,
-  24 of 24). The faults were not tried against the gate-level runs.
+  round_valid is low. The four-state reset check (``make reset-xcheck``, and
+  ``make reset-xcheck-netlist`` on the engine's netlist) holds it known in
+  every cycle after the reset has settled and 0 until the first job. It
+  fails on a copy of the RTL whose flag register never loads (``make
+  reset-xcheck-bad``), which it was seen to do on the mainline RTL. No run
+  resets the engine with the flag at 1 and then reads the flag with
+  round_valid low.
+- The equivalence of the engine's hand-off netlist with the RTL must refuse
+  a copy whose flag takes final_word's inverted copy (``make
+  equivalence-final-bad``). A copy with the flag tied low does not serve,
+  because the checker then finds no relation between the registers and
+  answers inconclusive. The same change to release 1.1's ECO netlist was
+  seen refused as not equivalent against that release's patched RTL. The
+  check has not run on a mainline netlist.
+- In release 1.1 sign-off's gate simulation ran all twelve runs of the
+  ECO's bench on the resynthesized netlist and on the ECO's final netlist
+  (run eco1-dev2, 24 of 24). The faults were not tried against the
+  gate-level runs.
