@@ -134,7 +134,9 @@ placed_level = $(notdir $(1))
 placed_ports = scan_out
 placed_constants = scan_en 0
 
-# $(call placed_equivalence,DIR,NETLIST,FOLDER) proves NETLIST against the RTL of DIR's level
+# $(call placed_equivalence,DIR,NETLIST,FOLDER) proves NETLIST against the RTL of DIR's level,
+# and a rule that calls it lists EQUIVALENCE_SCRIPTS among its prerequisites
+EQUIVALENCE_SCRIPTS := tools/eqcheck_job.tcl tools/remove_ports.tcl
 placed_equivalence = ( \
   rm -rf $(3) && mkdir -p $(3)/in && \
   $(GATESYN) ref --top $($(call placed_level,$(1))_TOP) $(foreach lib,$(call vt_libs,$(call placed_level,$(1))),--lib $(lib)) \
