@@ -145,7 +145,7 @@ equivalence-final-bad: $(FINAL_CHECK)/bad/equivalence_final.caught
 $(FINAL_CHECK)/equivalence_final.pass $(FINAL_CHECK)/bad/equivalence_final.caught: private engine_VT := LVT SLVT
 
 $(FINAL_CHECK)/equivalence_final.pass: $(FINAL_NETLIST) build/engine/rtl.f $(engine_RTL) \
-    tools/eqcheck_job.tcl tools/remove_ports.tcl
+    $(EQUIVALENCE_SCRIPTS)
 	@mkdir -p $(@D)
 	rm -f $@
 	$(call placed_equivalence,engine,$<,$(FINAL_CHECK)/equivalence_final); \
@@ -153,7 +153,7 @@ $(FINAL_CHECK)/equivalence_final.pass: $(FINAL_NETLIST) build/engine/rtl.f $(eng
 	touch $@
 
 $(FINAL_CHECK)/bad/equivalence_final.caught: $(FINAL_NETLIST) build/engine/rtl.f $(engine_RTL) \
-    tests/invert_flag.py tools/eqcheck_job.tcl tools/remove_ports.tcl
+    tests/invert_flag.py $(EQUIVALENCE_SCRIPTS)
 	@mkdir -p $(@D)
 	rm -f $@
 	python3 tests/invert_flag.py $< $(@D)/inverted_flag.v
