@@ -14,10 +14,11 @@ if {$routed} {
 }
 
 # REGISTER CLOCK PINS
-# Clock gates are left out: they sit ahead of their own registers on purpose.
+# Clock gates are left out, because they sit ahead of their own registers on purpose, and
+# so are the spare flip-flops, whose clock pins are tied.
 set sinks {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
-  if {![string match ICG* [get_property [$pin instance] ref_name]]} {
+  if {![string match ICG* [get_property [$pin instance] ref_name]] && ![string match spare_* [get_full_name [$pin instance]]]} {
     lappend sinks $pin
   }
 }

@@ -353,9 +353,13 @@ foreach bterm [$block getBTerms] {
     lappend problems "chain $index ends on synchronizer stage [$last getName]"
   }
 }
+# Spare flip-flops stay off the chains.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops [[$inst getMaster] isSequential]
+  } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
     incr scan_flops
     if {![dict exists $visited $inst]} {
       lappend problems "[$inst getName] is on no chain"
@@ -367,7 +371,7 @@ foreach inst [$block getInsts] {
 if {$chain_count == 0} {
   lappend problems "no scan_in ports"
 }
-verdict scan_chains $problems "($chain_count chains, $scan_flops flops, longest $longest)"
+verdict scan_chains $problems "($chain_count chains, $scan_flops flops, longest $longest, $spare_flops spare flops apart)"
 
 # SCAN ENABLE
 # The port drives one buffer, and no net of the tree behind it drives more than 64 pins.

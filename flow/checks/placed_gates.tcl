@@ -90,8 +90,11 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -generated_clocks
 set setup_log [sta::redirect_string_end]
 puts -nonewline $setup_log
+# A spare flip-flop's clock pin stands on its cluster's tie net until an ECO uses it, so
+# those pins alone are taken out of the unclocked list.
 set problems {}
 set summary ""
+set spare_clocks 0
 foreach line [split $setup_log \n] {
   if {[regexp {^Warning: (.*?)\.?$} $line -> summary]} {
     lappend problems $summary
@@ -99,12 +102,20 @@ foreach line [split $setup_log \n] {
     # The timer's own messages while it builds the graph are not findings of the check.
     continue
   } elseif {$summary ne "" && [regexp {^\s+(\S.*)$} $line -> item]} {
+    if {[string match "*unclocked register*" $summary] && [regexp {^(spare_(x\d+y\d+)_\w+)/CLK$} $item -> spare cluster]} {
+      set clock_net [[[ord::get_db_block] findInst $spare] findITerm CLK]
+      if {[$clock_net getNet] ne "NULL" && [[$clock_net getNet] getName] eq "spare_${cluster}_low"} {
+        incr spare_clocks
+        continue
+      }
+    }
     lappend problems "$summary: $item"
   } elseif {[string trim $line] ne ""} {
     lappend problems "unparsed line: $line"
   }
 }
-verdict endpoints $problems "(check_setup: no unconstrained endpoints, unclocked registers or ports without delays)"
+set problems [lsearch -all -inline -not -exact $problems "There are $spare_clocks unclocked register/latch pins"]
+verdict endpoints $problems "(check_setup: no unconstrained endpoints, unclocked registers or ports without delays; $spare_clocks tied spare clock pins)"
 
 # MACROS
 set tech [ord::get_db_tech]

@@ -12,9 +12,16 @@ proc load_stage {stage} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# Every stage from global placement on counts the spares before it writes.
 proc save_stage {stage} {
+  if {$stage ni {1_floorplan 2_power}} {
+    set spares [spare_check $stage]
+  }
   write_db $::results/$stage.odb
   write_def $::results/$stage.def
+  if {$stage eq "final"} {
+    spare_table $spares $::results/spares.tsv
+  }
   puts "saved $stage"
 }
 

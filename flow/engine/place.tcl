@@ -25,9 +25,15 @@ engine_scan_stitch $scan_chains $scan_max_length $sync_first_stage
 repair_tie_fanout -separation 2 [join $tie_low /]
 repair_tie_fanout -separation 2 [join $tie_high /]
 
+# SPARES
+# The spares come after the stitch and the tie repair, so that no chain takes their
+# flip-flops and no tie net of theirs is split.
+spare_insert
+
 # SUPPLIES
-# The scan-out buffers and tie cells are added after the power stage, so
+# The scan-out buffers, tie cells and spares are added after the power stage, so
 # their supply pins are joined to the grid here.
 global_connect
+spare_hold
 
 save_stage 3_place_global

@@ -8,6 +8,7 @@ set macro_libs [lmap sram $sram_masters {string cat $kit_macros/lib/NLDM/$sram.l
 source $flow_dir/common/kit.tcl
 source $flow_dir/common/stage.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/engine/scan_order.tcl
 
 # The tile's timing view is per corner, so it is read into each corner on its own.
@@ -93,3 +94,18 @@ set pin_sides {
   {ring_* west} {scan_en south feeder_span}
   {{scan_*\[[0-9]\]} south feeder_span} {{scan_*\[[0-3][0-9]\]} south feeder_span} {scan_* north feeder_span}
 }
+
+# SPARES
+# One cluster a 50 um square of the core that holds 500 or more of the engine's own cells
+# after global placement. The scan flop is dont_use outside the scan swap, so the spare
+# flip-flops are DFFHQNx1, which synthesis maps to and which stay off the chains.
+set spare_square 50
+set spare_least 500
+set spare_kinds {
+  NAND2x1_ASAP7_75t_L 4 NOR2x1_ASAP7_75t_L 4 INVx2_ASAP7_75t_L 4 AOI22x1_ASAP7_75t_L 2
+  OAI22x1_ASAP7_75t_L 2 XOR2x1_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 2 DFFHQNx1_ASAP7_75t_L 2
+}
+
+# A square whose centre falls on a macro or its halo takes its cluster to the logic cell
+# nearest the centre, often at a macro's edge, where legalization moved spares up to 10 um.
+set spare_move_limit 15

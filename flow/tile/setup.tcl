@@ -6,6 +6,7 @@ set hook_dir [file join [file dirname $flow_dir] tools hooks]
 source $flow_dir/common/kit.tcl
 source $flow_dir/common/stage.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/spares.tcl
 
 set_thread_count 4
 
@@ -47,3 +48,15 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 set scan_chains {clk {0 1 2 3 4 5 6 7 8 9}}
 set scan_max_length 400
 set sync_first_stage {}
+
+# SPARES
+# Squares of 40 um cut the core into four, each within 28 um of its cluster as the
+# engine's 50 um squares are within 35 um. The least count keeps the engine's density of
+# 500 cells in 2,500 um2.
+set spare_square 40
+set spare_least 320
+set spare_kinds {
+  NAND2x1_ASAP7_75t_L 4 NOR2x1_ASAP7_75t_L 4 INVx2_ASAP7_75t_L 4 AOI22x1_ASAP7_75t_L 2
+  OAI22x1_ASAP7_75t_L 2 XOR2x1_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 2 DFFHQNx1_ASAP7_75t_L 2
+}
+set spare_move_limit 10
