@@ -33,11 +33,11 @@ build/tile/damage/spare_find.caught: build/tile/final.odb flow/eco/spare_find.py
 # Each trial writes only to build/LEVEL/spare_trial.
 spare-trial: $(LAYOUT_LEVELS:%=build/%/spare_trial/spare_trial.pass)
 
-build/%/spare_trial/spare_trial.pass: build/%/final.odb flow/common/spare_trial.tcl flow/common/spares.tcl
+build/%/spare_trial/spare_trial.pass: build/%/final.odb flow/eco/spare_trial.tcl flow/common/spares.tcl
 	@mkdir -p $(@D)
 	rm -f $@
 	LEVEL=$* TRIAL_DIR=build/$*/spare_trial $(call flow_env,$*) \
-	  $(call layout,flow/common/spare_trial.tcl,build/$*/spare_trial/spare_trial.log) > /dev/null; \
+	  $(call layout,flow/eco/spare_trial.tcl,build/$*/spare_trial/spare_trial.log) > /dev/null; \
 	  status=$$?; cat build/$*/spare_trial/spare_trial.rpt; exit $$status
 	touch $@
 
