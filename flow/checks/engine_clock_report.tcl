@@ -41,6 +41,20 @@ proc arrival {corner pin clock} {
   return [list $early $late]
 }
 
+# The larger of the rising and falling slews at a pin, in ps.
+proc pin_slew {corner pin} {
+  with_output_to_variable text {report_slews -corner $corner -digits 3 $pin}
+  set values [regexp -all -inline {[0-9.]+:([0-9.]+)} $text]
+  if {[llength $values] == 0} {
+    error "clock report: no slew at [get_full_name $pin] in $corner"
+  }
+  set largest 0.0
+  foreach {-> value} $values {
+    set largest [expr {max($largest, $value)}]
+  }
+  return $largest
+}
+
 proc spread {corner pins clock} {
   set middles {}
   set earliest 1e9
@@ -141,8 +155,9 @@ foreach corner {ss ff} {
   }
 
   puts $report ""
-  puts $report [format "  %-22s %9s %9s %9s" "SRAM clock pin" arrival drivers advance]
+  puts $report [format "  %-22s %9s %9s %9s %9s" "SRAM clock pin" arrival drivers advance slew]
   set least_advance 1e9
+  set worst_slew 0.0
   foreach pin $sram_pins {
     lassign [arrival $corner $pin clk] early late
     set sram_arrival [expr {($early + $late) / 2}]
@@ -163,9 +178,15 @@ foreach corner {ss ff} {
     set first [tcl::mathfunc::min {*}$starts]
     set advance [expr {$first - $sram_arrival}]
     set least_advance [expr {min($least_advance, $advance)}]
-    puts $report [format "  %-22s %9.1f %9.1f %9.1f" [get_full_name $pin] $sram_arrival $first $advance]
+    set slew [pin_slew $corner $pin]
+    set worst_slew [expr {max($worst_slew, $slew)}]
+    if {$slew > $sram_clock_slew_limit} {
+      lappend failed [format "$corner slew %.1f ps at [get_full_name $pin] over %d" $slew $sram_clock_slew_limit]
+    }
+    puts $report [format "  %-22s %9.1f %9.1f %9.1f %9.1f" [get_full_name $pin] $sram_arrival $first $advance $slew]
   }
   puts $report [format "  least SRAM advance at $corner: %.1f ps" $least_advance]
+  puts $report [format "  largest SRAM clock-pin slew at $corner: %.1f ps (limit %d ps)" $worst_slew $sram_clock_slew_limit]
   if {$corner eq "ff" && $least_advance < $sram_advance_least} {
     lappend failed [format "ff SRAM advance %.1f ps under %d" $least_advance $sram_advance_least]
   }

@@ -47,49 +47,118 @@ proc mean_arrival {pins} {
 }
 
 # Puts buffers between a branch's root and the net that feeds it until the mean arrival
-# at its pins reaches the target.
-proc pad_branch {root pins target master} {
+# at its pins reaches the target. A pad that would take the branch past its ceiling is
+# taken out again, because one pad step is larger than the target's tolerance.
+proc pad_branch {root pins target master {ceiling 1e9}} {
   set count 0
+  set last_pad ""
+  set last_arrival 0.0
   while {1} {
     estimate_parasitics -placement
     set arrival [mean_arrival $pins]
+    if {$last_pad ne "" && $arrival > $ceiling} {
+      set input [[$last_pad findITerm A] getNet]
+      set pad_net [output_net $last_pad]
+      [$root findITerm A] connect $input
+      odb::dbInst_destroy $last_pad
+      odb::dbNet_destroy $pad_net
+      incr count -1
+      estimate_parasitics -placement
+      puts [format "clock tree: [$root getName] pad %d would reach %.1f ps, over the ceiling of %.1f ps" \
+        $count $arrival $ceiling]
+      set arrival $last_arrival
+      break
+    }
     if {$arrival >= $target - 8 || $count >= 16} {
-      puts [format "clock tree: [$root getName] reaches %.1f ps against %.1f ps after %d pad buffers" \
-        $arrival $target $count]
-      return $arrival
+      break
     }
     set input [[$root findITerm A] getNet]
     lassign [$root getLocation] x y
-    set pad [clock_buffer [$root getName]_pad$count $master $input [expr {$x - 2000}] $y]
-    [$root findITerm A] connect [output_net $pad]
+    set last_pad [clock_buffer [$root getName]_pad$count $master $input [expr {$x - 2000}] $y]
+    set last_arrival $arrival
+    [$root findITerm A] connect [output_net $last_pad]
     incr count
   }
+  puts [format "clock tree: [$root getName] reaches %.1f ps against %.1f ps after %d pad buffers" \
+    $arrival $target $count]
+  return $arrival
 }
 
 # MACRO CLOCK PINS
-# The tiles and SRAMs come off clk before the tree, because the tree builder would give
-# them a macro tree of their own. The tiles get the trunk and the SRAMs their own branches.
+# The tiles come off clk before the tree, because the tree builder would give them a
+# macro tree of their own, and they get the trunk. Every SRAM clock pin sits behind a
+# clock gate of its own, which is found through its output and also comes off clk, so
+# that the gates feed only the SRAM branches and stay out of the register tree.
 set tile_pins [dict create]
-set file_pins {}
-set table_pins {}
+set file_gates {}
+set table_gates {}
+set gate_pins [dict create]
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   set master [$inst getMaster]
-  if {![$master isBlock]} {
+  if {[$master isBlock] && [$master getName] eq "peacock_tile"} {
+    dict set tile_pins [$inst getName] $iterm
     continue
   }
-  if {[$master getName] eq "peacock_tile"} {
-    dict set tile_pins [$inst getName] $iterm
-  } elseif {[$master getName] eq "fakeregfile_128x64"} {
-    lappend file_pins $iterm
+  if {[$master isBlock]} {
+    error "clock tree: [$inst getName] takes clk with no clock gate"
+  }
+  if {![string match ICG* [$master getName]]} {
+    continue
+  }
+  set loads {}
+  set macro_loads {}
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load getInst] eq $inst} {
+      continue
+    }
+    lappend loads $load
+    if {[[[$load getInst] getMaster] isBlock]} {
+      lappend macro_loads $load
+    }
+  }
+  if {[llength $macro_loads] == 0} {
+    continue
+  }
+  if {[llength $loads] != 1} {
+    error "clock tree: gate [$inst getName] drives [llength $loads] pins, not one SRAM clock pin"
+  }
+  set pin [lindex $macro_loads 0]
+  dict set gate_pins $inst $pin
+  if {[[[$pin getInst] getMaster] getName] eq "fakeregfile_128x64"} {
+    lappend file_gates $iterm
   } else {
-    lappend table_pins $iterm
+    lappend table_gates $iterm
   }
 }
-foreach iterm [concat [dict values $tile_pins] $file_pins $table_pins] {
+set sram_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $sram_masters} {
+    incr sram_count
+  }
+}
+if {[llength $file_gates] != 32 || [llength $table_gates] != 10 || $sram_count != 26} {
+  error "clock tree: [llength $file_gates] register-file and [llength $table_gates] other SRAM gates for $sram_count SRAMs"
+}
+foreach iterm [concat [dict values $tile_pins] $file_gates $table_gates] {
   $iterm disconnect
 }
-puts "clock tree: [dict size $tile_pins] tile pins, [llength $file_pins] register-file pins, [llength $table_pins] other SRAM pins"
+puts "clock tree: [dict size $tile_pins] tile pins, [llength $file_gates] register-file gates, [llength $table_gates] other SRAM gates"
+
+# Each gate stands beside the macro pin that it drives, on the side away from the macro.
+proc place_beside_pin {gate pin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[$pin getInst] getBBox]
+  lassign [pin_centre $pin] pin_x pin_y
+  set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+  set width [[$gate getMaster] getWidth]
+  set x [expr {$side > 0 ? $pin_x + 3 * $dbu : $pin_x - 3 * $dbu - $width}]
+  $gate setLocation [expr {round($x)}] [expr {round($pin_y)}]
+  $gate setPlacementStatus PLACED
+}
+dict for {gate pin} $gate_pins {
+  place_beside_pin $gate $pin
+}
 
 # REGISTER TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
@@ -150,39 +219,31 @@ foreach {side first} {west 0 east 2} {
 }
 
 # REGISTER FILES
-# Each column node also feeds the register files of its two tiles, so their clock pins
-# run ahead of the tiles' registers by about the tiles' own tree. A macro clock pin loads
-# 25 fF, so each file gets a buffer of its own beside its pins.
-set files [dict create]
-foreach iterm $file_pins {
-  dict lappend files [$iterm getInst] $iterm
-}
-dict for {file iterms} $files {
-  set box [$file getBBox]
-  lassign [pin_centre [lindex $iterms 0]] pin_x pin_y
-  set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+# Each column node also feeds the gates of its two tiles' register files, so their clock
+# pins run ahead of the tiles' registers by about the tiles' own tree, less the gate.
+# The gate stands where the file's buffer stood, which keeps the advance of release 1.1
+# but for the gate's delay over the buffer's.
+foreach iterm $file_gates {
+  set gate [$iterm getInst]
+  set file [[dict get $gate_pins $gate] getInst]
   if {![regexp {^u_rf[ab]([0-7])\.} [$file getName] -> tile]} {
     error "clock tree: [$file getName] belongs to no tile"
   }
-  set name clk_trunk_[string map {.u_macro {}} [$file getName]]
-  set driver [clock_buffer $name $trunk_buffer [output_net [lindex $column_nodes [expr {$tile % 4}]]] \
-    [expr {$pin_x + $side * 3 * $dbu}] $pin_y]
-  foreach iterm $iterms {
-    $iterm connect [output_net $driver]
-  }
+  $iterm connect [output_net [lindex $column_nodes [expr {$tile % 4}]]]
 }
 
 # The trunk is padded at its root to reach the tile pins within the window that puts the
 # tiles' registers beside the engine's own.
 set tile_clock_pins [lmap tile {0 1 2 3 4 5 6 7} {get_pins u_tile$tile/clk}]
 set trunk_target [expr {min($trunk_latency_max, max($trunk_latency_min, $register_arrival - $tile_tree_latency))}]
-set trunk_arrival [pad_branch $trunk_root $tile_clock_pins $trunk_target $pad_buffer]
+set trunk_arrival [pad_branch $trunk_root $tile_clock_pins $trunk_target $pad_buffer \
+  [expr {$trunk_latency_max - $trunk_route_growth}]]
 
 # Where the register tree is shorter than the trunk and the tiles' trees, its root is
-# padded in the same way.
+# padded in the same way. The trunk's own pad buffers stand on clk beside it.
 set register_roots {}
 foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal] && [$iterm getInst] ne $trunk_root} {
+  if {[$iterm isInputSignal] && ![regexp {^clk_trunk_root(_pad[0-9]+)?$} [[$iterm getInst] getName]]} {
     lappend register_roots [$iterm getInst]
   }
 }
@@ -193,8 +254,8 @@ set register_arrival [pad_branch [lindex $register_roots 0] $register_pins \
   [expr {$trunk_arrival + $tile_tree_latency}] $pad_buffer]
 
 # LANDING AND TABLE SRAMS
-# These take a tree of their own, padded so that it runs ahead of the engine's registers
-# by the advance that hold into the macros needs.
+# Their gates take a tree of their own, padded so that the macro pins behind the gates
+# run ahead of the engine's registers by the advance that hold into the macros needs.
 set table_net [odb::dbNet_create $block sram_clock]
 $table_net setSigType CLOCK
 set table_root [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] sram_clock_root]
@@ -202,14 +263,21 @@ set table_root [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffe
 [$table_root findITerm Y] connect $table_net
 $table_root setLocation [expr {round($port_x)}] [expr {round($centre_y)}]
 $table_root setPlacementStatus PLACED
-foreach iterm $table_pins {
+foreach iterm $table_gates {
   $iterm connect $table_net
 }
 clock_tree_synthesis -clk_nets sram_clock -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
+set table_pins [lmap iterm $table_gates {dict get $gate_pins [$iterm getInst]}]
 set table_clock_pins [lmap iterm $table_pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
 set table_arrival [pad_branch $table_root $table_clock_pins [expr {$register_arrival - $sram_advance}] $pad_buffer]
+
+# The SRAM gates keep their cell and place through the repairs below.
+dict for {gate pin} $gate_pins {
+  set_dont_touch [get_cells [$gate getName]]
+  set_dont_touch [get_nets [[$pin getNet] getName]]
+}
 
 # The trunk and the SRAM branches are kept as built by the repairs below.
 foreach inst [$block getInsts] {

@@ -43,11 +43,16 @@ set trunk_buffer BUFx12f_ASAP7_75t_SL
 set pad_buffer BUFx4_ASAP7_75t_L
 set trunk_latency_min 200
 set trunk_latency_max 245
+# The trunk reads about 9 ps later routed and extracted than on the placement's estimate.
+set trunk_route_growth 15
 set tile_tree_latency 189
 set sram_advance 130
 set sram_advance_least 45
 set clock_insertion_limit 595
 set clock_skew_limit 100
+
+# The SRAMs' Liberty allows 0.227 ns of transition at a clock pin.
+set sram_clock_slew_limit 227
 
 # TIMING TARGETS
 set setup_margin 10
