@@ -50,3 +50,13 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/flag_on_round_word.patch"
 fails = "bench"
+
+# POWER
+# Release 1.2 recovers power at the same clock, outline and bars. The SRAM macros' clocks
+# ran free in release 1.0 (271.7 mW), and their Liberty charges each edge of each clock
+# pin, so gating them by their enables, which are active for a few hundred of the
+# workload's cycles at each register-file port and for under 90% at a landing bank, should
+# save about 90 mW.
+[[goal]]
+figure = "power_mw"
+max = 195
