@@ -409,6 +409,92 @@ No test patterns were generated and no fault coverage is known. The SRAMs
 have no built-in self-test and no test access other than through the
 functional logic.
 
+Spare cells
+-----------
+
+From release 1.2 both levels carry clusters of spare cells for metal-only
+ECOs. The flow places them after global placement, where the logic is, and
+legalization takes them to sites beside it. The core is cut into squares
+(50 um in the engine, 40 um in the tile), and each square that holds enough
+of the level's own logic cells after global placement gets one cluster at
+its centre. A centre that falls on a macro or its halo moves to the logic
+cell nearest to it. The tile's squares cut its core into four, so every
+logic cell of the tile is within about 28 um of its square's centre in a
+straight line, as the engine's are within 35 um.
+
+.. table:: One cluster (all LVT, ``_ASAP7_75t_L``)
+
+   ===========  =====  ==================  ===========================
+   cell         count  area each (um2)     connection
+   ===========  =====  ==================  ===========================
+   NAND2x1      4      0.087               inputs on the tie, output open
+   NOR2x1       4      0.087               inputs on the tie, output open
+   INVx2        4      0.058               input on the tie, output open
+   AOI22x1      2      0.146               inputs on the tie, output open
+   OAI22x1      2      0.146               inputs on the tie, output open
+   XOR2x1       2      0.175               inputs on the tie, output open
+   BUFx4        2      0.102               input on the tie, output open
+   DFFHQNx1     2      0.292               D and CLK on the tie, QN open
+   TIELOx1      1      0.044               drives the cluster's tie net
+   TIEHIx1      1      0.044               output open
+   ===========  =====  ==================  ===========================
+
+A cluster has 24 cells and 2.74 um2. The gates are the x1 kinds that
+synthesis maps to, because the xp kinds are dont_use in synthesis and
+layout. The spare flip-flops are DFFHQNx1, since the scan flop is dont_use
+outside the flow's scan swap, and they are on no scan chain. The gates, the
+ties and each cluster's tie net (``spare_CLUSTER_low``) are dont_touch in the
+database, so repair neither uses nor removes them. The flip-flops are free
+of dont_touch, because a dont_touch flip-flop stops the clock tree builder.
+Each cell is named ``spare_CLUSTER_KIND_N``, where the cluster ``xCyR`` is
+the column and row of its square, counted from the core's lower left corner.
+
+Every stage from global placement on counts the spares before it writes its
+database, and stops if one was removed, resized, moved more than 15 um
+(engine) or 10 um (tile) from its cluster's point, or joined to anything
+but its tie. The final stage writes ``build/LEVEL/spares.tsv`` with the
+name, master, centre and cluster of every free spare, and the totals.
+Leakage there is the TT Liberty's leakage_power without a state condition,
+summed over the supply pins, because the kit's cells give no
+cell_leakage_power.
+
+.. table:: Spare cells per level (development run spares-1; the release
+   build's figures are still to be filled in)
+
+   ======  ========  =====  ==========  ============  ====================
+   level   clusters  cells  area (um2)  leakage at    logic cell to its
+                                        TT (nW)       nearest cluster (um)
+   ======  ========  =====  ==========  ============  ====================
+   tile    4         96     10.96       123.8         median 18.8, max 40.0
+   engine  25        600    68.53       773.8         median 26.5, max 130.1
+   ======  ========  =====  ==========  ============  ====================
+
+The distances are along x and y, from each logic cell's origin in the final
+DEF. The engine's farthest logic cells are in the sparse squares without a
+cluster. Each copy of the tile brings its own four clusters, so the block
+holds 25 + 8 x 4 = 57 clusters in all.
+
+A metal ECO takes a spare in three steps:
+
+- ``make spare-find LEVEL=engine KIND=NAND2x1 AT='X Y'`` names the free
+  spare of that kind nearest to the point (um) in the level's final DEF,
+  with its distance. It passes over any spare with an input off its tie or
+  an output with a load, and ``--spare NAME`` refuses such a spare with
+  exit 1.
+- The ECO script calls ``spare_take NAME`` (``flow/common/spares.tcl``) on
+  the level's final database, which lifts dont_touch from the spare and its
+  tie net and lists the spare as taken, then moves the inputs from the tie
+  to their nets, removes the wires of every touched net, and routes them
+  incrementally.
+- ``spare_hold`` holds the tie nets again, and the count then passes over
+  the taken spares and checks the rest. ``make spare-trial`` runs these
+  steps for one spare of every kind on a copy of each level's final
+  database, in ``build/LEVEL/spare_trial/``.
+
+A spare flip-flop's CLK must be joined to a leaf of its clock by the ECO.
+Until then our placement gates count its tied clock pin apart from the
+unclocked registers.
+
 SRAMs
 -----
 
@@ -802,3 +888,6 @@ Not checked
   Sign-off named the same registers in shift mode on the release build, but
   the SDC writer does not check this for a new layout.
 - No scan patterns, fault coverage or memory test exist.
+- The spare cells' figures come from development run spares-1 on release
+  1.1's databases, not from a release build. The trial connection was
+  checked for routing and DRC only, with no timing of the new loads.

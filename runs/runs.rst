@@ -853,3 +853,15 @@ sign-off figures from the sign-off command.
      - \-
      - \-
      - eco-1.rst
+   * - spares-1
+     - 85b217d
+     - tile, engine, with spare cells
+     - scratch build from release 1.1's power stage to the final database,
+       spare trial routed clean, six sign-off checks of the tile passed
+     - +83.7, +55.4
+     - 0
+     - +10.0, +9.3
+     - \-
+     - 0
+     - 3,280, 69,309
+     - spares-1.rst
