@@ -456,7 +456,9 @@ but its tie. The final stage writes ``build/LEVEL/spares.tsv`` with the
 name, master, centre and cluster of every free spare, and the totals.
 Leakage there is the TT Liberty's leakage_power without a state condition,
 summed over the supply pins, because the kit's cells give no
-cell_leakage_power.
+cell_leakage_power. With the inputs held low, as they are, report_power at
+TT gives about 15% less (105.2 nW for the tile and 657.3 nW for the engine
+in run spares-1).
 
 .. table:: Spare cells per level (development run spares-1; the release
    build's figures are still to be filled in)

@@ -128,8 +128,11 @@ Not checked
   recorded cell area and wire length, so the sign-off record needs new
   rows.
 - The trial's new loads were routed but not timed.
-- The leakage is the Liberty's figure without state conditions. With every
-  input held low, a NAND2x1 leaks 378 pW against its 853 pW there, so the
-  total is an estimate.
+- The leakage in ``spares.tsv`` is the Liberty's figure without state
+  conditions. ``report_power -corner tt`` on the spares of the final
+  databases, which sees their inputs held low, gave 105.2 nW for the tile
+  and 657.3 nW for the engine, against 123.8 and 773.8 nW. A NAND2x1, for
+  example, leaks 378 pW in that state and 853 pW in the Liberty's
+  stateless figure.
 - The spare flip-flops have no scan access, and a flip-flop taken by an ECO
   joins no chain.
