@@ -265,18 +265,22 @@ class Design:
         return result
 
     def sequential_count(self, module_name):
-        """Scan flops and other sequential cells under a module, with hierarchy."""
-        scan, other = 0, []
+        """Scan flops, spare flip-flops and other sequential cells under a module, with
+        hierarchy. The layout's spare flip-flops stay off the chains on purpose."""
+        scan, spares, other = 0, 0, []
         for cell, name, _ in self.modules[module_name].instances:
             if cell in self.modules:
-                inner_scan, inner_other = self.sequential_count(cell)
+                inner_scan, inner_spares, inner_other = self.sequential_count(cell)
                 scan += inner_scan
+                spares += inner_spares
                 other += [f"{name}/{path}" for path in inner_other]
             elif re.match(r"SDF", cell):
                 scan += 1
+            elif re.match(r"DFFHQNx1_", cell) and re.match(r"spare_x\d+y\d+_DFFHQNx1_\d+$", name):
+                spares += 1
             elif re.match(r"(DFF|DHL|DLL)", cell):
                 other.append(f"{name} ({cell})")
-        return scan, other
+        return scan, spares, other
 
 
 # BENCH FILES
@@ -310,7 +314,8 @@ def write_bench(design, top, out_dir, clocks, highs):
         chains.append((index, flops, inverters, inverting))
 
     chained = sum(len(chain[1]) for chain in chains)
-    scan_count, unscanned = design.sequential_count(top)
+    scan_count, spare_count, unscanned = design.sequential_count(top)
+    print(f"scan_flush: {spare_count} spare flip-flops off the chains")
     names = [flop[0] for chain in chains for flop in chain[1]]
     if len(set(names)) != len(names):
         problems.append("a flop stands on two chains")
