@@ -28,6 +28,15 @@ foreach port [get_ports {round_data* round_valid}] {
 }
 puts "eco: $added_count buffers on the round outputs"
 
+# HOLD ON THE ROUTED WIRES
+# Detailed routing can take a path repaired with margin on the global routes just short
+# of hold (release 1.2's first build: a feeder scan path into a gated group, -0.08 ps at
+# FF). Hold is repaired again on the extracted wires of the routed database.
+set eco_hold_margin 5
+set_dont_use $dont_use_cells
+read_stage_parasitics 7_route
+repair_timing -hold -hold_margin $eco_hold_margin
+
 # Only the new cells move: the rest stay where they were routed.
 set locked {}
 foreach inst [$block getInsts] {
