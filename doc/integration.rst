@@ -494,8 +494,9 @@ A metal ECO takes a spare in three steps:
   database, in ``build/LEVEL/spare_trial/``.
 
 A spare flip-flop's CLK must be joined to a leaf of its clock by the ECO.
-Until then our placement gates count its tied clock pin apart from the
-unclocked registers.
+Until then our own checks (the placement gates, the layout check, the
+tile's clock report and the scan flush) count the spare flip-flops apart
+from the unclocked and unscanned registers.
 
 SRAMs
 -----

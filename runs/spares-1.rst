@@ -31,7 +31,9 @@ What ran
 - ``make spare-trial`` on both final databases.
 - Our own checks on the scratch databases: the layout checks of both levels,
   the tile's clock report, the engine's clock report, the placement gates of
-  both levels and the Vt mix.
+  both levels, the Vt mix, the scan flush of both levels with its bad
+  input, flat timing in both modes at SS and FF, and the four-state reset
+  check on the netlists.
 - Sign-off on the tile's scratch build, limited to structure, equiv,
   placement, routing, constrained and slack, all of which passed, with
   setup +89.6 ps at SS and hold +9.1 ps at FF (release-tile-1.1: +79.2 and
@@ -87,6 +89,16 @@ stage then reached +45.2 ps. The tile's skew rose by 8.8 ps at SS over its
 2,801 register clock pins, within the tree's bound of 40 ps and the limit
 of 80 ps. We did not look for the cause beyond the changed placement.
 
+Flat timing passed in both modes at both corners. Its worst setup in
+function at SS fell from +50.7 ps (release build) to +17.2 ps, on the path
+from the scan register u_tile4/u_control.g_source[1].g_multiplier[3].g_bit.source_bit
+to scan_out[43]. The scratch engine was placed against release 1.1's tile
+views, so the new tile's boundary is not the one the engine was built for.
+With release 1.1's tile netlist and parasitics under the new engine, flat
+setup read +45.1 ps. Hold at FF read +8.3 ps against +3.5 ps. A release
+builds the engine on the new tile's views, and the flat figure must be
+taken again there.
+
 The trial
 ---------
 
@@ -116,6 +128,11 @@ What failed and was fixed
 - The layout check counted the spare flip-flops as flops on no chain, and
   the tile's clock report would have timed their tied clock pins. Both now
   leave the spares apart.
+- The scan flush failed on both levels with ``114 sequential cells without
+  scan`` in the engine (its 50 spare flip-flops and the tiles' 64). It now
+  counts a DFFHQNx1 named as a spare apart and prints the count, and passed
+  on both final DEFs (10 and 97 chains). Its bad input, the broken chain,
+  still fails it.
 
 Not checked
 -----------
