@@ -10,7 +10,8 @@ spare-find: build/$(LEVEL)/final.odb
 	python3 flow/eco/spare_find.py $(LEVEL) $(KIND) $(AT) --def build/$(LEVEL)/final.def --lef $(SPARE_LEF)
 
 # A copy of the tile's final DEF with input A of one spare moved to the first net that
-# a cell's Y drives must be refused, and the search must pass that spare over.
+# a cell's Y drives must be refused, and a search from that spare's place must pass it
+# over.
 spare_damaged := spare_x0y0_NAND2x1_0
 spare-find-bad: build/tile/damage/spare_find.caught
 
@@ -23,10 +24,12 @@ build/tile/damage/spare_find.caught: build/tile/final.odb flow/eco/spare_find.py
 	! cmp -s build/tile/final.def build/tile/damage/spare_find.def
 	! python3 flow/eco/spare_find.py tile NAND2x1 0 0 --spare $(spare_damaged) \
 	  --def build/tile/damage/spare_find.def --lef $(SPARE_LEF) > build/tile/damage/spare_find.log
-	python3 flow/eco/spare_find.py tile NAND2x1 0 0 \
+	python3 flow/eco/spare_find.py tile NAND2x1 \
+	  $$(awk '$$2 == "$(spare_damaged)" {print $$7 / 1000, $$8 / 1000; exit}' build/tile/final.def) \
 	  --def build/tile/damage/spare_find.def --lef $(SPARE_LEF) >> build/tile/damage/spare_find.log
 	cat build/tile/damage/spare_find.log
-	grep -q '^refused $(spare_damaged): input A is on ' build/tile/damage/spare_find.log
+	test $$(grep -c '^refused $(spare_damaged): input A is on ' build/tile/damage/spare_find.log) -eq 2
+	grep -q '^spare_x[0-9]*y[0-9]*_NAND2x1_[0-9]* ' build/tile/damage/spare_find.log
 	! grep -q '^$(spare_damaged) ' build/tile/damage/spare_find.log
 	touch $@
 
