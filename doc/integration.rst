@@ -473,8 +473,9 @@ in run spares-1).
 
 The distances are along x and y, from each logic cell's origin in the final
 DEF. The engine's farthest logic cells are in the sparse squares without a
-cluster. Each copy of the tile brings its own four clusters, so the block
-holds 25 + 8 x 4 = 57 clusters in all.
+cluster. Each copy of the tile brings its own four clusters. The engine's
+count follows its placement: placed against the tile views with spares, it
+took 24 clusters (576 cells, 65.78 um2) in the same run.
 
 A metal ECO takes a spare in three steps:
 

@@ -99,6 +99,16 @@ setup read +45.1 ps. Hold at FF read +8.3 ps against +3.5 ps. A release
 builds the engine on the new tile's views, and the flat figure must be
 taken again there.
 
+A last engine run placed the engine against views of the tile with spares,
+written from the scratch tile's final database with its own extraction
+(release views come from the hand-off's extraction). Its placement gave 24
+clusters (576 cells, 65.78 um2) and the rest passed as before, with final
+setup +45.6 ps and hold +9.1 ps in the flow's report. Flat timing in
+function read +32.6 / +24.0 ps at SS and +215.6 / +9.1 ps at FF. The worst
+setup at SS is the same kind of path as in the release build (a tile's last
+scan register to its chain's scan_out port, here u_tile4 to scan_out[43]),
+18 ps shorter of slack, and we did not trace why.
+
 The trial
 ---------
 
@@ -140,6 +150,8 @@ Not checked
 - No release build was made with the spares. The figures above come from
   the scratch build, whose placement gates also failed on the constraints
   item only because the scratch stages read the SDC by another path.
+- The flat setup at SS fell from +50.7 ps to +32.6 ps on a tile's scan
+  output path, and the cause was not found.
 - The engine's sign-off was not run on a build with spares, and the tile's
   only for the checks listed above. A release with spares will move the
   recorded cell area and wire length, so the sign-off record needs new
