@@ -26,6 +26,8 @@ What ran
 - The tile's detail stage on a copy of ``3_place_global.odb`` with one
   spare's input on a signal net stopped with ``spares: 1 problems at
   4_place_detail``.
+- The insertion with two SDFHx1 added to the tile's kinds stopped with
+  ``spares: SDFHx1_ASAP7_75t_L is a dont_use kind (SDF*)``.
 - ``make spare-find-bad`` on the tile's final DEF, and the finder on both
   final DEFs and on the engine's trial DEF.
 - ``make spare-trial`` on both final databases.
