@@ -6,8 +6,8 @@ HANDOFF := build/handoff
 HANDOFF_LEVELS := tile engine
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
-HANDOFF_RELEASE := 1.1
-HANDOFF_BASELINE := handoff/releases/MANIFEST-1.0.1
+HANDOFF_RELEASE := 1.2
+HANDOFF_BASELINE := handoff/releases/MANIFEST-1.1
 HANDOFF_DESIGN_SOURCES := rtl constraints designs models
 HANDOFF_FLOW_SOURCES := flow tools
 SRAM_MASTERS := fakeram_256x128 fakeregfile_128x64 fakeram7_256x32
@@ -40,7 +40,7 @@ handoff: $(HANDOFF)/MANIFEST
 # MANIFEST
 # It names the last commits that changed the design's sources and the flow, so that the
 # committed manifest equals a rebuilt one, and marks each file against the manifest of
-# release 1.0 (handoff/releases, a copy of the file as that release committed it). The
+# the release before (handoff/releases, a copy of the file as that release committed it). The
 # tree's state can change without any file here, so the manifest is written every run
 # and replaced only when it differs. A file of a level that the manifest does not list is
 # removed, so that a renamed view leaves no stale copy.
