@@ -7,3 +7,8 @@ simulate_netlist = $(POPPY) sim -nospecify -f $(1) --top $(2) --seed $(3) $(SIM_
 # register under MODULE at a value drawn from SEED, in two states
 simulate_random_start = $(POPPY) sim --two-state=random:$(3) --two-state-module $(5) -f $(1) --top $(2) \
   --seed $(3) $(SIM_ARGS) > $(4) 2>&1
+
+# $(call simulate_zero_start,FILE_LIST,TOP,SEED,LOG) starts every register and memory
+# at 0, for a bench written for two states, whose unwritten table words would
+# otherwise carry X into results that two states give exactly
+simulate_zero_start = $(POPPY) sim --x-initial 0 -f $(1) --top $(2) --seed $(3) $(SIM_ARGS) > $(4) 2>&1
