@@ -77,9 +77,20 @@ foreach clock $clocks {
   dict set registers $clock $pins
 }
 
+# From release 1.2 each SRAM clock pin sits behind a clock gate of its own, whose clock
+# pin is reported too.
+proc sram_gate_pin {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "clock arrival: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+  }
+  return [get_pins [[$driver getInst] getName]/CLK]
+}
+
 set block [ord::get_db_block]
 set tile_pins {}
 set sram_pins {}
+set sram_gate_pins {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq "peacock_tile"} {
@@ -88,6 +99,7 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
         lappend sram_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        lappend sram_gate_pins [sram_gate_pin $iterm]
       }
     }
   }
@@ -161,7 +173,7 @@ foreach corner $corners {
       dict set behind $pin [dict get $tile_tree $corner]
     }
     lappend rows clk "tile clock pins" $tile_pins {} clk "tile registers" $tile_pins $behind \
-      clk "SRAM clock pins" $sram_pins {}
+      clk "SRAM clock gates" $sram_gate_pins {} clk "SRAM clock pins" $sram_pins {}
   }
   foreach {clock group pins offsets} $rows {
     lassign [spread $corner $pins $clock $offsets] earliest mean latest
