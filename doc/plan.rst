@@ -297,6 +297,44 @@ placed ahead of the registers that drive it:
 - The advance helps the macros' read paths, and their clock-to-output
   (0.22 ns typical) is far above the advance plus a register's hold.
 
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+From release 1.2 every SRAM clock pin sits behind a clock gate of its own in
+the macro's wrapper, one for each landing and table macro and one for each
+port of a register file (rclk and wclk apart), 42 in all. The gate's enable is
+the registered ce, ren or wen that the macro samples on the same edge, so
+the gate stops exactly the edges on which the macro would do nothing. An
+enable taken from the next cycle's value would pass the edge that loads
+wen and stop the one that writes. Like every gate, it is open while its
+domain's reset is low (the register files' gates take their tile's reset
+stage, the others the engine's synchronized reset), and scan_en is its
+test enable, so in shift mode every macro takes every edge, as it did
+before the gates.
+
+The kit's ICGx1 drives a 25 fF macro clock pin with about 144 ps and a
+291 ps slew at SS, over the macros' 0.227 ns limit, and repair cannot
+resize an ICG. The wrapper therefore instantiates ICGx5:
+
+=========  ================  ================  ==============
+cell       delay SS / FF     slew SS / FF      into
+=========  ================  ================  ==============
+ICGx1      144 / 67 ps       291 / 133 ps      25 fF, Liberty
+ICGx4      59 / 31 ps        78 / 37 ps        25 fF, Liberty
+ICGx5      55 / 30 ps        65 / 32 ps        25 fF, Liberty
+=========  ================  ================  ==============
+
+Each gate stands beside the pin that it drives, so nothing follows it. The
+clock script finds every macro pin through its gate and takes the gates off
+clk before the register tree is built, so that they join no register
+branch. The register files' gates hang on the column nodes of the trunk,
+where the files' buffers hung in release 1.1, and the landing and table
+gates on the SRAM branch, which is padded so that the macro pins behind the
+gates keep the advance. A gate costs its delay over the buffer that it
+replaces, about 10 ps at FF, against release 1.1's least advance of 61 ps.
+The engine clock report gives each macro pin's arrival, advance and slew at
+SS and FF and fails on an advance under 45 ps at FF or a slew over 227 ps.
+
 Resets
 ------
 
