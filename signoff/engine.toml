@@ -51,6 +51,23 @@ fails = "bench"
 patch = "tests/faults/flag_on_round_word.patch"
 fails = "bench"
 
+# The top-level testbench passes on these three, since only the macros' clock edges
+# or held read data change, so the SRAM clock checks must fail them.
+[[fault]]
+patch = "tests/faults/sram_gate_open.patch"
+command = "make macro-clock-checks"
+says = "no_edge_while_idle"
+
+[[fault]]
+patch = "tests/faults/sram_gate_no_reset.patch"
+command = "make macro-clock-checks"
+says = "open_in_reset_and_scan"
+
+[[fault]]
+patch = "tests/faults/rf_read_not_held.patch"
+command = "make macro-clock-checks"
+says = "read_data_held"
+
 # POWER
 # Release 1.2 recovers power at the same clock, outline and bars. The SRAM macros' clocks
 # ran free in release 1.0 (271.7 mW), and their Liberty charges each edge of each clock

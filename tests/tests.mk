@@ -179,3 +179,51 @@ $(CHECK_DIR)/scan_broken/scan_flush.caught: tests/cases/scan_broken/netlist.v $(
 	@grep -q 'scan_flush: FAIL, 1 of 3 chains wrong' $(@D)/scan_flush.log
 	@echo "scan-flush-bad: the flush failed on the broken chain 1 alone"
 	@touch $@
+
+# SRAM CLOCK CHECKS
+# Every run of the top-level testbench with tests/macro_clock_checks.sv bound into the
+# memory wrappers, in the simulator and in Verilator. Sign-off refuses a bind in its
+# bench, so these checks run here.
+macro_clock_files := $(wildcard models/*.sv) $(wildcard models/cells/*.sv) \
+  $(shell python3 -c 'import json; d = json.load(open("designs/engine.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+  tests/macro_clock_checks.sv
+macro_clock_runs := $(shell python3 -c 'import json; print(" ".join(a.removeprefix("+test=") for a in json.load(open("designs/engine.json"))["bench"]["plusargs"]))')
+macro_clock_dir := $(CHECK_DIR)/macro_clock
+
+# A run passes on exit 0 with BENCH PASS as its last bench line.
+define macro_clock_verdict
+if [ $$status -eq 0 ] && [ "$$(grep '^BENCH ' $(1)/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
+  echo "$(2): $$run passed"; else echo "$(2): $$run FAILED ($(1)/$$run.log)"; \
+  grep -m 3 -i 'error' $(1)/$$run.log; failed=1; fi
+endef
+
+.PHONY: macro-clock-checks macro-clock-checks-verilator
+
+macro-clock-checks: $(macro_clock_dir)/checks.pass
+
+$(macro_clock_dir)/checks.pass: $(macro_clock_files) designs/engine.json
+	@mkdir -p $(@D)
+	@rm -f $@
+	@failed=0; for run in $(macro_clock_runs); do \
+	  printf '%s\n' $(macro_clock_files) --timescale 1ns/1ps +test=$$run +period_ns=1 > $(@D)/$$run.f; \
+	  $(call simulate_zero_start,$(@D)/$$run.f,peacock_tb,$(SIM_SEED),$(@D)/$$run.log); status=$$?; \
+	  $(call macro_clock_verdict,$(@D),macro-clock-checks); \
+	done; test $$failed -eq 0
+	@echo "macro-clock-checks: PASS"
+	@touch $@
+
+macro-clock-checks-verilator: $(macro_clock_dir)/verilator/checks.pass
+
+$(macro_clock_dir)/verilator/checks.pass: $(macro_clock_files) designs/engine.json
+	@mkdir -p $(@D)
+	@rm -f $@
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
+	  --x-assign unique --output-split 20000 -j 4 --Mdir $(@D)/obj --top-module peacock_tb -o bench \
+	  $(macro_clock_files) > $(@D)/build.log 2>&1
+	@failed=0; for run in $(macro_clock_runs); do \
+	  $(@D)/obj/bench +verilator+seed+$(SIM_SEED) +verilator+rand+reset+2 +test=$$run +period_ns=1 \
+	    > $(@D)/$$run.log 2>&1; status=$$?; \
+	  $(call macro_clock_verdict,$(@D),macro-clock-checks-verilator); \
+	done; test $$failed -eq 0
+	@echo "macro-clock-checks-verilator: PASS"
+	@touch $@
