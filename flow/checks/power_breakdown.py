@@ -209,7 +209,7 @@ def main():
     adder_total = sum(adders[kind] * kinds[kind]["count"] for kind in SRAMS)
     rebuilt = total + 8 * tile_mw + adder_total
 
-    print(f"Sign-off figures of run {report['name']}, mW at TT on the workload:")
+    print(f"Sign-off figures of run {run.name}, mW at TT on the workload:")
     print()
     print("=============  ========")
     print("figure         mW")
