@@ -3,6 +3,8 @@ package peacock_macro_clock_pkg;
   // A gate that is stuck fails in every cycle, so each checker prints its first few failures only.
   localparam int SHOWN = 4;
 
+  bit report_due;                          // set when the workload's final word is taken
+
 endpackage
 
 // CLOCK PIN
@@ -14,7 +16,9 @@ module peacock_clock_pin_checks (
   input  logic rst_n,
   input  logic scan_en,
   input  logic enable,                     // the enable at the macro's own pin
-  input  logic pin_clk
+  input  logic pin_clk,
+  output int   enabled_cycles,
+  output int   cycles
 );
 
   import peacock_macro_clock_pkg::*;
@@ -32,6 +36,8 @@ module peacock_clock_pin_checks (
     pin_edges = 0;
     edges_before = 0;
     failures = 0;
+    enabled_cycles = 0;
+    cycles = 0;
     armed = 0;
   end
 
@@ -53,6 +59,12 @@ module peacock_clock_pin_checks (
       if (due_rst_n === 1'b0 || due_scan_en === 1'b1) begin
         open_in_reset_and_scan : assert (passed == 1)
           else if (++failures <= SHOWN) $error("%m: %0d clock edges reached the macro in reset or shift, not one", passed);
+      end
+      if (due_rst_n === 1'b1) begin
+        cycles++;
+        if (due_enable === 1'b1) begin
+          enabled_cycles++;
+        end
       end
     end
     edges_before = pin_edges;
@@ -91,22 +103,33 @@ module peacock_macro_checks #(
   import peacock_macro_clock_pkg::*;
 
   // CLOCK PINS
+  int read_cycles;
+  int write_cycles;
+  int cycles;
+  int unused_cycles;
+
   peacock_clock_pin_checks u_read_pin (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .enable  (read_enable),
-    .pin_clk (read_clk)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .enable         (read_enable),
+    .pin_clk        (read_clk),
+    .enabled_cycles (read_cycles),
+    .cycles         (cycles)
   );
 
   if (TWO_PORT) begin : g_write_pin
     peacock_clock_pin_checks u_write_pin (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .scan_en (scan_en),
-      .enable  (write_enable),
-      .pin_clk (write_clk)
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .enable         (write_enable),
+      .pin_clk        (write_clk),
+      .enabled_cycles (write_cycles),
+      .cycles         (unused_cycles)
     );
+  end else begin : g_single_port
+    assign write_cycles = 0;
   end
 
   // READ DATA
@@ -160,6 +183,68 @@ module peacock_macro_checks #(
     data_before = read_data;
     if (rst_n === 1'b0) begin
       armed = 1;
+    end
+  end
+
+  // WORKLOAD SHARE
+  // The line gives the share of the cycles out of reset with each enable high,
+  // from the first reset to the workload's final word.
+  bit reported;
+
+  initial begin
+    reported = 0;
+  end
+
+  // The wrapper's instance name, second last in the path
+  function automatic string wrapper_name(string path);
+    int last;
+    int previous;
+    last = -1;
+    previous = -1;
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] == ".") begin
+        previous = last;
+        last = i;
+      end
+    end
+    return path.substr(previous + 1, last - 1);
+  endfunction
+
+  always @(negedge clk) begin
+    if (report_due && !reported) begin
+      reported = 1;
+      if (TWO_PORT) begin
+        $display("macro %s ren %0.2f%% (%0d) wen %0.2f%% (%0d) of %0d cycles", wrapper_name($sformatf("%m")),
+                 100.0 * read_cycles / cycles, read_cycles, 100.0 * write_cycles / cycles, write_cycles, cycles);
+      end else begin
+        $display("macro %s ce %0.2f%% (%0d) of %0d cycles", wrapper_name($sformatf("%m")),
+                 100.0 * read_cycles / cycles, read_cycles, cycles);
+      end
+    end
+  end
+
+endmodule
+
+// WORKLOAD END
+module peacock_macro_report_trigger (
+  input  logic clk,
+  input  logic round_valid,
+  input  logic round_ready,
+  input  logic final_flag
+);
+
+  import peacock_macro_clock_pkg::*;
+
+  bit workload;
+
+  initial begin
+    report_due = 0;
+    workload = $test$plusargs("test=workload");
+  end
+
+  always @(negedge clk) begin
+    if (workload && round_valid === 1'b1 && round_ready === 1'b1 && final_flag === 1'b1) begin
+      report_due = 1;
     end
   end
 
@@ -219,4 +304,11 @@ bind peacock_rf_ram peacock_macro_checks #(
   .write_address (u_macro.waddr_in),
   .write_data    (u_macro.wdata_in),
   .write_mask    (u_macro.wmask_in)
+);
+
+bind peacock_engine peacock_macro_report_trigger u_macro_report (
+  .clk         (clk),
+  .round_valid (round_valid),
+  .round_ready (round_ready),
+  .final_flag  (round_data[95])
 );

@@ -190,11 +190,17 @@ macro_clock_files := $(wildcard models/*.sv) $(wildcard models/cells/*.sv) \
 macro_clock_runs := $(shell python3 -c 'import json; print(" ".join(a.removeprefix("+test=") for a in json.load(open("designs/engine.json"))["bench"]["plusargs"]))')
 macro_clock_dir := $(CHECK_DIR)/macro_clock
 
-# A run passes on exit 0 with BENCH PASS as its last bench line.
+# A run passes on exit 0 with BENCH PASS as its last bench line, and the workload must
+# print a share for each of the 26 SRAMs.
 define macro_clock_verdict
 if [ $$status -eq 0 ] && [ "$$(grep '^BENCH ' $(1)/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
   echo "$(2): $$run passed"; else echo "$(2): $$run FAILED ($(1)/$$run.log)"; \
   grep -m 3 -i 'error' $(1)/$$run.log; failed=1; fi
+endef
+
+define macro_clock_shares
+grep '^macro ' $(1)/workload.log; \
+test $$(grep -c '^macro ' $(1)/workload.log) -eq 26 || { echo "$(2): FAIL, the workload printed no share for some SRAM"; exit 1; }
 endef
 
 .PHONY: macro-clock-checks macro-clock-checks-verilator
@@ -209,6 +215,7 @@ $(macro_clock_dir)/checks.pass: $(macro_clock_files) designs/engine.json
 	  $(call simulate_zero_start,$(@D)/$$run.f,peacock_tb,$(SIM_SEED),$(@D)/$$run.log); status=$$?; \
 	  $(call macro_clock_verdict,$(@D),macro-clock-checks); \
 	done; test $$failed -eq 0
+	@$(call macro_clock_shares,$(@D),macro-clock-checks)
 	@echo "macro-clock-checks: PASS"
 	@touch $@
 
@@ -225,5 +232,6 @@ $(macro_clock_dir)/verilator/checks.pass: $(macro_clock_files) designs/engine.js
 	    > $(@D)/$$run.log 2>&1; status=$$?; \
 	  $(call macro_clock_verdict,$(@D),macro-clock-checks-verilator); \
 	done; test $$failed -eq 0
+	@$(call macro_clock_shares,$(@D),macro-clock-checks-verilator)
 	@echo "macro-clock-checks-verilator: PASS"
 	@touch $@
