@@ -12,6 +12,10 @@ module reset_xcheck_tb;
   localparam int CLK_SETTLE = 8;
   localparam int RING_SETTLE = 6;
 
+  // x5 clock gates: one for each landing and table macro, two for each register file
+  localparam int SRAM_GATES = 8 + 2 + 2 * 16;
+  localparam int SHIFT_CYCLES = 64;
+
   // PORTS
   logic          clk;
   logic          rst_n;
@@ -54,6 +58,8 @@ module reset_xcheck_tb;
   bit  clk_checking;
   bit  ring_checking;
   bit  ports_closed;
+  bit  shift_checking;
+  int  sram_gates;
   int  ring_words_left;
 
   task automatic fail(input string message);
@@ -204,6 +210,7 @@ module reset_xcheck_tb;
     ring_in_data = 16'd0;
     scan_en = 1'b0;
     scan_in = '0;
+    shift_checking = 0;
 
     // POWER-UP RESET
     // The design's assertions are held off until the synchronized resets are
@@ -287,8 +294,24 @@ module reset_xcheck_tb;
     repeat (CHECK_CYCLES) @(posedge clk);
     if (round_data !== 96'd0) fail($sformatf("round_data is %h after the reset", round_data));
 
+    // SHIFT
+    // The design's own checks and the port checks are off, because every gated
+    // register takes every edge in shift.
+    if (sram_gates != SRAM_GATES) fail($sformatf("%0d SRAM clock gates found, not %0d", sram_gates, SRAM_GATES));
+    $assertoff(0, dut);
+    clk_checking = 0;
+    ports_closed = 0;
+    @(negedge clk);
+    scan_en = 1'b1;
+    @(negedge clk);
+    shift_checking = 1;
+    repeat (SHIFT_CYCLES) @(negedge clk);
+    shift_checking = 0;
+    scan_en = 1'b0;
+    $display("reset_xcheck: scan_en high for %0d cycles at %0d SRAM clock gates", SHIFT_CYCLES, sram_gates);
+
     if (failures == 0) begin
-      $display("reset_xcheck: own checks PASS, no unknown control output after reset, round_valid cleared by rst_n");
+      $display("reset_xcheck: own checks PASS, no unknown control output after reset, round_valid cleared by rst_n, SRAM clock gates known and open in shift");
       $finish;
     end
     $fatal(1, "reset_xcheck: FAIL, %0d failures", failures);
@@ -300,3 +323,50 @@ module reset_xcheck_tb;
   end
 
 endmodule
+
+// SRAM CLOCK GATES
+// Bound into every x5 gate, in the RTL and in the netlists alike.
+module reset_xcheck_gate (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic GCLK
+);
+
+  int clock_edges;
+  int gated_edges;
+
+  initial begin
+    clock_edges = 0;
+    gated_edges = 0;
+    reset_xcheck_tb.sram_gates++;
+  end
+
+  always @(negedge CLK) begin
+    if (reset_xcheck_tb.clk_checking && $isunknown(ENA)) begin
+      reset_xcheck_tb.fail($sformatf("%m: the gate enable is %b", ENA));
+    end
+    if (reset_xcheck_tb.shift_checking && gated_edges != clock_edges) begin
+      reset_xcheck_tb.fail($sformatf("%m: %0d of %0d clk edges passed in shift", gated_edges, clock_edges));
+    end
+  end
+
+  always @(posedge CLK) begin
+    if (reset_xcheck_tb.shift_checking) begin
+      clock_edges++;
+    end
+    #0.1;
+    if (reset_xcheck_tb.clk_checking && $isunknown(GCLK)) begin
+      reset_xcheck_tb.fail($sformatf("%m: the gated clock is %b", GCLK));
+    end
+  end
+
+  always @(posedge GCLK) begin
+    if (reset_xcheck_tb.shift_checking) begin
+      gated_edges++;
+    end
+  end
+
+endmodule
+
+bind ICGx5_ASAP7_75t_L reset_xcheck_gate u_reset_xcheck_gate (.*);

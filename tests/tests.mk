@@ -42,6 +42,32 @@ $(CHECK_DIR)/bad/reset_xcheck.caught: $(reset_xcheck_files) designs/engine.json
 	grep -m 1 'the final-word flag is x' $(@D)/reset_xcheck.log
 	@touch $@
 
+# A copy whose weight-table gates have an unknown enable, and one whose macro gates
+# ignore scan_en, must each fail the SRAM clock gate checks.
+reset-xcheck-bad: $(CHECK_DIR)/bad/gate_enable/reset_xcheck.caught $(CHECK_DIR)/bad/gate_shift/reset_xcheck.caught
+
+$(CHECK_DIR)/bad/gate_enable/reset_xcheck.caught: $(reset_xcheck_files) designs/engine.json
+	@mkdir -p $(@D)
+	@rm -f $@
+	sed "s/^    \.enable      (ce),$$/    .enable      (1'bx),/" rtl/memory/peacock_table_ram.sv > $(@D)/peacock_table_ram.sv
+	! cmp -s rtl/memory/peacock_table_ram.sv $(@D)/peacock_table_ram.sv
+	@printf '%s\n' $(subst rtl/memory/peacock_table_ram.sv,$(@D)/peacock_table_ram.sv,$(reset_xcheck_files)) \
+	  > $(@D)/reset_xcheck.f
+	@! $(call simulate,$(@D)/reset_xcheck.f,reset_xcheck_tb,$(SIM_SEED),$(@D)/reset_xcheck.log)
+	grep -m 1 'u_eq_row\..*the gate enable is x' $(@D)/reset_xcheck.log
+	@touch $@
+
+$(CHECK_DIR)/bad/gate_shift/reset_xcheck.caught: $(reset_xcheck_files) designs/engine.json
+	@mkdir -p $(@D)
+	@rm -f $@
+	sed "/ICGx5_ASAP7_75t_L u_icg/,/);/s/(test_enable)/(1'b0)/" rtl/common/peacock_clock_gate.sv > $(@D)/peacock_clock_gate.sv
+	! cmp -s rtl/common/peacock_clock_gate.sv $(@D)/peacock_clock_gate.sv
+	@printf '%s\n' $(subst rtl/common/peacock_clock_gate.sv,$(@D)/peacock_clock_gate.sv,$(reset_xcheck_files)) \
+	  > $(@D)/reset_xcheck.f
+	@! $(call simulate,$(@D)/reset_xcheck.f,reset_xcheck_tb,$(SIM_SEED),$(@D)/reset_xcheck.log)
+	grep -m 1 'edges passed in shift' $(@D)/reset_xcheck.log
+	@touch $@
+
 # The same bench from random register values, which close the clock gates that
 # an unknown start leaves passing edges.
 RESET_RANDOM_SEEDS ?= 1 2 3
