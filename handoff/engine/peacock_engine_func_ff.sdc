@@ -30,8 +30,8 @@ set_timing_derate -late -cell_delay 1.10 $macros
 # PORT BUDGETS
 # Budgets count from the clock arrival at the register nearest the mean
 # arrival of its clock at FF in the final layout, so this file serves FF only.
-set compute [list -clock clk -reference_pin [get_pins {u_feeder.gen_stage[0].gen_lane[1].word[105]$_DFFE_PP_/CLK}]]
-set ring [list -clock ring_clk -reference_pin [get_pins {u_ring_master.u_node.pending_address[0][1]$_DFFE_PP_/CLK}]]
+set compute [list -clock clk -reference_pin [get_pins {u_feeder.gen_stage[1].gen_lane[2].word[62]$_DFF_P_/CLK}]]
+set ring [list -clock ring_clk -reference_pin [get_pins {u_ring_master.u_node.reply_word[25]$_DFFE_PP_/CLK}]]
 
 # Operand stream
 set stream_in [get_ports {s_axis_tvalid s_axis_tdata s_axis_tlast}]

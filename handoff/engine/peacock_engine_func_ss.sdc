@@ -30,8 +30,8 @@ set_timing_derate -late -cell_delay 1.10 $macros
 # PORT BUDGETS
 # Budgets count from the clock arrival at the register nearest the mean
 # arrival of its clock at SS in the final layout, so this file serves SS only.
-set compute [list -clock clk -reference_pin [get_pins {u_adder_tree.spine_sum[269]$_DFF_P_/CLK}]]
-set ring [list -clock ring_clk -reference_pin [get_pins {u_ring_master.u_request_fifo.g_entry[2].entry_data[33]$_SDFF_PP0_/CLK}]]
+set compute [list -clock clk -reference_pin [get_pins {u_feeder.gen_stage[2].gen_lane[3].word[88]$_DFF_P_/CLK}]]
+set ring [list -clock ring_clk -reference_pin [get_pins {u_ring_master.u_node.pending_count[2]$_DFF_P_/CLK}]]
 
 # Operand stream
 set stream_in [get_ports {s_axis_tvalid s_axis_tdata s_axis_tlast}]

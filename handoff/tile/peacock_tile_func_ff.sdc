@@ -21,7 +21,7 @@ set_timing_derate -late -net_delay 1.05
 # PORT BUDGETS
 # Budgets count from the clock arrival at the register nearest the mean
 # arrival of its clock at FF in the final layout, so this file serves FF only.
-set outside [list -clock clk -reference_pin [get_pins {u_stage.bound_b_even[9]$_DFF_P_/CLK}]]
+set outside [list -clock clk -reference_pin [get_pins {u_acc0.accumulator[39]$_SDFF_PP0_/CLK}]]
 
 # Engine registers to tile input registers
 set engine_inputs [get_ports {op_* bc_data cmd_valid cmd_pass cmd_count node_id}]
