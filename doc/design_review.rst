@@ -354,3 +354,74 @@ which release 1.1 hands off.
        known and 0 before the first job.
      - passes: both faults fail the bench, and ECO 1 signs off under the
        release bars (release-engine_eco1-1.1)
+
+Four hazards of the SRAM clock gates of release 1.2 (commit aa7c815) were
+taken from the plan and the wrappers. The design needed no change for any of
+them, and each was answered with a check of our own, since sign-off's
+testbench may not bind into the design.
+
+.. list-table:: Cases of the SRAM clock gates
+   :header-rows: 1
+   :widths: 5 35 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - G1
+     - A read on the first cycle after a stopped clock. If the gate missed
+       the first enabled edge, or a macro took that edge only to wake, the
+       read would return the word of the read before it, in the tables
+       while a fold runs and in the register files between passes.
+     - high
+     - None needed. The gate's latch takes the registered ce or ren that
+       the macro samples at the same edge, so the first enabled edge
+       passes, and the kit's macros and our models read on any edge.
+     - ``read_returns_word`` and ``enabled_edge_passes`` in ``make
+       macro-clock-checks``, every run. Fault sram_wake_up_read.
+     - passes: all 12 runs; the fault fails ``read_returns_word`` in all 12
+       runs and the sign-off bench (0 of 12)
+   * - G2
+     - A write lost to a look-ahead enable. A gate enabled one cycle ahead
+       of the wen that the macro samples passes the edge before the write
+       and stops the edge of the write, so the register file keeps the old
+       word.
+     - high
+     - None needed. Each gate takes the enable that drives its macro's own
+       pin (commit aa7c815), so the two are never a cycle apart.
+     - ``enabled_edge_passes`` and ``no_edge_while_idle`` at every macro
+       clock pin. Fault rf_write_look_ahead.
+     - passes: all 12 runs; the fault fails both and the sign-off bench
+       (0 of 12)
+   * - G3
+     - The gate's enable at reset and in shift. A gate without its reset
+       term passes no edge in reset, which the testbench cannot see, an
+       enable left unknown after the reset gives a macro an unknown clock,
+       and a gate that ignores scan_en stops the macros in shift.
+     - medium
+     - None needed. The enable is ORed with the domain's reset and scan_en
+       is the test enable, as for every gate of the design.
+     - ``open_in_reset_and_scan`` (reset only, since the testbench ties
+       scan_en low). The four-state reset check: the 42 gates' enables and
+       clocks known from the reset's eighth cycle, every edge passing with
+       scan_en high. Fault sram_gate_no_reset and the two copies of ``make
+       reset-xcheck-bad``.
+     - passes: the reset check and all 12 runs; the fault and both copies
+       fail, and the sign-off bench passes the fault (16 of 16)
+   * - G4
+     - A new power-only mutant surviving under the locked testbench. A
+       mutant that holds an SRAM gate open changes only power, which no
+       output shows, so the top-level testbench alone cannot catch it.
+     - low
+     - None, since the design is never changed for a mutant.
+       ``no_edge_while_idle`` fails on such a gate wherever the wrappers
+       are RTL. At the engine sign-off draws over a flat netlist without the
+       wrappers, and it sets aside a mutant that changes only a RAM's idle
+       pins.
+     - Fault sram_gate_open in the engine's configuration. Runs
+       gate-mutants-engine and gate-mutants-tile.
+     - passes: the fault fails ``no_edge_while_idle`` in all 12 runs and
+       passes the sign-off bench (16 of 16); no mutant of either draw falls
+       in an SRAM gate, and the survivors are release 1.1's

@@ -387,3 +387,145 @@ The following are not checked, or rest on reasoning alone:
   ECO's bench on the resynthesized netlist and on the ECO's final netlist
   (run eco1-dev2, 24 of 24). The faults were not tried against the
   gate-level runs.
+
+SRAM clock gates
+----------------
+
+From release 1.2 each SRAM clock pin, and each port of a register file, has
+a clock gate of its own in the macro's wrapper (the plan, section SRAM clock
+gates). The top-level testbench checks the macros' function end to end. It
+cannot see an edge that a gate passes while its macro is idle, which changes
+only power, nor a gate that is shut in reset, since no macro holds state
+that a reset clears. We check the gates at the macro pins with
+``tests/macro_clock_checks.sv``, which is bound into the three wrappers.
+Sign-off refuses a bind in its testbench: on a trial copy with the file among
+the bench files, its design check failed with ``bench/inside``, one place for
+each bind. The checks therefore run as our own, ``make macro-clock-checks``
+in the simulator and ``make macro-clock-checks-verilator`` in Verilator, each
+over the twelve runs of the top-level testbench.
+
+Every check runs on the falling edge of clk, on the values that the gate's
+latch and the macro took at the rising edge before it. The enable is the one
+at the macro's own pin (ce, ren or wen).
+
+==========================  ==================================================  =============================================
+assertion                   holds                                               what it adds to the testbench
+==========================  ==================================================  =============================================
+``no_edge_while_idle``      no edge at the pin in a cycle with the enable       an idle edge, which only costs power
+                            low, rst_n high and scan_en low
+``enabled_edge_passes``     exactly one edge in each cycle with the enable      a lost write or read, found at the macro in
+                            high                                                its cycle, also where no later result uses
+                                                                                the word
+``open_in_reset_and_scan``  exactly one edge in each cycle in reset or with     a gate shut in reset; scan_en is tied low
+                            scan_en high                                        in the testbench, so only reset is exercised
+``read_returns_word``       after each enabled read, the read data equals the   the first read after a stopped clock, at the
+                            word written there last (a copy kept from the       macro rather than in a job's result
+                            write pins; bits never written are not judged)
+``read_data_held``          the read data does not change in a cycle without    read data that is not held, which the tile's
+                            an enabled read                                     staging registers do not see once loaded
+==========================  ==================================================  =============================================
+
+The five faults below were each planted in a scratch copy of commit 9481eff.
+The checks were run on each in the simulator, and the sign-off bench
+(``signoff run signoff/engine.toml --only lock,design,bench``) on each, in
+the runs named after the fault.
+
+=========================  ==========================================  ============================  ===================
+fault                      change                                      checks that failed, in all    sign-off bench
+                                                                       12 runs
+=========================  ==========================================  ============================  ===================
+``sram_gate_open``         the landing macros' gate enable held at 1   ``no_edge_while_idle``        passes, 16 of 16
+``sram_gate_no_reset``     the macro gates without their reset term    ``open_in_reset_and_scan``    passes, 16 of 16
+``rf_read_not_held``       the register-file model's read data         ``read_data_held``            passes, 16 of 16
+                           follows the word at the last read address
+``rf_write_look_ahead``    the register file's write pins one stage    ``no_edge_while_idle``,       fails, 0 of 12
+                           later than the write gate's wen             ``enabled_edge_passes``,
+                                                                       ``read_returns_word``
+``sram_wake_up_read``      the weight-table model keeps its old read   ``read_returns_word``         fails, 0 of 12
+                           data on the first edge after a stopped
+                           clock
+=========================  ==========================================  ============================  ===================
+
+The first three pass the testbench, so the engine's configuration plants
+them as faults with ``make macro-clock-checks`` as the command. The tile's
+configuration does not carry them, since the same command judges them there.
+The Verilator variant passed all twelve runs at commit 7c59a0c and failed all
+twelve on ``sram_gate_open``. It builds in about 20 minutes, against about a
+minute for the whole of ``make macro-clock-checks``.
+
+The workload run prints each SRAM's share of the cycles out of reset with
+each enable high, from the first reset to the final word (``make
+macro-clock-checks`` at commit 538110f):
+
+==========================  ======================  ======================  =============
+macros                      ce or ren               wen                     cycles
+==========================  ======================  ======================  =============
+u_land0 to u_land7          87.85% (65,536)                                 74,597
+u_eq_row, u_eq_col          44.27% (33,025)                                 74,597
+u_rfa0, u_rfb0              0.53% (394)             0.36% (266)             74,595
+u_rfa1 to 7, u_rfb1 to 7    0.51% (383)             0.34% (255)             74,595
+==========================  ======================  ======================  =============
+
+The four-state reset check (``make reset-xcheck``) counts the x5 clock gates,
+which are exactly the 42 SRAM gates, and requires each gate's enable and
+gated clock to be known from the eighth cycle of the power-up reset on, and
+every clk edge to pass for 64 cycles with scan_en high. ``make
+reset-xcheck-bad`` requires it to fail on a copy whose weight-table gates
+have an unknown enable and on one whose macro gates ignore scan_en. Both
+passed, and both copies failed, at commit b88f91d. ``make
+reset-xcheck-random`` passed at seeds 1 to 3.
+
+Runs gate-mutants-engine (commit bcb9314) and gate-mutants-tile (commit
+538110f, ``--only lock,design,bench,coverage,mutants``) drew the mutants of
+release 1.2's RTL. They judge the top-level testbench, which holds no SRAM
+clock check. At the tile its figures with the tile's own bench equal those
+of the top-level testbench alone, which bind at a release.
+
+======  ==================  ===============  ===================  =======================  ======
+level   draw                release 1.1      base-mutants-engine  gate-mutants-engine,     bar
+                                             (commit 9481eff)     gate-mutants-tile
+======  ==================  ===============  ===================  =======================  ======
+engine  all modules         27 of 30         27 of 30             27 of 30 (90%)           85%
+engine  control logic       15 of 20         15 of 20             15 of 20 (75%)           70%
+tile    all modules         26 of 30         not run              26 of 30 (86.7%)         85%
+tile    control logic       18 of 20         not run              18 of 20 (90%)           70%
+======  ==================  ===============  ===================  =======================  ======
+
+No survivor is new, so no test was added. The engine's survivors are release
+1.1's at the same numbers (0, 17 and 25 over all modules, 92, 96, 99, 102
+and 108 in control logic), and mutant 15, the feeder's input gate enable
+stuck at 1, is again set aside. The edit of ``peacock_clock_gate.sv`` moved
+the tile's draw between numbers 2 and 23, so its survivors are release 1.1's
+10, 19, 22, 29, 102 and 103 with the same changes, 19 and 22 now numbered 18
+and 21. Line and branch coverage are unchanged (99.4% and 98.3% at the
+engine, 99.7% and 97.5% at the tile), and the twelve runs took 20.5 s of
+simulation at the engine and 18.3 s at the tile. Three mutants of the
+engine's draw fall on macro pins in the wrappers (20, 22 and 23, data or
+enable pins), and the testbench catches each.
+
+Run gate-faults-engine (``signoff run signoff/engine.toml --only faults``,
+commit 538110f, on a scratch copy) planted the engine's eight faults. Each of
+the three SRAM clock faults made ``make macro-clock-checks`` exit with an
+error and print its assertion's name, and each of the other five failed the
+bench, so these five have now also run on the mainline sources.
+
+The following were not run, or are not checked:
+
+- The SRAM clock checks count in no sign-off run: not in its testbench
+  runs, its gate-level runs, its mutants or its coverage. At the engine the
+  gate-level and mutant runs use a flat netlist, in which the wrappers that
+  the file binds into do not exist.
+- No mutant of either draw falls in an SRAM gate. At the engine a mutant
+  that changes only a RAM's idle pins is set aside by sign-off's own rule,
+  and a gate held open would be such a mutant. The power-only survivors
+  that hold a register group's gate open (engine 96 and 102, tile 10 and
+  21) are outside these checks, which watch the macro pins only.
+- The shift half of ``open_in_reset_and_scan`` is never exercised by the
+  testbench. Shift is checked by the reset check alone, on the RTL. ``make
+  reset-xcheck-netlist`` binds the same gate checks into the netlist's x5
+  cells but was not run for release 1.2.
+- In the simulator the twelve runs start with every register and memory at
+  0 (``simulate_zero_start``), because in four states the ``ring`` run
+  fails on X from table words that it never writes. The Verilator variant
+  starts from random values in two states.
+- Of the faults, only ``sram_gate_open`` was run in the Verilator variant.
