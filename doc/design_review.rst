@@ -346,7 +346,8 @@ which release 1.1 hands off.
      - high
      - FINAL in round_data[95], loaded from final_word with the rest of the
        word. Metal-only: the flag's existing flip-flop takes final_word in
-       place of its tie-low cell (``flow/engine/eco1.tcl``).
+       place of its tie-low cell (the stage ``flow/engine/eco1.tcl`` of release
+       1.1). From release 1.2 the flag is in the RTL.
      - The ECO bench's flag check on every word and its run final_flag
        (lengths 4 and 11, final word held 2,000 cycles, tlast abort, reset
        over the final word, back to back). The faults flag_never_set and
@@ -355,10 +356,12 @@ which release 1.1 hands off.
      - passes: both faults fail the bench, and ECO 1 signs off under the
        release bars (release-engine_eco1-1.1)
 
-Four hazards of the SRAM clock gates of release 1.2 (commit aa7c815) were
-taken from the plan and the wrappers. The design needed no change for any of
-them, and each was answered with a check of our own, since sign-off's
-testbench may not bind into the design.
+The hazards of release 1.2 were taken from the plan, the wrappers and the
+flow. G1 to G4 are the SRAM clock gates' function (commit aa7c815): the
+design needed no change for any of them, and each was answered with a check
+of our own, since sign-off's testbench may not bind into the design. G5 to
+G7 are the gates in the clock tree, G8 the spare cells and G9 the power
+figure itself.
 
 .. list-table:: Cases of the SRAM clock gates
    :header-rows: 1
@@ -425,3 +428,71 @@ testbench may not bind into the design.
      - passes: the fault fails ``no_edge_while_idle`` in all 12 runs and
        passes the sign-off bench (16 of 16); no mutant of either draw falls
        in an SRAM gate, and the survivors are release 1.1's
+   * - G5
+     - The kit's ICGx1, the wrappers' gate until release 1.1, drives a 25 fF
+       macro clock pin with about 144 ps and a 291 ps slew at SS, over the
+       macros' 0.227 ns limit, and ICG cells are barred from repair, so the
+       flow would not mend it. A gate in the register files' path also eats
+       into their advance, 61.2 ps at FF in release 1.1 against the plan's
+       45 ps.
+     - high
+     - The macro gates are ICGx5 (55 ps and a 65 ps slew at SS into 25 fF),
+       each placed beside its pin with nothing after it, and the register
+       files' gates take the place of their buffers on the column nodes
+       (plan, section SRAM clock gates).
+     - ``make check-engine-clock``: each macro clock pin's arrival, advance
+       and slew at SS and FF, failing on an advance under 45 ps at FF or a
+       slew over 227 ps.
+     - passes on build r12-dev: least advance 56.4 ps at FF, largest slew
+       54.3 ps at SS and 27.6 ps at FF
+   * - G6
+     - With gates in the wrappers the clock script found no SRAM pin on
+       clk. The gates then joined the register tree, the macros were clocked
+       after the registers that drive them, and the SRAM branch's padding
+       had no pins to measure.
+     - high
+     - The script finds every macro clock pin through the gate that drives
+       it, takes the 42 gates off clk before the register tree and hangs
+       them on the trunk and the SRAM branch. It stops if an SRAM takes clk
+       directly, if a gate drives anything but one macro pin, or if it finds
+       other than 32 register-file and 10 other gates.
+     - The clock stage itself, and ``make check-engine-clock``.
+     - passes on build r12-dev; the stage stops on release 1.1's ungated
+       placement with "u_rfb7.u_macro takes clk with no clock gate"
+   * - G7
+     - The deeper register tree of the first gated layout (12 levels, 410 ps
+       at SS) made the trunk's padding add one 29 ps buffer, which took the
+       tile pins to 244.9 to 247.5 ps at SS, past the trunk window of 245 ps
+       that keeps the tiles' registers within 595 ps.
+     - medium
+     - A pad that would carry the trunk past 245 ps less 15 ps of routing
+       growth is taken out again.
+     - ``make check-engine-clock`` (trunk window at SS).
+     - passes on build r12-dev: tile pins 209.9 to 214.0 ps at SS
+   * - G8
+     - A spare cell of a kind that our synthesis and layout bar (the *xp*
+       cells, SDFH) would be one that no ECO mapped by this flow asks for.
+       A spare that repair resizes, removes or connects is no longer spare,
+       and a spare flip-flop on a scan chain would change the chain when it
+       is used.
+     - medium
+     - The clusters hold only kinds outside the dont_use list (x1 gates,
+       INVx2, BUFx4, DFFHQNx1), the gates and ties are dont_touch, the
+       flip-flops are tied and placed after the scan stitch, and every stage
+       from global placement on counts the spares and stops on a change.
+     - The count in every stage, ``make spares-bad``, ``make spare-find-bad``,
+       ``make spare-trial`` and the scan flush.
+     - passes on build r12-dev; each damage of spares-bad stops the count,
+       and a dont_use kind stops the placement stage (run spares-1)
+   * - G9
+     - Sign-off's power is the energy of the whole workload run over its
+       length. With idle macros now gated, a longer idle stretch in the run
+       would lower the figure without any design change, and a shorter one
+       raise it.
+     - low
+     - No [power] window, mode, corner or workload is changed. The gain is
+       read as energy over the same window.
+     - Runs power-base and power-gate1 (``runs/power-1.rst``): the same
+       workload of 75,215.5 ns in both.
+     - holds: 20,429 nJ before, 13,511 nJ with the gates, over the same
+       75,215.5 ns
