@@ -15,34 +15,18 @@ engine,setup_slack_ns,0.043782
 engine,synth_cells,22714
 engine,timed_endpoints,32654
 engine,wire_length_um,998187
-engine_eco1,bench_fold_cycles,32768
-engine_eco1,bench_job_cycles,66518
-engine_eco1,bench_round_cycles,415
-engine_eco1,cell_area_um2,6744.02
-engine_eco1,core_area_um2,126158
-engine_eco1,die_area_um2,127739
-engine_eco1,excepted_endpoints,508
-engine_eco1,exceptions,42
-engine_eco1,hold_slack_ns,0.009242
-engine_eco1,max_delays_ns,1
-engine_eco1,period_ns,1
-engine_eco1,power_mw,271.681
-engine_eco1,setup_slack_ns,0.043782
-engine_eco1,synth_cells,22713
-engine_eco1,timed_endpoints,32656
-engine_eco1,wire_length_um,998266
 tile,bench_fold_cycles,32768
 tile,bench_job_cycles,66518
 tile,bench_round_cycles,415
-tile,cell_area_um2,3252.91
+tile,cell_area_um2,3254.43
 tile,core_area_um2,5367.95
 tile,die_area_um2,5689.99
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.009896
+tile,hold_slack_ns,0.009113
 tile,period_ns,1
-tile,power_mw,7.12496
-tile,setup_slack_ns,0.079245
+tile,power_mw,7.0601
+tile,setup_slack_ns,0.089618
 tile,synth_cells,21331
 tile,timed_endpoints,11818
-tile,wire_length_um,133523
+tile,wire_length_um,133662
