@@ -2,19 +2,19 @@ name,figure,value
 engine,bench_fold_cycles,32768
 engine,bench_job_cycles,66518
 engine,bench_round_cycles,415
-engine,cell_area_um2,6744.02
+engine,cell_area_um2,7008.36
 engine,core_area_um2,126158
 engine,die_area_um2,127739
 engine,excepted_endpoints,508
 engine,exceptions,42
-engine,hold_slack_ns,0.009242
+engine,hold_slack_ns,0.010081
 engine,max_delays_ns,1
 engine,period_ns,1
-engine,power_mw,271.681
-engine,setup_slack_ns,0.043782
-engine,synth_cells,22714
-engine,timed_endpoints,32654
-engine,wire_length_um,998187
+engine,power_mw,180.278
+engine,setup_slack_ns,0.065738
+engine,synth_cells,22947
+engine,timed_endpoints,32740
+engine,wire_length_um,1.003e+06
 tile,bench_fold_cycles,32768
 tile,bench_job_cycles,66518
 tile,bench_round_cycles,415
