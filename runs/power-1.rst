@@ -16,20 +16,20 @@ Run power-base, build r12-dev: the first build of the merged mainline, with
 the final word's flag in the RTL (design sources of commit 40bae2c), the flow
 of release 1.1 and release 1.1's tile. Sign-off gave 271.61 mW:
 
-==============  ========  ========  ========
-figure (mW)     before    gated     change
-==============  ========  ========  ========
-power           271.61    179.63    -91.98
-internal        127.85    36.17     -91.68
-switching       16.80     16.52     -0.28
-leakage         3.55      3.54      -0.01
-clock           3.56      2.94      -0.62
-sequential      6.00      6.00      0
-combinational   21.62     21.54     -0.08
-macro           240.43    149.14    -91.29
-==============  ========  ========  ========
+==============  ==========  ===========  ==============
+figure (mW)     power-base  power-gate1  record-engine-1.2
+==============  ==========  ===========  ==============
+power           271.61      179.63       180.28
+internal        127.85      36.17        37.15
+switching       16.80       16.52        16.71
+leakage         3.55        3.54         3.54
+clock           3.56        2.94         2.99
+sequential      6.00        6.00         5.98
+combinational   21.62       21.54        22.76
+macro           240.43      149.14       148.55
+==============  ==========  ===========  ==============
 
-The parts add up to sign-off's figure: 148.21 mW in the engine's own
+In run power-base the parts add up to sign-off's figure: 148.21 mW in the engine's own
 instances and macros, 57.00 mW for eight tiles at the 7.125 mW of the tile's
 own run, and 66.40 mW of the specification's macro adders. Per SRAM kind,
 with each enable's share of the workload's cycles from the activity of the
@@ -74,7 +74,9 @@ with it about 20 mW, switching on every beat of the fold.
 Change 1: SRAM clock gates
 --------------------------
 
-Commit aa7c815 put a clock gate in front of every macro clock pin (plan,
+The goal of 195 mW went into ``signoff/engine.toml`` with its reason
+(commit c85df8d) after run power-base and before the first power run of a
+change. Commit aa7c815 put a clock gate in front of every macro clock pin (plan,
 section SRAM clock gates), and commit ecd7157 built them into the clock
 tree. Run power-gate1, build wt-gate: the gated RTL and clock script on the
 flow of release 1.1 without spare cells, with the tile resynthesized (its
@@ -132,3 +134,58 @@ is 0.03 mW, so neither a Vt swap nor more gating has a cause to act on, and
 we changed nothing in its logic. The tile of the development build (gate
 names changed, spare cells added, run power-tile-dev) gave 7.060 mW.
 
+After: release 1.2
+------------------
+
+Run record-engine-1.2 on build r12-dev, the layout of release 1.2 with the
+gates and the spare cells at both levels, whose final DEFs equal those of
+the release build rel-12 byte for byte, gave 180.28 mW (goal 195 mW), with
+the tiles at their own run's 7.060 mW:
+
+====================  =====  ======  ======  =====  =====  ======  ==============================
+SRAM kind             count  clock   data    leak.  adder  total   enables, share of cycles
+                             pins    pins                          (mean / largest)
+====================  =====  ======  ======  =====  =====  ======  ==============================
+fakeram_256x128           8   18.77    0.70   1.03   32.0   52.51  ce 87.1% / 87.1%, we 43.6% / 43.6%
+fakeregfile_128x64       16    0.46    0.00   2.06   32.0   34.53  ren 0.5% / 0.5%, wen 0.3% / 0.4%
+
+====================  =====  ======  ======  =====  =====  ======  ==============================
+
+==============================  ======  ========  ========  =======  =======
+engine's own logic              cells   internal  switching leakage  total
+==============================  ======  ========  ========  =======  =======
+u_feeder                         33584    13.088    13.236    0.112   26.436
+clock tree                         403     1.144     1.685    0.002    2.832
+u_eq_broadcast                    2644     0.709     0.886    0.007    1.601
+u_ring_master                     2893     0.180     0.019    0.006    0.206
+u_round_sequencer                 2249     0.182     0.003    0.011    0.196
+u_job_control                      830     0.136     0.034    0.002    0.173
+SRAM clock gates                    42     0.037     0.100    0.000    0.138
+u_adder_tree                     11667     0.042     0.019    0.039    0.100
+top level (ports, ties, scan)     4305     0.002     0.004    0.013    0.020
+u_reset_sync                        24     0.010     0.001    0.000    0.011
+
+Against run power-gate1 the tiles are 0.5 mW lower and the engine's own
+logic 1.2 mW higher, most of it in the feeder. That layout differs in the
+spare cells and in the ECO stage's hold repair on the routed wires. The
+difference was not traced further. The release run's figure is in the
+README, and the release run compares it with this record.
+
+What failed or went unchecked
+-----------------------------
+
+- The first gated layout failed our own clock check on the trunk window
+  (above). Its power was not measured.
+- The gain was judged on routed development layouts with sign-off's own
+  power check, not at placement, because an engine layout takes six
+  minutes here and the check needs a routed database.
+- Run power-gate1 counted the tiles at release 1.1's 7.125 mW, because its
+  tile had only renamed gates. The release figure counts the tile of its
+  own run.
+- The activity comes from sign-off's simulation without cell delays, so
+  glitch power is left out, and the macros' power is that of their
+  typical Liberty and the specification's adders, an estimate.
+- No change beyond the SRAM gates was tried at the engine, since one
+  change met the goal with 15 mW to spare. The next causes would be the
+  feeder's lane staging and landing data (25 mW) and the landing banks'
+  clock pins, enabled on 87% of the cycles (18.8 mW).

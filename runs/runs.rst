@@ -865,3 +865,95 @@ sign-off figures from the sign-off command.
      - 0
      - 3,280, 69,309
      - spares-1.rst
+   * - power-base
+     - 40bae2c
+     - engine, merged mainline
+     - routed (build r12-dev), sign-off power only: 271.61 mW
+     - +57.9
+     - 0
+     - +8.1
+     - \-
+     - 0
+     - \-
+     - power-1.rst
+   * - gate-layout-1
+     - aa7c815
+     - engine, SRAM clock gates
+     - routed (build wt-gate, the clock script of ecd7157 before its pad
+       ceiling); own clock check failed, tile pins 244.9 to
+       247.5 ps at SS past the trunk window of 245 ps
+     - +28.2
+     - 0
+     - +9.1
+     - \-
+     - 0
+     - \-
+     - power-1.rst
+   * - power-gate1
+     - ecd7157
+     - engine, SRAM clock gates, no spares
+     - routed (build wt-gate), own clock check passed, sign-off power only:
+       179.63 mW
+     - +53.3
+     - 0
+     - +8.2
+     - \-
+     - 0
+     - \-
+     - power-1.rst
+   * - r12-dev
+     - f19f79c
+     - tile, engine, gates and spares
+     - routed; the ECO stage's hold repair on the routed wires took the
+       flow's hold from -0.08 to +7.2 ps; own checks passed
+     - +83.7, +66.4
+     - 0
+     - +10.0, +7.2
+     - \-
+     - 0
+     - 3,280, 69,466
+     - power-1.rst
+   * - power-tile-dev
+     - f19f79c
+     - tile
+     - sign-off power only on build r12-dev: 7.060 mW
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - power-1.rst
+   * - record-tile-1.2
+     - 538110f
+     - tile
+     - full sign-off with --record on build r12-dev: SIGNOFF PASS, 29 checks
+     - +89.6
+     - 0
+     - +9.1
+     - \-
+     - 0
+     - 3,254
+     - power-1.rst
+   * - ci-9
+     - 6b5dd01
+     - tile, engine
+     - .ci/run in a fresh clone with an empty HOME: 9 of 9 steps, 27 min
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - release-tile-1.2
+     - 78f5677
+     - tile
+     - sign-off --release on build rel-12: SIGNOFF PASS, 30 checks
+     - +89.6
+     - 0
+     - +9.1
+     - \-
+     - 0
+     - 3,254
+     - power-1.rst
