@@ -5,7 +5,8 @@ Release 1.0 and 1.1 signed the engine off at 271.7 mW at TT on the workload.
 Release 1.2 recovers power at the same clock, outline and bars. Every figure
 here is sign-off's power check (``--only power``) on a routed development
 layout, broken down by ``flow/checks/power_breakdown.py`` from the run's
-``power/instances.tsv``, its activity table and the engine's final netlist.
+``power/instances.tsv``, its activity table and the engine's final netlist,
+whose tables are quoted below as it prints them.
 A layout of the engine takes about six minutes here, so each change was
 judged on a routed database rather than at placement.
 
@@ -29,37 +30,41 @@ combinational   21.62       21.54        22.76
 macro           240.43      149.14       148.55
 ==============  ==========  ===========  ==============
 
-In run power-base the parts add up to sign-off's figure: 148.21 mW in the engine's own
-instances and macros, 57.00 mW for eight tiles at the 7.125 mW of the tile's
+In run power-base the parts add up to sign-off's figure: 148.21 mW in the
+engine's own instances and macros, 57.00 mW for eight tiles at the 7.125 mW of the tile's
 own run, and 66.40 mW of the specification's macro adders. Per SRAM kind,
 with each enable's share of the workload's cycles from the activity of the
 same run (mean over the macros of the kind, and the largest):
 
-====================  =====  ======  ======  =====  =====  ======  ==============================
-SRAM kind             count  clock   data    leak.  adder  total   enables, share of cycles
-                             pins    pins                          (mean / largest)
-====================  =====  ======  ======  =====  =====  ======  ==============================
-fakeram_256x128           8   21.52    0.68   1.03   32.0   55.23  ce 87.1% / 87.1%, we 43.6% / 43.6%
-fakeregfile_128x64       16   86.08    0.00   2.06   32.0  120.15  ren 0.5% / 0.5%, wen 0.3% / 0.4%
+::
+
+    ====================  =====  ======  ======  =====  =====  ======  ==============================
+    SRAM kind             count  clock   data    leak.  adder  total   enables, share of cycles
+                                 pins    pins                          (mean / largest)
+    ====================  =====  ======  ======  =====  =====  ======  ==============================
+    fakeram_256x128           8   21.52    0.68   1.03   32.0   55.23  ce 87.1% / 87.1%, we 43.6% / 43.6%
+    fakeregfile_128x64       16   86.08    0.00   2.06   32.0  120.15  ren 0.5% / 0.5%, wen 0.3% / 0.4%
+    fakeram7_256x32           2    5.38    0.02   0.26    2.4    8.05  ce 43.9% / 43.9%, we 0.7% / 0.7%
+    ====================  =====  ======  ======  =====  =====  ======  ==============================
 
 The engine's own logic, each unnamed cell counted in the unit that most of
-the cells it drives belong to:
+the cells it drives belong to, in mW:
 
-====================  =====  ======  ======  =====  =====  ======  ==============================
+::
 
-==============================  ======  ========  ========  =======  =======
-engine's own logic              cells   internal  switching leakage  total
-==============================  ======  ========  ========  =======  =======
-u_feeder                         36670    12.286    12.882    0.098   25.267
-clock tree                         416     1.334     2.211    0.003    3.548
-u_eq_broadcast                    3017     0.724     0.912    0.007    1.643
-u_round_sequencer                 2323     0.181     0.002    0.013    0.196
-u_ring_master                     2735     0.168     0.011    0.006    0.185
-u_adder_tree                     12031     0.047     0.064    0.059    0.171
-u_job_control                      854     0.125     0.019    0.002    0.146
-top level (ports, ties, scan)     3919     0.002     0.004    0.012    0.018
-all of it                        62096                                31.180
-==============================  ======  ========  ========  =======  =======
+    ==============================  ======  ========  ========  =======  =======
+    engine's own logic              cells   internal  switching leakage  total
+    ==============================  ======  ========  ========  =======  =======
+    u_feeder                         36670    12.286    12.882    0.098   25.267
+    clock tree                         416     1.334     2.211    0.003    3.548
+    u_eq_broadcast                    3017     0.724     0.912    0.007    1.643
+    u_round_sequencer                 2323     0.181     0.002    0.013    0.196
+    u_ring_master                     2735     0.168     0.011    0.006    0.185
+    u_adder_tree                     12031     0.047     0.064    0.059    0.171
+    u_job_control                      854     0.125     0.019    0.002    0.146
+    top level (ports, ties, scan)     3919     0.002     0.004    0.012    0.018
+    all of it                        62096                                31.180
+    ==============================  ======  ========  ========  =======  =======
 
 The free-running macro clocks were the largest cause by far. Each clock pin
 is charged 1.345 pJ on each edge in the macros' Liberty, whatever the
@@ -86,30 +91,34 @@ the macro clock pins (85.6 at the register files, 2.8 at the landing banks,
 which keep 87% of their edges, and 3.0 at the tables) and 0.6 mW in the
 clock tree, which lost the register files' buffers:
 
-====================  =====  ======  ======  =====  =====  ======  ==============================
-SRAM kind             count  clock   data    leak.  adder  total   enables, share of cycles
-                             pins    pins                          (mean / largest)
-====================  =====  ======  ======  =====  =====  ======  ==============================
-fakeram_256x128           8   18.77    0.77   1.03   32.0   52.58  ce 87.1% / 87.1%, we 43.6% / 43.6%
-fakeregfile_128x64       16    0.46    0.00   2.06   32.0   34.53  ren 0.5% / 0.5%, wen 0.3% / 0.4%
+::
 
-====================  =====  ======  ======  =====  =====  ======  ==============================
+    ====================  =====  ======  ======  =====  =====  ======  ==============================
+    SRAM kind             count  clock   data    leak.  adder  total   enables, share of cycles
+                                 pins    pins                          (mean / largest)
+    ====================  =====  ======  ======  =====  =====  ======  ==============================
+    fakeram_256x128           8   18.77    0.77   1.03   32.0   52.58  ce 87.1% / 87.1%, we 43.6% / 43.6%
+    fakeregfile_128x64       16    0.46    0.00   2.06   32.0   34.53  ren 0.5% / 0.5%, wen 0.3% / 0.4%
+    fakeram7_256x32           2    2.37    0.02   0.26    2.4    5.04  ce 43.9% / 43.9%, we 0.7% / 0.7%
+    ====================  =====  ======  ======  =====  =====  ======  ==============================
 
-==============================  ======  ========  ========  =======  =======
-engine's own logic              cells   internal  switching leakage  total
-==============================  ======  ========  ========  =======  =======
-u_feeder                         33577    12.173    12.959    0.105   25.237
-clock tree                         342     1.096     1.692    0.002    2.789
-u_eq_broadcast                    2800     0.732     0.893    0.007    1.632
-u_ring_master                     2762     0.177     0.017    0.005    0.199
-u_round_sequencer                 2296     0.181     0.001    0.009    0.191
-u_job_control                      849     0.131     0.042    0.002    0.175
-SRAM clock gates                    42     0.037     0.100    0.000    0.138
-u_adder_tree                     11691     0.027     0.015    0.042    0.084
-top level (ports, ties, scan)     3758     0.002     0.004    0.012    0.018
-u_reset_sync                         9     0.004     0.001    0.000    0.005
-all of it                        58374                                30.482
-==============================  ======  ========  ========  =======  =======
+::
+
+    ==============================  ======  ========  ========  =======  =======
+    engine's own logic              cells   internal  switching leakage  total
+    ==============================  ======  ========  ========  =======  =======
+    u_feeder                         33577    12.173    12.959    0.105   25.237
+    clock tree                         342     1.096     1.692    0.002    2.789
+    u_eq_broadcast                    2800     0.732     0.893    0.007    1.632
+    u_ring_master                     2762     0.177     0.017    0.005    0.199
+    u_round_sequencer                 2296     0.181     0.001    0.009    0.191
+    u_job_control                      849     0.131     0.042    0.002    0.175
+    SRAM clock gates                    42     0.037     0.100    0.000    0.138
+    u_adder_tree                     11691     0.027     0.015    0.042    0.084
+    top level (ports, ties, scan)     3758     0.002     0.004    0.012    0.018
+    u_reset_sync                         9     0.004     0.001    0.000    0.005
+    all of it                        58374                                30.482
+    ==============================  ======  ========  ========  =======  =======
 
 The 42 gates cost 0.14 mW. The register tree came out two levels deeper
 than in the baseline build (12 against 10) for the same 4,906 sinks, and the
@@ -142,28 +151,34 @@ gates and the spare cells at both levels, whose final DEFs equal those of
 the release build rel-12 byte for byte, gave 180.28 mW (goal 195 mW), with
 the tiles at their own run's 7.060 mW:
 
-====================  =====  ======  ======  =====  =====  ======  ==============================
-SRAM kind             count  clock   data    leak.  adder  total   enables, share of cycles
-                             pins    pins                          (mean / largest)
-====================  =====  ======  ======  =====  =====  ======  ==============================
-fakeram_256x128           8   18.77    0.70   1.03   32.0   52.51  ce 87.1% / 87.1%, we 43.6% / 43.6%
-fakeregfile_128x64       16    0.46    0.00   2.06   32.0   34.53  ren 0.5% / 0.5%, wen 0.3% / 0.4%
+::
 
-====================  =====  ======  ======  =====  =====  ======  ==============================
+    ====================  =====  ======  ======  =====  =====  ======  ==============================
+    SRAM kind             count  clock   data    leak.  adder  total   enables, share of cycles
+                                 pins    pins                          (mean / largest)
+    ====================  =====  ======  ======  =====  =====  ======  ==============================
+    fakeram_256x128           8   18.77    0.70   1.03   32.0   52.51  ce 87.1% / 87.1%, we 43.6% / 43.6%
+    fakeregfile_128x64       16    0.46    0.00   2.06   32.0   34.53  ren 0.5% / 0.5%, wen 0.3% / 0.4%
+    fakeram7_256x32           2    2.37    0.02   0.26    2.4    5.04  ce 43.9% / 43.9%, we 0.7% / 0.7%
+    ====================  =====  ======  ======  =====  =====  ======  ==============================
 
-==============================  ======  ========  ========  =======  =======
-engine's own logic              cells   internal  switching leakage  total
-==============================  ======  ========  ========  =======  =======
-u_feeder                         33584    13.088    13.236    0.112   26.436
-clock tree                         403     1.144     1.685    0.002    2.832
-u_eq_broadcast                    2644     0.709     0.886    0.007    1.601
-u_ring_master                     2893     0.180     0.019    0.006    0.206
-u_round_sequencer                 2249     0.182     0.003    0.011    0.196
-u_job_control                      830     0.136     0.034    0.002    0.173
-SRAM clock gates                    42     0.037     0.100    0.000    0.138
-u_adder_tree                     11667     0.042     0.019    0.039    0.100
-top level (ports, ties, scan)     4305     0.002     0.004    0.013    0.020
-u_reset_sync                        24     0.010     0.001    0.000    0.011
+::
+
+    ==============================  ======  ========  ========  =======  =======
+    engine's own logic              cells   internal  switching leakage  total
+    ==============================  ======  ========  ========  =======  =======
+    u_feeder                         33584    13.088    13.236    0.112   26.436
+    clock tree                         403     1.144     1.685    0.002    2.832
+    u_eq_broadcast                    2644     0.709     0.886    0.007    1.601
+    u_ring_master                     2893     0.180     0.019    0.006    0.206
+    u_round_sequencer                 2249     0.182     0.003    0.011    0.196
+    u_job_control                      830     0.136     0.034    0.002    0.173
+    SRAM clock gates                    42     0.037     0.100    0.000    0.138
+    u_adder_tree                     11667     0.042     0.019    0.039    0.100
+    top level (ports, ties, scan)     4305     0.002     0.004    0.013    0.020
+    u_reset_sync                        24     0.010     0.001    0.000    0.011
+    all of it                        58890                                31.724
+    ==============================  ======  ========  ========  =======  =======
 
 Against run power-gate1 the tiles are 0.5 mW lower and the engine's own
 logic 1.2 mW higher, most of it in the feeder. That layout differs in the
