@@ -3,8 +3,7 @@ power-1: power recovery of release 1.2
 
 Release 1.0 and 1.1 signed the engine off at 271.7 mW at TT on the workload.
 Release 1.2 recovers power at the same clock, outline and bars. Every figure
-here is sign-off's power check (``--only power``) on a routed development
-layout, broken down by ``flow/checks/power_breakdown.py`` from the run's
+here is sign-off's power check on a routed layout, broken down by ``flow/checks/power_breakdown.py`` from the run's
 ``power/instances.tsv``, its activity table and the engine's final netlist,
 whose tables are quoted below as it prints them.
 A layout of the engine takes about six minutes here, so each change was
