@@ -957,3 +957,26 @@ sign-off figures from the sign-off command.
      - 0
      - 3,254
      - power-1.rst
+   * - ci-10
+     - 78f5677
+     - tile, engine
+     - .ci/run in a fresh clone with an empty HOME: 10 of 10 steps, 19 min
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - record-engine-1.2
+     - 78f5677
+     - engine
+     - sign-off's recorded checks with --record on build r12-dev: 10 of 10
+       passed, 180.28 mW
+     - +65.7
+     - 0
+     - +10.1
+     - \-
+     - 0
+     - 7,008
+     - power-1.rst
