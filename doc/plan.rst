@@ -420,6 +420,13 @@ Power
   estimates alone.
 - SLVT is at most 28% of the cells at each level. Synthesis and repair use
   LVT first and SLVT only where timing needs it.
+- The macros' Liberty charges 1.345 pJ on each edge of each clock pin,
+  whatever the enables say. On the workload the register files' ports are
+  enabled for about 0.5% of the cycles, the tables for 44% and the landing
+  banks for 87%, so from release 1.2 the SRAM clock gates (section SRAM
+  clock gates) stop every macro clock in a cycle with its enable low. That
+  took sign-off's power at TT on the workload from 271.6 mW to about
+  180 mW (``runs/power-1.rst``), against the goal of 195 mW.
 
 Floorplan
 ---------
