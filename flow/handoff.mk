@@ -168,7 +168,9 @@ handoff-check: $(HANDOFF_CHECKS:%=$(HANDOFF)/check/%.rpt) flow/handoff/compare_s
 
 # The original SDC, which sources the sign-off helper, must be refused. An SDC read at
 # another corner than its own, so with another corner's reference register, must fail the
-# comparison: the engine's SS file in shift mode at TT.
+# comparison: the engine's SS file in shift mode at TT. Which way it misses follows the
+# layout (optimistic in release 1.1, 1.2 ps pessimistic in release 1.2), so only the miss
+# is required.
 handoff-check-bad: $(HANDOFF)/MANIFEST flow/handoff/sdc_check.tcl flow/handoff/compare_slack.py \
     $(SEQ_LIBS:%=$(HANDOFF)/check/lib/%)
 	! LEVEL=tile MODE=func CORNER=ss FLOW_HOME=$(FLOW_HOME) NETLIST=$(HANDOFF)/tile/peacock_tile.v \
@@ -184,7 +186,7 @@ handoff-check-bad: $(HANDOFF)/MANIFEST flow/handoff/sdc_check.tcl flow/handoff/c
 	! python3 flow/handoff/compare_slack.py build/signoff engine=$(engine_HANDOFF_SIGNOFF) $(HANDOFF)/check/bad_corner.rpt \
 	  > $(HANDOFF)/check/bad_corner.txt
 	cat $(HANDOFF)/check/bad_corner.txt
-	grep "^FAIL handoff_sdc: engine shift tt setup: .*optimistic" $(HANDOFF)/check/bad_corner.txt
+	grep "^FAIL handoff_sdc: engine shift tt setup: .*off by more than" $(HANDOFF)/check/bad_corner.txt
 
 # HAND-OFF TIMING VIEWS
 # One view for each level, mode and corner, each written in a session with that corner
