@@ -9,18 +9,17 @@ from the fabric router, exchanges challenges and round words with the
 transcript unit, and sits on the chip's register ring. These notes give what
 the chip team needs to place, route, power, clock, reset and test it.
 
-The notes describe release 1.1. Its tile is release 1.0's, and its engine
-is release 1.0's layout after ECO 1 (``runs/eco-1.rst``), which adds the
-FINAL flag of the round word (section Round port) by wires alone: the same
-cells in the same places, fill included, with three nets routed again. The
-engine's netlists, supply netlist included, GDS, SPEF, timing views and
-clock report therefore change, and its LEF and SDCs do not.
-Release 1.0.1 (``runs/release-1.0.1.rst``) had replaced release 1.0's timing
-views and SDCs and added the supply netlists. ``handoff/MANIFEST`` marks
-every file against release 1.0.1's. The tables call the build of release
-1.1 "release build" where a figure comes from the flow, ``make handoff`` or
-our own checks. Every figure is given once, in the section Figures or in the
-table it belongs to, with the name of the run or build that produced it.
+The notes describe release 1.2, a base-layer release of both levels. It
+recovers power at the same clock, outline, pins and bars: every SRAM clock
+pin is now gated by the macro's own enable (sections Power and Clocks). The
+FINAL flag of the round word, which release 1.1 added by ECO 1, is part of
+the RTL (section Round port), and both layouts carry spare cells for later
+metal-only ECOs (section Spare cells). Every hand-off file but the tile's
+LEF has changed, and ``handoff/MANIFEST`` marks each against release 1.1's.
+The tables call the build of release 1.2 "release build" where a figure
+comes from the flow, ``make handoff`` or our own checks. Every figure is
+given once, in the section Figures or in the table it belongs to, with the
+name of the run or build that produced it.
 
 Outline
 -------
@@ -216,6 +215,14 @@ remainder is given in the section Figures and will move with the release
 run's drops. The chip team must hold the drop of its bumps, package and grid
 to it.
 
+Sign-off's power at TT on the workload fell from 271.7 mW in release 1.1
+to the figure in the section Figures, because each SRAM now sees a clock
+edge only in a cycle that it reads or writes (``runs/power-1.rst``). The
+macros' Liberty charges every clock edge, and the register files' ports are
+enabled for about 0.5% of the workload's cycles. A workload that keeps the
+register files busier will draw more, up to 2.7 mW for each of the 32
+register-file clock pins at full activity.
+
 The power figures are estimates. They rest on the SRAMs' typical Liberty
 power plus the specification's own figure for each macro (4.0 mW for each
 256x128, 2.0 mW for each 128x64 and 1.2 mW for each 256x32), and the
@@ -245,25 +252,31 @@ below.
    =====================================  ========  ====  =====  =====  =====
    sinks                                  clock     pins  SS     TT     FF
    =====================================  ========  ====  =====  =====  =====
-   engine's registers                     clk       4906  393.8  292.4  234.4
-   reference register                     clk       1     393.8  292.3  234.4
-   ports, operand stream                  clk       515   406.2  301.9  242.1
-   ports, challenge                       clk       34    391.3  290.1  232.5
-   ports, round output                    clk       98    390.0  290.5  233.4
-   ports, scan of the clk chains          clk       40    395.6  295.3  238.5
-   tile clock pins                        clk       8     222.7  174.6  149.5
-   registers inside the tiles             clk       8     403.8  306.9  253.6
-   SRAM clock pins                        clk       42    244.4  188.3  158.0
-   engine's registers                     ring_clk  363   112.6  82.3   65.2
-   reference register                     ring_clk  1     112.5  82.3   65.2
-   ports, ring                            ring_clk  34    111.7  81.5   64.5
-   ports, scan of the ring_clk chain      ring_clk  2     113.7  83.4   66.2
+   engine's registers                     clk       4906  415.5  309.0  247.6
+   reference register                     clk       1     415.4  308.9  247.6
+   ports, operand stream                  clk       515   418.6  309.6  246.3
+   ports, challenge                       clk       34    420.2  313.6  252.5
+   ports, round output                    clk       98    408.2  304.8  245.6
+   ports, scan of the clk chains          clk       40    412.2  307.2  247.1
+   tile clock pins                        clk       8     217.2  169.9  145.3
+   registers inside the tiles             clk       8     393.9  299.1  247.2
+   SRAM clock gates (clock pin)           clk       42    198.9  154.5  130.9
+   SRAM clock pins                        clk       42    259.1  196.8  162.9
+   engine's registers                     ring_clk  363   143.1  104.8  82.7
+   reference register                     ring_clk  1     143.1  104.8  82.7
+   ports, ring                            ring_clk  34    139.2  101.9  80.2
+   ports, scan of the ring_clk chain      ring_clk  2     145.0  106.5  84.3
    =====================================  ========  ====  =====  =====  =====
 
 The reference registers' midway arrivals are those that the SDC writer
-logged (``build/handoff/work/engine_sdc_CORNER.log``, run sdc-check-3), one
-register for each corner. The writer's means agree with the report's within
-0.2 ps.
+logged (``build/handoff/work/engine_sdc_CORNER.log``), one register for each
+corner. The writer's means agree with the report's within 0.1 ps.
+
+Each SRAM clock pin sits behind a clock gate of its own (ICGx5, 42 in all),
+enabled by the macro's registered ce, ren or wen and open in reset and with
+scan_en high, so in shift mode every macro takes every edge. The report
+gives the gates' clock pins and the macro pins behind them. The gates
+belong to the block's own tree and need nothing from the chip.
 
 The chip is balanced to the reference register's arrival as follows:
 
@@ -282,13 +295,11 @@ The chip is balanced to the reference register's arrival as follows:
   reference comes out of the port budget for setup and out of the zero
   minimum for hold.
 
-The port registers themselves sit close to the reference, except those of
-the operand stream, which arrive 13.4 ps later at SS and 8.2 ps later at
-FF. The block's timing already holds the port registers at their own
-arrivals, so a chip that balances its stream registers to the stream
-interface's mean instead of the reference gives up that difference from the
-stream inputs' budget for setup and from the zero minimum of s_axis_tready
-for hold.
+The port registers themselves sit within 7 ps of the reference at every
+corner, the challenge's 4.8 ps later at SS and the round output's 7.2 ps
+earlier. The block's timing already holds the port registers at their own
+arrivals, so a chip that balances its registers to an interface's mean
+instead of the reference gives up that difference from the budget.
 
 The Liberty views carry clock-tree path arcs from clk and ring_clk. Their
 bounds run from the earliest sink (for clk the tiles' clock pins) to the
@@ -460,8 +471,8 @@ cell_leakage_power. With the inputs held low, as they are, report_power at
 TT gives about 15% less (105.2 nW for the tile and 657.3 nW for the engine
 in run spares-1).
 
-.. table:: Spare cells per level (development run spares-1; the release
-   build's figures are still to be filled in)
+.. table:: Spare cells per level (``build/LEVEL/spares.tsv`` of the release
+   build; the distances are from development run spares-1)
 
    ======  ========  =====  ==========  ============  ====================
    level   clusters  cells  area (um2)  leakage at    logic cell to its
@@ -474,8 +485,8 @@ in run spares-1).
 The distances are along x and y, from each logic cell's origin in the final
 DEF. The engine's farthest logic cells are in the sparse squares without a
 cluster. Each copy of the tile brings its own four clusters. The engine's
-count follows its placement: placed against the tile views with spares, it
-took 24 clusters (576 cells, 65.78 um2) in the same run.
+count follows its placement: in run spares-1, placed against the tile views
+with spares, it took 24 clusters, and the release build took 25.
 
 A metal ECO takes a spare in three steps:
 
@@ -549,14 +560,14 @@ Hand-off files
 
 ``make handoff`` writes every file of both levels into
 ``build/handoff/tile/`` and ``build/handoff/engine/`` from the released
-databases: the tile's final database and, from release 1.1, ECO 1's
-(``build/engine_eco1``). It then writes ``build/handoff/MANIFEST``, which
+databases: each level's final database (``build/tile``, ``build/engine``).
+It then writes ``build/handoff/MANIFEST``, which
 names the release, the last commit that changed the design's sources
-(``rtl/``, ``constraints/``, ``designs/``, ``models/``, ``eco/``) and the
+(``rtl/``, ``constraints/``, ``designs/``, ``models/``) and the
 last that changed the flow (``flow/``, ``tools/``), each followed by
 ``dirty`` where those paths had uncommitted changes. It gives the SHA-256 of
 every file and marks each as ``same``, ``changed`` or ``new`` against
-release 1.0.1's manifest (``handoff/releases/MANIFEST-1.0.1``), and lists
+release 1.1's manifest (``handoff/releases/MANIFEST-1.1``), and lists
 that release's files that are gone. ``make handoff-refresh`` copies
 the text views and the manifest into ``handoff/`` of this repository, and
 sign-off holds those copies equal to the rebuilt ones. GDS, netlists and
@@ -817,68 +828,61 @@ No LVS run and no power-aware simulation has used these netlists yet.
 Figures
 -------
 
-Every figure comes from release 1.1, build rel-11 of commit 68ed673: the
-release sign-off runs release-tile-1.1 and release-engine_eco1-1.1 (ECO 1's
-configuration), and, where marked "release build", the flow's own reports,
-``make handoff`` and our own checks on the ECO's database in that build.
-Each equals release 1.0.1's but where ``runs/eco-1.rst`` says otherwise.
+Every figure comes from release 1.2, build rel-12 of commit 6218b88: the
+release sign-off runs release-tile-1.2 and release-engine-1.2, and, where
+marked "release build", the flow's own reports, ``make handoff`` and our own
+checks in that build.
 
 .. table:: Figures of the block
 
    ===============================================  ================================  ==================
    figure                                           value                             run
    ===============================================  ================================  ==================
-   engine setup slack at SS, own constraints        +43.8 ps                          release-engine_eco1-1.1
-   engine hold slack at FF, own constraints         +9.2 ps                           release-engine_eco1-1.1
-   engine setup / hold, flow's final report         +45.8 / +9.7 ps                   release build
-   tile setup slack at SS / hold slack at FF        +79.2 / +9.9 ps                   release-tile-1.1
-   flat setup / hold with the tiles, SS             +50.7 / +24.5 ps                  release build
-   flat setup / hold with the tiles, FF             +242.6 / +3.5 ps                  release build
-   latest late clk arrival, SS (limit 595 ps)       438.5 ps                          release build
-   clk skew over all registers, SS / FF             69.1 / 49.4 ps                    release build
+   engine setup slack at SS, own constraints        +65.7 ps                          release-engine-1.2
+   engine hold slack at FF, own constraints         +10.1 ps                          release-engine-1.2
+   engine setup / hold, flow's final report         +66.4 / +7.2 ps                   release build
+   tile setup slack at SS / hold slack at FF        +89.6 / +9.1 ps                   release-tile-1.2
+   flat setup / hold with the tiles, SS             +72.5 / +3.4 ps                   release build
+   flat setup / hold with the tiles, FF             +261.6 / +7.2 ps                  release build
+   latest late clk arrival, SS (limit 595 ps)       460.2 ps                          release build
+   clk skew over all registers, SS / FF             78.4 / 44.3 ps                    release build
    (limit 100 ps)
-   least SRAM clock advance at FF (at least 45 ps)  61.2 ps                           release build
-   clk pin capacitance, SS / TT / FF                18.8 / 19.1 / 19.5 fF             release build
-   ring_clk pin capacitance, SS / TT / FF           3.2 / 3.3 / 3.4 fF                release build
-   engine static drop, VDD (limit 2.0%)             1.66% (11.6 mV at u_rfa0)         release-engine_eco1-1.1
-   engine static drop, VSS (limit 2.0%)             1.53% (10.7 mV at u_rfb3)         release-engine_eco1-1.1
-   tile static drop, VDD / VSS (limit 1.0%)         0.23% / 0.23%                     release-tile-1.1
-   left for the chip of 3%, VDD / VSS               1.11% / 1.24% (7.8 / 8.7 mV at    release-engine_eco1-1.1,
-                                                    0.7 V)                            release-tile-1.1
-   feed points of the bump model, VDD / VSS         1,908 / 1,620                     release-engine_eco1-1.1
-   power at TT on the workload                      271.7 mW, 240.5 mW of it in the   release-engine_eco1-1.1
+   least SRAM clock advance at FF (at least 45 ps)  56.4 ps                           release build
+   largest SRAM clock-pin slew, SS / FF             54.3 / 27.6 ps                    release build
+   (limit 227 ps)
+   engine static drop, VDD (limit 2.0%)             0.51% (3.6 mV, a clock buffer)    release-engine-1.2
+   engine static drop, VSS (limit 2.0%)             0.79% (5.5 mV, a clock buffer)    release-engine-1.2
+   tile static drop, VDD / VSS (limit 1.0%)         0.22% / 0.23%                     release-tile-1.2
+   left for the chip of 3%, VDD / VSS               2.27% / 1.98%                     release-engine-1.2,
+                                                                                      release-tile-1.2
+   power at TT on the workload                      180.3 mW, 148.6 mW of it in the   release-engine-1.2
                                                     SRAMs
-   power of one tile, counted eight times above     7.12 mW                           release-tile-1.1
+   power of one tile, counted eight times above     7.06 mW                           release-tile-1.2
+   spare cells, engine / tile                       600 / 96 cells, 68.5 / 11.0 um2   release build
    ===============================================  ================================  ==================
 
-The clock arrivals are in the section Clocks. The skew and the SRAM advance
-come from our own clock check (``build/engine_eco1/engine_clock.rpt``), which
-takes each register's latency as the midway of its early and late arrival.
-The latest late arrival is that of the registers inside the tiles in
-``peacock_engine_clock.rpt``.
+The clock arrivals are in the section Clocks. The skew, the SRAM advance
+and the slews come from our own clock check
+(``build/engine/engine_clock.rpt``), which takes each register's latency as
+the midway of its early and late arrival. The latest late arrival is that of
+the engine's registers in ``peacock_engine_clock.rpt``.
 
 The flat check reads the block's own constraints, so its reference register
 is taken from the mean over the tiles' registers too (section Clocks), and
 it lowers the output budgets by that register's spread as the flow does. Its
-thinnest hold at FF is round_valid, at +3.5 ps. Sign-off's worst hold at
-FF on the release build is +9.2 ps.
+thinnest hold is +3.4 ps at SS and +7.2 ps at FF.
 
 Not checked
 -----------
 
 - The SRAM merge with real SRAM views has not been done, since no layouts
   exist. DRC and LVS of the merged GDS have not been run.
-- In release-engine-1.0, LVS traced the GDS's metal and vias to the cells'
+- Sign-off's LVS traces the GDS's metal and vias to the cells'
   pins, because the kit has no LVS deck. No device was extracted, the SRAMs
   were taken as their LEF pins and the tiles were traced to their pins only.
-- In release-engine-1.0, DRC ran on 267 of the die's 1,334 windows, with the
+- Sign-off's DRC ran on part of the die's windows (267 of 1,334 in release 1.0), with the
   SRAMs as their LEF pins. Markers in 14 rules that stock blocks break too
   were not judged, and the kit has no antenna rules.
-- The release build was read while its ECO stage, the engine's views and
-  the hand-off files were being made again for commit aa46a70. The figures
-  here are those of the files after that, and the LEF, the SDCs and the
-  clock report kept their SHA-256 through it. The build from nothing
-  (clean-3) gave the same manifest.
 - Only R0 was timed and analysed. The mirrored orientations and the origin
   table in section Outline rest on the symmetry of the views.
 - The specification's split of the 3% leaves the chip no share by limit. The
@@ -892,6 +896,5 @@ Not checked
   Sign-off named the same registers in shift mode on the release build, but
   the SDC writer does not check this for a new layout.
 - No scan patterns, fault coverage or memory test exist.
-- The spare cells' figures come from development run spares-1 on release
-  1.1's databases, not from a release build. The trial connection was
-  checked for routing and DRC only, with no timing of the new loads.
+- The spare cells' trial connection (``make spare-trial``) was checked for
+  routing and DRC only, with no timing of the new loads.

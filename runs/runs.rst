@@ -956,7 +956,7 @@ sign-off figures from the sign-off command.
      - \-
      - 0
      - 3,254
-     - power-1.rst
+     - release-1.2.rst
    * - ci-10
      - 78f5677
      - tile, engine
@@ -980,3 +980,40 @@ sign-off figures from the sign-off command.
      - 0
      - 7,008
      - power-1.rst
+   * - release-engine-1.2
+     - 6218b88
+     - engine
+     - sign-off --release on build rel-12: SIGNOFF PASS, 32 checks,
+       180.28 mW
+     - +65.7
+     - 0
+     - +10.1
+     - \-
+     - 0
+     - 7,008
+     - release-1.2.rst
+   * - spare-checks-1
+     - 78f5677
+     - tile, engine
+     - make spare-trial spares-bad spare-find-bad on build rel-12: 8 of 8
+       kinds routed clean at each level, every damage caught
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - release-1.2.rst
+   * - handoff-checks-3
+     - 1680e44
+     - tile, engine
+     - make handoff-checks on build rel-12: SDCs, views and supply netlists
+       pass, each bad input refused (the first run at 6218b88 failed one
+       bad-input target, release-1.2.rst)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release-1.2.rst
