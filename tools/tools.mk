@@ -57,7 +57,7 @@ build/%/rtl.f: tools-force
 # so an edit that leaves the netlist as it was starts no layout stage.
 build/%/synth.inputs: tools-force
 	@mkdir -p $(@D)
-	@{ echo '$($*_TOP) $($*_BLACKBOX) $($*_VT) $($*_PARAMETERS) $(SYNTH_THREADS)'; \
+	@{ echo '$($*_TOP) $($*_BLACKBOX) $($*_VT) $($*_PARAMETERS) $(SYNTH_THREADS) $(FLOW_PERIOD_PS)'; \
 	  md5sum $($*_RTL) $($*_SDC) tools/synth.tcl | sed 's/ .*//'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -67,7 +67,7 @@ build/%/synth.done: build/%/rtl.f build/%/synth.inputs
 	rm -rf build/$*/synth_run
 	mkdir -p build/$*/synth_run
 	SYNTH_BLACKBOX='$($*_BLACKBOX)' SYNTH_VT='$($*_VT)' SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_PARAMETERS='$($*_PARAMETERS)' \
+	SYNTH_PARAMETERS='$($*_PARAMETERS)' CLK_PERIOD_PS=$(FLOW_PERIOD_PS) \
 	$(GATESYN) --run-record build/$*/synth_run/synth.run.json tools/synth.tcl \
 	  $* $($*_TOP) build/$*/rtl.f $($*_SDC) build/$*/synth_run > build/$*/synth.log 2>&1
 	rm -rf build/$*/reports
