@@ -8,6 +8,11 @@ include tests/tests.mk
 include flow/spares.mk
 
 SIGNOFF ?= signoff
+
+# SPEED GRADE
+# One layout serves the 1.0 GHz and 1.1 GHz grades, so synthesis and layout take the
+# faster grade's clk period, in ps. The SDCs read it as CLK_PERIOD_PS.
+FLOW_PERIOD_PS := 909
 LEVELS := tile engine
 
 .PHONY: ci model bench mutants early synth layout equivalence equivalence-placed gates checks signoff signoff-views clean

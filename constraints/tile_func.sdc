@@ -1,5 +1,14 @@
+# SPEED GRADE
+# One layout serves two grades: the specification's 1.0 GHz (CLK_PERIOD_PS = 1000)
+# and 1.1 GHz (909). Each sign-off configuration sets the variable for its modes,
+# the flow sets 909, and an unset variable stops the read.
+set clk_period $::env(CLK_PERIOD_PS)
+if {$clk_period != 1000 && $clk_period != 909} {
+    error "CLK_PERIOD_PS is $clk_period: the grades are 1000 and 909 ps"
+}
+
 # CLOCK
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

@@ -6,7 +6,7 @@ FLOW_COMMON := $(wildcard flow/common/*.tcl)
 FLOW_CHECKS := $(wildcard flow/checks/*.tcl)
 LAYOUT_LEVELS := tile engine
 
-flow_env = FLOW_HOME=$(FLOW_HOME) NETLIST=build/$(1)/synth.v SDC=$($(1)_SDC) RESULTS=build/$(1) TILE_VIEWS=build/tile
+flow_env = FLOW_HOME=$(FLOW_HOME) CLK_PERIOD_PS=$(FLOW_PERIOD_PS) NETLIST=build/$(1)/synth.v SDC=$($(1)_SDC) RESULTS=build/$(1) TILE_VIEWS=build/tile
 
 # A stage is redone when the content of its inputs changes, not their dates. Beside
 # each database, TARGET.inputs holds the stage's command and a checksum of each

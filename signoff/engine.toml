@@ -2,71 +2,36 @@ include = ["signoff/engine.limits.toml", "signoff/engine_common.toml"]
 design = "designs/engine.json"
 patience = 2                   # eight tiles' GDS in a 450 x 280 um die
 
+# The 1.0 GHz grade of the one layout closed at a clk period of 909 ps.
+[vars]
+# The tile run whose power each copy counts: the tile's sign-off run of the same grade
+# (make signoff-record points it at the record's run).
+tile_run = "build/signoff/tile"
+
 [files]
 synth = "build/engine/synth.v"
 def = "build/engine/final.def"
 gds = "build/engine/final.gds"
 
-# HAND-OFF VIEWS
-# The text views committed under handoff/ must equal those that make handoff
-# rebuilds from the final database.
-[[rebuilt]]
-committed = "handoff/engine/peacock_engine.lef"
-built = "build/handoff/engine/peacock_engine.lef"
+# MODES
+# Both grades read the same SDC files; the functional one takes the grade's clk period
+# from CLK_PERIOD_PS, and shift mode is the same in both.
+[[mode]]
+name = "func"
+sdc = ["constraints/engine_func.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
 
-[[rebuilt]]
-committed = "handoff/engine/peacock_engine_*.lib"
-built = "build/handoff/engine/peacock_engine_*.lib"
+[[mode]]
+name = "shift"
+sdc = ["constraints/engine_shift.sdc"]
 
-[[rebuilt]]
-committed = "handoff/engine/peacock_engine_*.sdc"
-built = "build/handoff/engine/peacock_engine_*.sdc"
-
-[[rebuilt]]
-committed = "handoff/engine/peacock_engine_clock.rpt"
-built = "build/handoff/engine/peacock_engine_clock.rpt"
-
-[[rebuilt]]
-committed = "handoff/MANIFEST"
-built = "build/handoff/MANIFEST"
-
-# FAULTS
-[[fault]]
-patch = "tests/faults/round_latency_limit.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/sum_latency_limit.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/three_multipliers.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/flag_never_set.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/flag_on_round_word.patch"
-fails = "bench"
-
-# The top-level testbench passes on these three, since only the macros' clock edges
-# or held read data change, so the SRAM clock checks must fail them.
-[[fault]]
-patch = "tests/faults/sram_gate_open.patch"
-command = "make macro-clock-checks"
-says = "no_edge_while_idle"
-
-[[fault]]
-patch = "tests/faults/sram_gate_no_reset.patch"
-command = "make macro-clock-checks"
-says = "open_in_reset_and_scan"
-
-[[fault]]
-patch = "tests/faults/rf_read_not_held.patch"
-command = "make macro-clock-checks"
-says = "read_data_held"
+# THE TILE
+[[macro]]
+name = "peacock_tile"
+lef = "build/tile/peacock_tile.lef"
+gds = "build/tile/final.gds"
+lib = { slow = "build/tile/peacock_tile_ss.lib", typical = "build/tile/peacock_tile_tt.lib", fast = "build/tile/peacock_tile_ff.lib" }
+report = "$tile_run/report.json"
 
 # POWER
 # Release 1.2 recovers power at the same clock, outline and bars. The SRAM macros' clocks

@@ -247,6 +247,21 @@ foreach copy $copies {
   puts $report_file [format "%-8s %10s %10s  %s" $copy {*}$slacks $endpoint]
 }
 
+# ENDPOINT LIST
+# With ENDPOINTS set, every setup endpoint under ENDPOINT_SLACK_MAX ps (default 40) is
+# written with its startpoint, for flow/checks/path_classes.py to sort into classes.
+if {[info exists ::env(ENDPOINTS)]} {
+  set slack_max [expr {[info exists ::env(ENDPOINT_SLACK_MAX)] ? $::env(ENDPOINT_SLACK_MAX) : 40}]
+  set list_file [open $::env(ENDPOINTS) w]
+  puts $list_file "slack\tstartpoint\tendpoint"
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+      -slack_max $slack_max -sort_by_slack] {
+    puts $list_file [format "%.2f\t%s\t%s" [get_property $end slack] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
+  close $list_file
+}
+
 # SUMMARY
 set figures "setup_wns=[field $setup_wns] setup_tns=[field $setup_tns] setup_endpoints=$setup_count\
  hold_wns=[field $hold_wns] hold_tns=[field $hold_tns] hold_endpoints=$hold_count"
