@@ -48,11 +48,12 @@ set_output_delay {*}$outside -min 0 $engine_outputs
 
 # Internal ring
 # A tile decodes the incoming word before its first register, and its output
-# is a register that drives the next tile directly. The split gives the
-# decode most of the period and keeps 130 ps for the wire between tiles.
+# is a register that drives the next tile directly. The sending tile and the
+# wire between tiles keep 400 ps (130 ps of it wire) in both grades, so the
+# output budget is that wire and the next tile's decode, the period less 300 ps.
 set_input_delay {*}$outside -max 400 [get_ports node_in_*]
 set_input_delay {*}$outside -min 0 [get_ports node_in_*]
-set_output_delay {*}$outside -max 700 [get_ports node_out_*]
+set_output_delay {*}$outside -max [expr {$clk_period - 300}] [get_ports node_out_*]
 set_output_delay {*}$outside -min 0 [get_ports node_out_*]
 
 # Register file read data

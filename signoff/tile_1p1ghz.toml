@@ -22,7 +22,7 @@ name = "shift"
 sdc = ["constraints/tile_shift.sdc"]
 
 # PORT BUDGETS
-# Derived in the plan, section Tile port budgets
+# Derived in the plan, section Tile port budgets, for 909 ps
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
@@ -35,7 +35,7 @@ load_ff = 5.0
 name = "node_*"
 modes = ["func"]
 input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.7]
+output_ns = [0.0, 0.609]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
