@@ -55,7 +55,9 @@ proc read_stage_parasitics {stage} {
 # register, sign-off against the late one, about 50 ps later on the engine's tree at SS.
 # Each maximum output delay is therefore lowered by its reference register's spread at the
 # slow corner, after the constraints are read again so that the register is chosen on the
-# parasitics at hand.
+# parasitics at hand. A level may lower them further by a guard for each clock
+# (output_guards).
+set output_guards [dict create]
 proc align_output_budgets {parasitics} {
   read_constraints
   set_propagated_clock [all_clocks]
@@ -85,13 +87,15 @@ proc align_output_budgets {parasitics} {
       }
       dict set spreads $pin [expr {$late - $early}]
     }
-    set_output_delay [expr {$value - [dict get $spreads $pin]}] -clock [get_clocks $clock] -max \
+    set guard [expr {[dict exists $::output_guards $clock] ? [dict get $::output_guards $clock] : 0}]
+    set_output_delay [expr {$value - [dict get $spreads $pin] - $guard}] -clock [get_clocks $clock] -max \
       -reference_pin [get_pins $pin] [get_ports $port]
     dict incr counts $pin
   }
   close $source
   dict for {pin spread} $spreads {
-    puts [format "output budgets: %d against %s, its spread %.1f ps at %s" [dict get $counts $pin] $pin $spread $corner]
+    puts [format "output budgets: %d against %s, its spread %.1f ps at %s, guards %s" [dict get $counts $pin] $pin $spread \
+      $corner $::output_guards]
   }
   uplevel #0 $parasitics
 }

@@ -59,6 +59,12 @@ set setup_margin 10
 set hold_margin 10
 set route_least_slack -50
 
+# The engine's timer sees the tiles as views, so its outputs count from the mean arrival
+# of the engine's own registers, most of them behind gates. In flat timing the tiles'
+# 22,000 registers set the mean, which the first layout at 909 ps put 31 ps earlier at SS, and
+# the scan outputs missed by that. The flow lowers its clk output budgets by that much.
+set output_guards [dict create clk 35]
+
 # FILL
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
