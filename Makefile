@@ -57,13 +57,18 @@ equivalence-placed: build/tile/equivalence_placed.pass build/tile/equivalence_pl
 # EARLY SIGN-OFF
 # The tile is judged on its placed DEF, the engine on its placed DEF when it
 # exists and on its synthesized netlist otherwise.
-early: build/signoff-runs/early-tile.done build/signoff-runs/early-engine.done
+# Both grades judge the one layout.
+GRADE_CONFIGS := tile engine tile_1p1ghz engine_1p1ghz
+early: $(GRADE_CONFIGS:%=build/signoff-runs/early-%.done)
 
 early_tile_input := build/tile/4_place_detail.def
 early_engine_input := $(or $(wildcard build/engine/4_place_detail.def),build/engine/synth.v)
+early_tile_1p1ghz_input := $(early_tile_input)
+early_engine_1p1ghz_input := $(early_engine_input)
 
-build/signoff-runs/early-tile.done: build/tile/4_place_detail.odb
-build/signoff-runs/early-engine.done: $(if $(filter %.def,$(early_engine_input)),build/engine/4_place_detail.odb,build/engine/synth.v)
+build/signoff-runs/early-tile.done build/signoff-runs/early-tile_1p1ghz.done: build/tile/4_place_detail.odb
+build/signoff-runs/early-engine.done build/signoff-runs/early-engine_1p1ghz.done: \
+  $(if $(filter %.def,$(early_engine_input)),build/engine/4_place_detail.odb,build/engine/synth.v)
 
 build/signoff-runs/early-%.done: signoff/%.toml
 	@mkdir -p $(@D)
@@ -108,23 +113,34 @@ own-checks: $(OWN_CHECKS)
 
 signoff-views: route-tile tile-views route-engine engine-views pictures handoff
 
-# [[rebuilt]] compares the committed hand-off views with build/handoff.
+# [[rebuilt]] compares the committed hand-off views with build/handoff. Each grade's engine
+# counts its tiles at the power of the tile run of its grade, so both tile runs end before
+# the engine runs start; the two grades of a level run side by side.
+SIGNOFF_TILES := tile tile_1p1ghz
+SIGNOFF_ENGINES := engine engine_1p1ghz
+
+# $(call signoff_pair,CONFIGS,OPTIONS,LOG_PREFIX) runs the configurations side by side and
+# fails if any of them fails. OPTIONS may name $$config.
+signoff_pair = ( for config in $(1); do \
+    $(SIGNOFF) run signoff/$$config.toml $(2) > build/signoff-runs/$(3)$$config.log 2>&1 & \
+  done; \
+  status=0; for config in $(1); do wait -n || status=1; done; \
+  for config in $(1); do tail -n 40 build/signoff-runs/$(3)$$config.log; done; \
+  exit $$status )
+
 signoff-runs: signoff-views
 	@mkdir -p build/signoff-runs
-	$(SIGNOFF) run signoff/tile.toml $(SIGNOFF_FLAGS) > build/signoff-runs/signoff-tile.log 2>&1; \
-	  tile_status=$$?; tail -n 40 build/signoff-runs/signoff-tile.log; \
-	  $(SIGNOFF) run signoff/engine.toml $(SIGNOFF_FLAGS) > build/signoff-runs/signoff-engine.log 2>&1; \
-	  engine_status=$$?; tail -n 40 build/signoff-runs/signoff-engine.log; \
+	$(call signoff_pair,$(SIGNOFF_TILES),$(SIGNOFF_FLAGS),signoff-); tile_status=$$?; \
+	  $(call signoff_pair,$(SIGNOFF_ENGINES),$(SIGNOFF_FLAGS),signoff-); engine_status=$$?; \
 	  test $$tile_status -eq 0 -a $$engine_status -eq 0
 
+# The record's engine runs take their tiles' power from the record's tile runs.
+record_options = --only $(RECORD_CHECKS) --record $(RECORD_FLAGS) --out build/signoff-runs/record-$$config
 signoff-record: signoff-views
 	@mkdir -p build/signoff-runs
-	$(SIGNOFF) run signoff/tile.toml --only $(RECORD_CHECKS) --record $(RECORD_FLAGS) \
-	  --out build/signoff-runs/record-tile > build/signoff-runs/record-tile.log 2>&1; \
-	  tile_status=$$?; tail -n 20 build/signoff-runs/record-tile.log; \
-	  $(SIGNOFF) run signoff/engine.toml --only $(RECORD_CHECKS) --record $(RECORD_FLAGS) \
-	  --out build/signoff-runs/record-engine > build/signoff-runs/record-engine.log 2>&1; \
-	  engine_status=$$?; tail -n 20 build/signoff-runs/record-engine.log; \
+	$(call signoff_pair,$(SIGNOFF_TILES),$(record_options),record-); tile_status=$$?; \
+	  $(call signoff_pair,$(SIGNOFF_ENGINES),$(record_options) -D tile_run=build/signoff-runs/record-$${config/engine/tile},record-); \
+	  engine_status=$$?; \
 	  test $$tile_status -eq 0 -a $$engine_status -eq 0
 
 clean:

@@ -241,8 +241,12 @@ build/%.stopped: build/$$(call gate_dir,$$*)/3_place_global.odb flow/checks/plac
 .PHONY: flat-timing flat-timing-bad vt-mix vt-mix-bad
 FLAT_MODES := func shift
 FLAT_CORNERS := ss ff
-FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
-
+# The 1.1 GHz grade differs from 1.0 GHz in func mode alone: shift mode's SDC is the same.
+FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner))) \
+  $(foreach corner,$(FLAT_CORNERS),1p1ghz_func_$(corner))
+flat_period = $(if $(filter 1p1ghz_%,$(1)),909,1000)
+flat_mode = $(word 1,$(subst _, ,$(patsubst 1p1ghz_%,%,$(1))))
+flat_corner = $(word 2,$(subst _, ,$(patsubst 1p1ghz_%,%,$(1))))
 flat_env = FLOW_HOME=$(FLOW_HOME) MODE=$(1) CORNER=$(2) SDC=constraints/engine_$(1).sdc \
   TILE_NETLIST=build/tile/final.v TILE_SPEF=build/tile/final.spef \
   ENGINE_NETLIST=build/engine/final.v ENGINE_SPEF=build/engine/final.spef
@@ -252,15 +256,14 @@ flat-timing: $(FLAT_RUNS:%=build/engine/flat_timing_%.pass)
 
 # The report is written on failure too, so the stamp alone marks a pass.
 build/engine/flat_timing_%.pass: build/tile/final.v build/tile/final.spef build/engine/final.v \
-    build/engine/final.spef $$(addprefix constraints/engine_,$$(firstword $$(subst _, ,$$*)).sdc) \
+    build/engine/final.spef $$(addprefix constraints/engine_,$$(call flat_mode,$$*).sdc) \
     flow/checks/flat_timing.tcl
-	$(eval flat_mode := $(firstword $(subst _, ,$*)))
-	$(eval flat_corner := $(lastword $(subst _, ,$*)))
 	rm -f $@ build/engine/flat_timing_$*.rpt
-	$(call flat_env,$(flat_mode),$(flat_corner)) REPORT=build/engine/flat_timing_$*.rpt \
+	CLK_PERIOD_PS=$(call flat_period,$*) $(call flat_env,$(call flat_mode,$*),$(call flat_corner,$*)) \
+	  REPORT=build/engine/flat_timing_$*.rpt ENDPOINTS=build/engine/flat_endpoints_$*.tsv \
 	  $(call layout,flow/checks/flat_timing.tcl,build/engine/flat_timing_$*.log) > /dev/null; \
 	  status=$$?; grep -h '^PASS flat_timing\|^FAIL flat_timing' build/engine/flat_timing_$*.log; exit $$status
-	grep -q '^PASS flat_timing $(flat_mode) $(flat_corner):' build/engine/flat_timing_$*.rpt
+	grep -q '^PASS flat_timing $(call flat_mode,$*) $(call flat_corner,$*):' build/engine/flat_timing_$*.rpt
 	touch $@
 
 # Each bad input must stop the flat timing with the expected line: a tile copy left
@@ -277,7 +280,7 @@ build/engine/damage/flat_%.caught: build/tile/final.v build/tile/final.spef buil
 	@mkdir -p $(@D)
 	sed '0,/^ BUFx2_ASAP7_75t_L /s// BUFx2_ASAP7_75t_R /' build/tile/final.v > build/engine/damage/flat_tile.v
 	! cmp -s build/tile/final.v build/engine/damage/flat_tile.v
-	! $(call flat_env,func,ss) REPORT=build/engine/damage/flat_$*.rpt \
+	! CLK_PERIOD_PS=909 $(call flat_env,func,ss) REPORT=build/engine/damage/flat_$*.rpt \
 	  $(if $(filter missing_copy,$*),TILE_COPIES='u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6') \
 	  $(if $(filter unknown_cell,$*),TILE_NETLIST=build/engine/damage/flat_tile.v) \
 	  $(call layout,flow/checks/flat_timing.tcl,build/engine/damage/flat_$*.log) > /dev/null

@@ -28,6 +28,7 @@ CLASSES = [
     ("clock-gate enables: other gates", lambda s, e: re.search(r"/(ENA|SE)$", e)),
     ("into the SRAMs", lambda s, e: ".u_macro/" in e),
     ("out of the SRAMs", lambda s, e: ".u_macro/" in s),
+    ("scan_in ports", lambda s, e: s.startswith("scan_in")),
     ("input ports", lambda s, e: "/" not in s),
     ("output ports", lambda s, e: "/" not in e),
     ("engine to tile", lambda s, e: not s.startswith("u_tile") and re.match(r"u_tile\d/", e)),
@@ -58,7 +59,7 @@ def read(path):
                 continue
             if len(fields) != 7:
                 sys.exit(f"FAIL path_classes: {path}: cannot read '{line}'")
-            if fields[1] == "max" and fields[2] == "setup":
+            if fields[1] == "max" and fields[2] in ("setup", "output setup"):
                 rows.append((float(fields[4]) * 1000.0, fields[6], fields[5]))
     if not rows:
         sys.exit(f"FAIL path_classes: {path} has no setup endpoint")
