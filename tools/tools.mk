@@ -123,6 +123,10 @@ build/%.layout.log: $(LAYOUT_SCRIPT_DIR)/$$(notdir $$*).tcl
 	LEVEL=$(patsubst %/,%,$(dir $*)) $(LAYPNR) -no_init -no_splash -exit -threads $(LAYOUT_THREADS) \
 	  -log $@.part $< && mv $@.part $@
 
+# The router records the layer range of set_net_routing on each net as this integer
+# property, which the long-net check reads.
+ROUTER_LAYER_PROPERTY := lp_layers
+
 # $(call layout,SCRIPT,LOG)
 layout = $(LAYPNR) -no_init -no_splash -exit -threads $(LAYOUT_THREADS) -log $(2) $(1)
 
