@@ -6,6 +6,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include tests/tests.mk
 include flow/spares.mk
+include flow/long_nets.mk
 
 SIGNOFF ?= signoff
 
@@ -96,7 +97,7 @@ RECORD_FLAGS ?= -j 8
 RECORD_CHECKS := lock,design,bench,size,placement,routing,power,slack,constrained,exceptions
 OWN_CHECKS := check-layout-tile check-layout-engine check-slices check-clock-tile check-engine-clock \
   reset-xcheck reset-xcheck-bad reset-xcheck-netlist scan-flush-tile scan-flush-engine vt-mix flat-timing \
-  equivalence-final equivalence-final-bad
+  equivalence-final equivalence-final-bad long-nets long-nets-bad
 
 # HAND-OFF CHECKS
 # Run on the build of a release, after sign-off: the SDCs against sign-off's figures, the

@@ -7,7 +7,7 @@
 LONG_NET_ALLOWANCE := 1.0
 LONG_NETS_DB := build/engine/final.odb
 LONG_NETS_BAD := build/engine/long_nets_bad
-long_nets_check = DESIGN_DB=$(1) REPORT=$(2) LONG_NET_ALLOWANCE=$(LONG_NET_ALLOWANCE) \
+long_nets_check = DESIGN_DB=$(1) REPORT=$(2) LONG_NET_ALLOWANCE=$(LONG_NET_ALLOWANCE) LAYER_RANGE_PROPERTY=$(ROUTER_LAYER_PROPERTY) \
   $(call layout,flow/checks/long_nets.tcl,$(basename $(2)).log)
 
 .PHONY: long-nets long-nets-bad
@@ -18,7 +18,7 @@ long-nets: $(LONG_NETS_DB) flow/checks/long_nets.tcl
 # The longest M6 piece of a rule net is laid again on M4, which the check must name.
 long-nets-bad: $(LONG_NETS_DB) flow/checks/long_nets.tcl flow/checks/long_net_damage.tcl
 	@mkdir -p $(LONG_NETS_BAD)
-	DESIGN_DB=$< DAMAGED_DB=$(LONG_NETS_BAD)/final.odb DAMAGED_NET=$(LONG_NETS_BAD)/net DAMAGE_LAYER=M4 \
+	LAYER_RANGE_PROPERTY=$(ROUTER_LAYER_PROPERTY) DESIGN_DB=$< DAMAGED_DB=$(LONG_NETS_BAD)/final.odb DAMAGED_NET=$(LONG_NETS_BAD)/net DAMAGE_LAYER=M4 \
 	  $(call layout,flow/checks/long_net_damage.tcl,$(LONG_NETS_BAD)/damage.log)
 	! $(call long_nets_check,$(LONG_NETS_BAD)/final.odb,$(LONG_NETS_BAD)/long_nets.rpt)
 	grep -q '^FAIL long nets' $(LONG_NETS_BAD)/long_nets.rpt

@@ -1,7 +1,7 @@
 read_db $::env(DESIGN_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set range_property lp_layers
+set range_property $::env(LAYER_RANGE_PROPERTY)
 set damage_layer [$tech findLayer $::env(DAMAGE_LAYER)]
 
 # LONGEST SEGMENT

@@ -31,10 +31,11 @@ foreach layer [$tech getLayers] {
   }
 }
 
-# The router keeps the layer range of set_net_routing on each net as an integer property,
-# the lowest routing level times 256 plus the highest. Nets that repair put behind new
-# buffers carry it as well, so the property alone tells which nets the rule holds.
-set range_property lp_layers
+# The router keeps the layer range of set_net_routing on each net as an integer property
+# (named in tools/), the lowest routing level times 256 plus the highest. Nets that repair
+# put behind new buffers carry it as well, so the property alone tells which nets the rule
+# holds.
+set range_property $::env(LAYER_RANGE_PROPERTY)
 
 # WIRE RUNS OFF THE RANGE
 # Wire outside the range is joined into runs at shared points, and vias stack at one
