@@ -12,6 +12,10 @@ flow_env = FLOW_HOME=$(FLOW_HOME) CLK_PERIOD_PS=$(FLOW_PERIOD_PS) NETLIST=build/
 # each database, TARGET.inputs holds the stage's command and a checksum of each
 # prerequisite; a stage whose inputs are unchanged only has its database touched.
 # The record is written after the stage has run, so a stage that fails runs again.
+# Every stage sources its level's settings and the common scripts, so they are inputs of
+# every stage.
+STAGE_SETUP = flow/%/setup.tcl $(FLOW_COMMON)
+
 if_changed = @mkdir -p $(@D); \
   { echo '$(subst ','\'',$(1))'; md5sum $^ | sed 's/ .*//'; } > $@.inputs.new; \
   if [ -f $@ ] && cmp -s $@.inputs.new $@.inputs; then \
@@ -30,31 +34,31 @@ layout-%: build/%/4_place_detail.odb
 build/%/1_floorplan.odb: build/%/synth.v $$($$*_SDC) flow/%/floorplan.tcl flow/%/setup.tcl $(FLOW_COMMON)
 	$(call if_changed,$(call flow_env,$*) $(call layout,flow/$*/floorplan.tcl,build/$*/1_floorplan.log))
 
-build/%/2_power.odb: build/%/1_floorplan.odb flow/%/power.tcl
+build/%/2_power.odb: build/%/1_floorplan.odb flow/%/power.tcl $(STAGE_SETUP)
 	$(call if_changed,$(call flow_env,$*) $(call layout,flow/$*/power.tcl,build/$*/2_power.log))
 
-build/%/3_place_global.odb: build/%/2_power.odb flow/%/place.tcl
+build/%/3_place_global.odb: build/%/2_power.odb flow/%/place.tcl $(STAGE_SETUP)
 	$(call if_changed,$(call flow_env,$*) $(call layout,flow/$*/place.tcl,build/$*/3_place_global.log))
 
-build/%/4_place_detail.odb: build/%/3_place_global.odb flow/%/detail.tcl
+build/%/4_place_detail.odb: build/%/3_place_global.odb flow/%/detail.tcl $(STAGE_SETUP)
 	$(call if_changed,$(call flow_env,$*) $(call layout,flow/$*/detail.tcl,build/$*/4_place_detail.log))
 
 # The clock tree, routing and finishing stages stand for the tile alone so far.
-build/%/5_clock.odb: build/%/4_place_detail.odb flow/%/clock.tcl
+build/%/5_clock.odb: build/%/4_place_detail.odb flow/%/clock.tcl $(STAGE_SETUP)
 	$(call if_changed,$(call flow_env,$*) $(call layout,flow/$*/clock.tcl,build/$*/5_clock.log))
 
 # Routing writes the global routes (6_global_route) and stops there unless they are free
 # of overflow and near timing closure.
-build/%/7_route.odb: build/%/5_clock.odb flow/%/route.tcl
+build/%/7_route.odb: build/%/5_clock.odb flow/%/route.tcl $(STAGE_SETUP)
 	$(call if_changed,$(call flow_env,$*) $(call layout,flow/$*/route.tcl,build/$*/6_route.log))
 
 # The ECO stage takes the routed database only where violations are left on it, and a
 # level names it in LEVEL_ROUTED.
 tile_ROUTED ?= 7_route
-build/%/7_eco.odb: build/%/7_route.odb flow/%/eco.tcl
+build/%/7_eco.odb: build/%/7_route.odb flow/%/eco.tcl $(STAGE_SETUP)
 	$(call if_changed,$(call flow_env,$*) $(call layout,flow/$*/eco.tcl,build/$*/7_eco.log))
 
-build/%/final.odb: build/%/$$($$*_ROUTED).odb flow/%/finish.tcl
+build/%/final.odb: build/%/$$($$*_ROUTED).odb flow/%/finish.tcl $(STAGE_SETUP)
 	$(call if_changed,ROUTED_STAGE=$($*_ROUTED) $(call flow_env,$*) $(call layout,flow/$*/finish.tcl,build/$*/final.log))
 
 # GDS
