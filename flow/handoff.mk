@@ -12,10 +12,25 @@ HANDOFF_DESIGN_SOURCES := rtl constraints designs models
 HANDOFF_FLOW_SOURCES := flow tools
 SRAM_MASTERS := fakeram_256x128 fakeregfile_128x64 fakeram7_256x32
 
+# SPEED GRADES
+# One layout is signed off at 1.0 GHz and at 1.1 GHz. Each grade has its own SDC for every
+# mode and corner, and the 1.0 GHz grade keeps the names of the earlier releases. Every
+# other file serves both grades.
+HANDOFF_GRADES := 1p0ghz 1p1ghz
+1p0ghz_NAME := 1.0 GHz
+1p0ghz_PERIOD_PS := 1000
+1p0ghz_TAG :=
+1p1ghz_NAME := 1.1 GHz
+1p1ghz_PERIOD_PS := 909
+1p1ghz_TAG := _1p1ghz
+handoff_signoff = $(1)$($(2)_TAG)
+
 handoff_views = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner)))
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF)/$(1)/peacock_$(1)$($(2)_TAG)_$(mode)_$(corner).sdc))
 handoff_text = $(HANDOFF)/$(1)/peacock_$(1).lef \
   $(foreach view,$(call handoff_views,$(1)),$(HANDOFF)/$(1)/peacock_$(view).lib) \
-  $(foreach view,$(call handoff_views,$(1)),$(HANDOFF)/$(1)/peacock_$(view).sdc) \
+  $(foreach grade,$(HANDOFF_GRADES),$(call handoff_sdcs,$(1),$(grade))) \
   $(HANDOFF)/$(1)/peacock_$(1)_clock.rpt
 handoff_built = $(HANDOFF)/$(1)/peacock_$(1).gds $(HANDOFF)/$(1)/peacock_$(1).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/peacock_$(1)_$(corner).spef) \
@@ -24,8 +39,6 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_text,$(level))
 
 tile_HANDOFF_SOURCE := build/tile
 engine_HANDOFF_SOURCE := build/engine
-tile_HANDOFF_SIGNOFF := tile
-engine_HANDOFF_SIGNOFF := engine
 
 tile_HANDOFF_LEFS :=
 engine_HANDOFF_LEFS := $(foreach macro,$(SRAM_MASTERS),$(ASAP7_DIR)/lef/$(macro).lef) build/tile/peacock_tile.lef
@@ -94,25 +107,26 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
 # SDC
-# Each corner has its own SDC in both modes, with the reference register that the sign-off
-# helper finds in a session with that corner alone, as sign-off times it. The session is
-# OpenROAD's on the final DEF, because in the router the helper also counts the SRAM
-# clock pins as sinks and so finds another mean.
+# Each corner has its own SDC in both modes and both grades, with the reference register
+# that the sign-off helper finds in a session with that corner alone, as sign-off times it.
+# The session is OpenROAD's on the final DEF, because in the router the helper also counts
+# the SRAM clock pins as sinks and so finds another mean.
 define handoff_sdc
-$(HANDOFF)/$(1)/peacock_$(1)_func_$(2).sdc $(HANDOFF)/$(1)/peacock_$(1)_shift_$(2).sdc &: $($(1)_HANDOFF_SOURCE)/final.odb \
-    $(HANDOFF)/work/$(1).spef constraints/$(1)_func.sdc constraints/$(1)_shift.sdc flow/handoff/write_sdc.tcl \
-    $($(1)_HANDOFF_LEFS) $(if $(filter engine,$(1)),build/tile/peacock_tile_$(2).lib)
+$(HANDOFF)/$(1)/peacock_$(1)$($(3)_TAG)_func_$(2).sdc $(HANDOFF)/$(1)/peacock_$(1)$($(3)_TAG)_shift_$(2).sdc &: \
+    $($(1)_HANDOFF_SOURCE)/final.odb $(HANDOFF)/work/$(1).spef constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
+    flow/handoff/write_sdc.tcl $($(1)_HANDOFF_LEFS) $(if $(filter engine,$(1)),build/tile/peacock_tile_$(2).lib)
 	@mkdir -p $$(@D)
 	LEVEL=$(1) CORNER=$(2) FLOW_HOME=$(FLOW_HOME) DESIGN_DEF=$($(1)_HANDOFF_SOURCE)/final.def \
 	  MACRO_LEFS='$($(1)_HANDOFF_LEFS)' \
 	  MACRO_LIBS='$($(1)_HANDOFF_LIBS) $(if $(filter engine,$(1)),build/tile/peacock_tile_$(2).lib)' \
 	  SPEF=$(HANDOFF)/work/$(1).spef FUNC_SDC=constraints/$(1)_func.sdc SHIFT_SDC=constraints/$(1)_shift.sdc \
+	  CLK_PERIOD_PS=$($(3)_PERIOD_PS) GRADE='$($(3)_NAME)' SDC_NAME=peacock_$(1)$($(3)_TAG) \
 	  OUT_DIR=$$(@D) $(OPENROAD) -no_init -no_splash -exit -threads 1 \
-	  -log $(HANDOFF)/work/$(1)_sdc_$(2).log flow/handoff/write_sdc.tcl > /dev/null
-	@grep -h '^reference' $(HANDOFF)/work/$(1)_sdc_$(2).log
+	  -log $(HANDOFF)/work/$(1)$($(3)_TAG)_sdc_$(2).log flow/handoff/write_sdc.tcl > /dev/null
+	@grep -h '^reference' $(HANDOFF)/work/$(1)$($(3)_TAG)_sdc_$(2).log
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_sdc,$(level),$(corner)))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach grade,$(HANDOFF_GRADES),\
+  $(eval $(call handoff_sdc,$(level),$(corner),$(grade))))))
 
 # The tile's views for the engine's flow read the hand-off extraction. The engine places
 # against them, so the tile's extraction comes before the engine's floorplan.
@@ -134,10 +148,11 @@ handoff-refresh: $(HANDOFF_COMMITTED)
 
 # SDC CHECK
 # Each hand-off SDC is read in a fresh OpenSTA session with the hand-off netlist and SPEF
-# of its corner, and its worst setup and hold must equal sign-off's within 1 ps and never
-# exceed it by more than 0.05 ps (flow/handoff/compare_slack.py). The
-# timer's clock-gate view must pass the clock with scan_en held high, so the check reads
-# copies of the kit's sequential views without the condition on that arc.
+# of its corner, and its worst setup and hold must equal those of its grade's sign-off run
+# within 1 ps and never exceed them by more than 0.05 ps (flow/handoff/compare_slack.py).
+# A grade's reports are under check/GRADE/. The timer's clock-gate view must pass the
+# clock with scan_en held high, so the check reads copies of the kit's sequential views
+# without the condition on that arc.
 HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
   $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(mode)_$(corner))))
 SEQ_LIBS := $(foreach vt,LVT SLVT,$(foreach corner,SS TT FF,asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
@@ -149,30 +164,40 @@ $(HANDOFF)/check/lib/%.lib: $(ASAP7_LIB_DIR)/%.lib
 
 check_field = $(word $(2),$(subst _, ,$(1)))
 $(HANDOFF)/check/%.rpt: $(HANDOFF)/MANIFEST flow/handoff/sdc_check.tcl $(SEQ_LIBS:%=$(HANDOFF)/check/lib/%)
-	$(eval check_level := $(call check_field,$*,1))
-	$(eval check_mode := $(call check_field,$*,2))
-	$(eval check_corner := $(call check_field,$*,3))
+	@mkdir -p $(@D)
+	$(eval check_grade := $(*D))
+	$(eval check_level := $(call check_field,$(*F),1))
+	$(eval check_mode := $(call check_field,$(*F),2))
+	$(eval check_corner := $(call check_field,$(*F),3))
 	LEVEL=$(check_level) MODE=$(check_mode) CORNER=$(check_corner) FLOW_HOME=$(FLOW_HOME) \
 	  NETLIST=$(HANDOFF)/$(check_level)/peacock_$(check_level).v \
 	  SPEF=$(HANDOFF)/$(check_level)/peacock_$(check_level)_$(check_corner).spef \
-	  SDC=$(HANDOFF)/$(check_level)/peacock_$(check_level)_$(check_mode)_$(check_corner).sdc \
+	  SDC=$(HANDOFF)/$(check_level)/peacock_$(check_level)$($(check_grade)_TAG)_$(check_mode)_$(check_corner).sdc \
 	  TILE_LIB=build/tile/peacock_tile_$(check_corner).lib SEQ_LIB_DIR=$(HANDOFF)/check/lib \
 	  REPORT=$@.part $(STA) -no_init -no_splash -exit -threads 1 flow/handoff/sdc_check.tcl > $(HANDOFF)/check/$*.log 2>&1; \
 	  status=$$?; tail -n 1 $(HANDOFF)/check/$*.log; exit $$status
 	mv $@.part $@
 
-handoff-check: $(HANDOFF_CHECKS:%=$(HANDOFF)/check/%.rpt) flow/handoff/compare_slack.py
-	python3 flow/handoff/compare_slack.py build/signoff $(foreach level,$(HANDOFF_LEVELS),$(level)=$($(level)_HANDOFF_SIGNOFF)) \
-	  $(HANDOFF_CHECKS:%=$(HANDOFF)/check/%.rpt) \
-	  > $(HANDOFF)/check/comparison.txt; status=$$?; cat $(HANDOFF)/check/comparison.txt; exit $$status
+define handoff_check
+.PHONY: handoff-check-$(1)
+handoff-check-$(1): $(HANDOFF_CHECKS:%=$(HANDOFF)/check/$(1)/%.rpt) flow/handoff/compare_slack.py
+	python3 flow/handoff/compare_slack.py build/signoff \
+	  $(foreach level,$(HANDOFF_LEVELS),$(level)=$(call handoff_signoff,$(level),$(1))) \
+	  $(HANDOFF_CHECKS:%=$(HANDOFF)/check/$(1)/%.rpt) > $(HANDOFF)/check/$(1)/comparison.txt; \
+	  status=$$$$?; cat $(HANDOFF)/check/$(1)/comparison.txt; exit $$$$status
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_check,$(grade))))
+
+handoff-check: $(HANDOFF_GRADES:%=handoff-check-%)
 
 # The original SDC, which sources the sign-off helper, must be refused. An SDC read at
 # another corner than its own, so with another corner's reference register, must fail the
 # comparison: the engine's SS file in shift mode at TT. Which way it misses follows the
 # layout (optimistic in release 1.1, 1.2 ps pessimistic in release 1.2), so only the miss
-# is required.
+# is required. A file compared with the other grade's sign-off must fail as optimistic:
+# the tile's 1.0 GHz file in func mode at SS against the 1.1 GHz run.
 handoff-check-bad: $(HANDOFF)/MANIFEST flow/handoff/sdc_check.tcl flow/handoff/compare_slack.py \
-    $(SEQ_LIBS:%=$(HANDOFF)/check/lib/%)
+    $(SEQ_LIBS:%=$(HANDOFF)/check/lib/%) $(HANDOFF)/check/1p0ghz/tile_func_ss.rpt
 	! LEVEL=tile MODE=func CORNER=ss FLOW_HOME=$(FLOW_HOME) NETLIST=$(HANDOFF)/tile/peacock_tile.v \
 	  SPEF=$(HANDOFF)/tile/peacock_tile_ss.spef SDC=constraints/tile_func.sdc SEQ_LIB_DIR=$(HANDOFF)/check/lib \
 	  REPORT=$(HANDOFF)/check/bad.rpt $(STA) -no_init -no_splash -exit -threads 1 flow/handoff/sdc_check.tcl \
@@ -183,10 +208,14 @@ handoff-check-bad: $(HANDOFF)/MANIFEST flow/handoff/sdc_check.tcl flow/handoff/c
 	  TILE_LIB=build/tile/peacock_tile_tt.lib SEQ_LIB_DIR=$(HANDOFF)/check/lib \
 	  REPORT=$(HANDOFF)/check/bad_corner.rpt $(STA) -no_init -no_splash -exit -threads 1 flow/handoff/sdc_check.tcl \
 	  > $(HANDOFF)/check/bad_corner.log 2>&1
-	! python3 flow/handoff/compare_slack.py build/signoff engine=$(engine_HANDOFF_SIGNOFF) $(HANDOFF)/check/bad_corner.rpt \
-	  > $(HANDOFF)/check/bad_corner.txt
+	! python3 flow/handoff/compare_slack.py build/signoff engine=$(call handoff_signoff,engine,1p0ghz) \
+	  $(HANDOFF)/check/bad_corner.rpt > $(HANDOFF)/check/bad_corner.txt
 	cat $(HANDOFF)/check/bad_corner.txt
 	grep "^FAIL handoff_sdc: engine shift tt setup: .*off by more than" $(HANDOFF)/check/bad_corner.txt
+	! python3 flow/handoff/compare_slack.py build/signoff tile=$(call handoff_signoff,tile,1p1ghz) \
+	  $(HANDOFF)/check/1p0ghz/tile_func_ss.rpt > $(HANDOFF)/check/bad_grade.txt
+	cat $(HANDOFF)/check/bad_grade.txt
+	grep "^FAIL handoff_sdc: tile func ss setup: .*optimistic by more than" $(HANDOFF)/check/bad_grade.txt
 
 # HAND-OFF TIMING VIEWS
 # One view for each level, mode and corner, each written in a session with that corner
@@ -195,14 +224,22 @@ handoff-check-bad: $(HANDOFF)/MANIFEST flow/handoff/sdc_check.tcl flow/handoff/c
 # ports their bounds, times that view in a top of its own against flat timing of the same
 # ports, and moves each port's arcs by what the view reads optimistic there, plus
 # VIEW_GUARD in ps.
+#
+# The views are written and their boundary measured in the 1.0 GHz grade, whose SDCs keep
+# the names of the earlier releases. The grade's period reaches a view only through the
+# reset bounds, each restated as a setup arc moved by the period of its clock less the
+# bound. rst_n's bound in func mode is one clk period and every other bound is 909 ps
+# against a clock that the grade leaves alone, so both grades give the same arcs and one
+# set of views serves both. view-compare times them in each grade.
 VIEW_GUARD := 0.5
+VIEW_GRADE := 1p0ghz
 VIEWS := $(HANDOFF)/views
 view_netlists = $(HANDOFF)/$(1)/peacock_$(1).v $(if $(filter engine,$(1)),$(HANDOFF)/tile/peacock_tile.v)
 view_spefs = $(HANDOFF)/$(1)/peacock_$(1)_$(2).spef $(if $(filter engine,$(1)),$(HANDOFF)/tile/peacock_tile_$(2).spef)
 view_env = LEVEL=$(1) MODE=$(2) CORNER=$(3) FLOW_HOME=$(FLOW_HOME) SEQ_LIB_DIR=$(HANDOFF)/check/lib \
   LEVEL_NETLIST=$(HANDOFF)/$(1)/peacock_$(1).v LEVEL_SPEF=$(HANDOFF)/$(1)/peacock_$(1)_$(3).spef \
   TILE_NETLIST=$(HANDOFF)/tile/peacock_tile.v TILE_SPEF=$(HANDOFF)/tile/peacock_tile_$(3).spef
-view_sdc = $(HANDOFF)/$(1)/peacock_$(1)_$(2)_$(3).sdc
+view_sdc = $(HANDOFF)/$(1)/peacock_$(1)$($(4)_TAG)_$(2)_$(3).sdc
 HANDOFF_SCRIPTS := flow/handoff/session.tcl flow/handoff/timing_view.tcl flow/handoff/view_compare.tcl \
   $(SEQ_LIBS:%=$(HANDOFF)/check/lib/%)
 COMPARE := $(HANDOFF)/compare
@@ -215,61 +252,72 @@ $(VIEWS)/$(1)_$(2)_$(3)/view_top.v: $(HANDOFF)/$(1)/peacock_$(1).v flow/handoff/
 $(VIEWS)/$(1)_$(2)_$(3)/raw.lib $(VIEWS)/$(1)_$(2)_$(3)/notes.tsv &: $(call view_netlists,$(1)) \
     $(call view_spefs,$(1),$(3)) constraints/$(1)_$(2).sdc $(HANDOFF_SCRIPTS)
 	@mkdir -p $$(@D)
-	$(call view_env,$(1),$(2),$(3)) SDC=constraints/$(1)_$(2).sdc WORK=$$(@D) RAW_LIB=$$(@D)/raw.lib \
-	  NOTES=$$(@D)/notes.tsv $$(call layout,flow/handoff/timing_view.tcl,$$(@D)/timing_view.log) > /dev/null
+	$(call view_env,$(1),$(2),$(3)) CLK_PERIOD_PS=$($(VIEW_GRADE)_PERIOD_PS) SDC=constraints/$(1)_$(2).sdc \
+	  WORK=$$(@D) RAW_LIB=$$(@D)/raw.lib NOTES=$$(@D)/notes.tsv \
+	  $$(call layout,flow/handoff/timing_view.tcl,$$(@D)/timing_view.log) > /dev/null
 
 $(VIEWS)/$(1)_$(2)_$(3)/derated.lib: $(VIEWS)/$(1)_$(2)_$(3)/raw.lib $(VIEWS)/$(1)_$(2)_$(3)/notes.tsv \
     constraints/$(1)_$(2).sdc flow/handoff/finish_view.py
 	python3 flow/handoff/finish_view.py derate $$< $$@ constraints/$(1)_$(2).sdc $(VIEWS)/$(1)_$(2)_$(3)/notes.tsv
 
 $(VIEWS)/$(1)_$(2)_$(3)/derated.tsv: $(VIEWS)/$(1)_$(2)_$(3)/derated.lib $(VIEWS)/$(1)_$(2)_$(3)/view_top.v \
-    $(call view_sdc,$(1),$(2),$(3)) $(HANDOFF_SCRIPTS)
-	KIND=view $(call view_env,$(1),$(2),$(3)) SDC=$(call view_sdc,$(1),$(2),$(3)) WORK=$$(@D) \
+    $(call view_sdc,$(1),$(2),$(3),$(VIEW_GRADE)) $(HANDOFF_SCRIPTS)
+	KIND=view $(call view_env,$(1),$(2),$(3)) SDC=$(call view_sdc,$(1),$(2),$(3),$(VIEW_GRADE)) WORK=$$(@D) \
 	  VIEW_LIB=$$< WRAPPER=$(VIEWS)/$(1)_$(2)_$(3)/view_top.v REPORT=$$@ \
 	  $$(call layout,flow/handoff/view_compare.tcl,$$(@D)/derated.log) > /dev/null
 
-$(HANDOFF)/$(1)/peacock_$(1)_$(2)_$(3).lib: $(VIEWS)/$(1)_$(2)_$(3)/derated.lib $(COMPARE)/$(1)_$(2)_$(3)/flat.tsv \
-    $(VIEWS)/$(1)_$(2)_$(3)/derated.tsv flow/handoff/finish_view.py
+$(HANDOFF)/$(1)/peacock_$(1)_$(2)_$(3).lib: $(VIEWS)/$(1)_$(2)_$(3)/derated.lib \
+    $(COMPARE)/$(VIEW_GRADE)/$(1)_$(2)_$(3)/flat.tsv $(VIEWS)/$(1)_$(2)_$(3)/derated.tsv flow/handoff/finish_view.py
 	@mkdir -p $$(@D)
-	python3 flow/handoff/finish_view.py boundary $$< $$@.part $(COMPARE)/$(1)_$(2)_$(3)/flat.tsv \
+	python3 flow/handoff/finish_view.py boundary $$< $$@.part $(COMPARE)/$(VIEW_GRADE)/$(1)_$(2)_$(3)/flat.tsv \
 	  $(VIEWS)/$(1)_$(2)_$(3)/derated.tsv $(VIEW_GUARD)
 	sed '1{/generated-by:/d}' $$@.part > $$@
 	rm $$@.part
-
-$(COMPARE)/$(1)_$(2)_$(3)/flat.tsv: $(call view_netlists,$(1)) $(call view_spefs,$(1),$(3)) \
-    $(call view_sdc,$(1),$(2),$(3)) $(HANDOFF_SCRIPTS)
-	@mkdir -p $$(@D)
-	KIND=flat $(call view_env,$(1),$(2),$(3)) SDC=$(call view_sdc,$(1),$(2),$(3)) WORK=$$(@D) REPORT=$$@ \
-	  $$(call layout,flow/handoff/view_compare.tcl,$$(@D)/flat.log) > /dev/null
-
-$(COMPARE)/$(1)_$(2)_$(3)/view.tsv: $(HANDOFF)/$(1)/peacock_$(1)_$(2)_$(3).lib $(VIEWS)/$(1)_$(2)_$(3)/view_top.v \
-    $(call view_sdc,$(1),$(2),$(3)) $(HANDOFF_SCRIPTS)
-	@mkdir -p $$(@D)
-	KIND=view $(call view_env,$(1),$(2),$(3)) SDC=$(call view_sdc,$(1),$(2),$(3)) WORK=$$(@D) \
-	  VIEW_LIB=$$< WRAPPER=$(VIEWS)/$(1)_$(2)_$(3)/view_top.v REPORT=$$@ \
-	  $$(call layout,flow/handoff/view_compare.tcl,$$(@D)/view.log) > /dev/null
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_view,$(level),$(mode),$(corner))))))
 
 # TIMING VIEWS AGAINST FLAT TIMING
 # Each finished view is timed in a top of its own and each level flat, both from the
-# hand-off SDC with budgets counted from the clock edge at the port. Each port's worst
-# setup and hold slack are compared class by class: the view may be up to 5 ps
-# pessimistic and never optimistic.
+# hand-off SDC of the grade with budgets counted from the clock edge at the port. Each
+# port's worst setup and hold slack are compared class by class: the view may be up to
+# 5 ps pessimistic and never optimistic. A grade's tables are under compare/GRADE/.
+define handoff_compare
+$(COMPARE)/$(4)/$(1)_$(2)_$(3)/flat.tsv: $(call view_netlists,$(1)) $(call view_spefs,$(1),$(3)) \
+    $(call view_sdc,$(1),$(2),$(3),$(4)) $(HANDOFF_SCRIPTS)
+	@mkdir -p $$(@D)
+	KIND=flat $(call view_env,$(1),$(2),$(3)) SDC=$(call view_sdc,$(1),$(2),$(3),$(4)) WORK=$$(@D) REPORT=$$@ \
+	  $$(call layout,flow/handoff/view_compare.tcl,$$(@D)/flat.log) > /dev/null
+
+$(COMPARE)/$(4)/$(1)_$(2)_$(3)/view.tsv: $(HANDOFF)/$(1)/peacock_$(1)_$(2)_$(3).lib $(VIEWS)/$(1)_$(2)_$(3)/view_top.v \
+    $(call view_sdc,$(1),$(2),$(3),$(4)) $(HANDOFF_SCRIPTS)
+	@mkdir -p $$(@D)
+	KIND=view $(call view_env,$(1),$(2),$(3)) SDC=$(call view_sdc,$(1),$(2),$(3),$(4)) WORK=$$(@D) \
+	  VIEW_LIB=$$< WRAPPER=$(VIEWS)/$(1)_$(2)_$(3)/view_top.v REPORT=$$@ \
+	  $$(call layout,flow/handoff/view_compare.tcl,$$(@D)/view.log) > /dev/null
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_compare,$(level),$(mode),$(corner),$(grade)))))))
+
 COMPARE_RUNS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
 
-.PHONY: view-compare
-view-compare: $(foreach run,$(COMPARE_RUNS),$(COMPARE)/$(run)/flat.tsv $(COMPARE)/$(run)/view.tsv) \
+define view_compare
+.PHONY: view-compare-$(1)
+view-compare-$(1): $(foreach run,$(COMPARE_RUNS),$(COMPARE)/$(1)/$(run)/flat.tsv $(COMPARE)/$(1)/$(run)/view.tsv) \
     flow/handoff/compare_views.py
-	python3 flow/handoff/compare_views.py $(COMPARE) $(COMPARE_RUNS) > $(COMPARE)/comparison.txt; \
-	  status=$$?; cat $(COMPARE)/comparison.txt; exit $$status
+	python3 flow/handoff/compare_views.py $(COMPARE)/$(1) $(COMPARE_RUNS) > $(COMPARE)/$(1)/comparison.txt; \
+	  status=$$$$?; echo '$($(1)_NAME) grade'; cat $(COMPARE)/$(1)/comparison.txt; exit $$$$status
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call view_compare,$(grade))))
+
+.PHONY: view-compare
+view-compare: $(HANDOFF_GRADES:%=view-compare-%)
 
 # RELEASE 1.0 VIEWS
 # Release 1.0's views, one for each level and corner, timed as they were meant to be (the
-# chip's derates on their delay arcs) against the same flat timing. view-compare-1.0
-# prints their table, and view-compare-bad must see the engine's fail at SS at the tiles'
-# scan outputs.
+# chip's derates on their delay arcs) against the same flat timing in the 1.0 GHz grade,
+# the only one of that release. view-compare-1.0 prints their table, and view-compare-bad
+# must see the engine's fail at SS at the tiles' scan outputs.
 RELEASE_1_0 := e75a910
 OLD := $(COMPARE)/release-1.0
 
@@ -278,12 +326,12 @@ $(OLD)/peacock_$(1)_$(3).lib:
 	@mkdir -p $$(@D)
 	git show $(RELEASE_1_0):handoff/$(1)/peacock_$(1)_$(3).lib > $$@
 
-$(OLD)/$(1)_$(2)_$(3)/view.tsv: $(OLD)/peacock_$(1)_$(3).lib $(COMPARE)/$(1)_$(2)_$(3)/flat.tsv \
+$(OLD)/$(1)_$(2)_$(3)/view.tsv: $(OLD)/peacock_$(1)_$(3).lib $(COMPARE)/1p0ghz/$(1)_$(2)_$(3)/flat.tsv \
     $(VIEWS)/$(1)_$(2)_$(3)/view_top.v $(HANDOFF_SCRIPTS)
 	@mkdir -p $$(@D)
-	cp $(COMPARE)/$(1)_$(2)_$(3)/flat.tsv $$(@D)/flat.tsv
-	KIND=view CHIP_DERATES=1 $(call view_env,$(1),$(2),$(3)) SDC=$(call view_sdc,$(1),$(2),$(3)) WORK=$$(@D) \
-	  VIEW_LIB=$$< WRAPPER=$(VIEWS)/$(1)_$(2)_$(3)/view_top.v REPORT=$$@ \
+	cp $(COMPARE)/1p0ghz/$(1)_$(2)_$(3)/flat.tsv $$(@D)/flat.tsv
+	KIND=view CHIP_DERATES=1 $(call view_env,$(1),$(2),$(3)) SDC=$(call view_sdc,$(1),$(2),$(3),1p0ghz) \
+	  WORK=$$(@D) VIEW_LIB=$$< WRAPPER=$(VIEWS)/$(1)_$(2)_$(3)/view_top.v REPORT=$$@ \
 	  $$(call layout,flow/handoff/view_compare.tcl,$$(@D)/view.log) > /dev/null
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\

@@ -19,10 +19,11 @@ foreach file $inputs {
   }
 }
 
-# The SDC must stand alone, so nothing of the sign-off installation may be in reach.
+# The SDC must stand alone, so nothing of the sign-off installation or of the flow's
+# environment may be in reach.
 set sdc_text [read [set handle [open $::env(SDC)]]]
 close $handle
-foreach pattern {/opt/signoff at_mean_arrival mean_clock_arrival {(?n)^\s*source\s}} {
+foreach pattern {/opt/signoff at_mean_arrival mean_clock_arrival {(?n)^\s*source\s} {::env\(\w+\)}} {
   if {[regexp $pattern $sdc_text match]} {
     fail "the SDC still uses '[string trim $match]'"
   }

@@ -32,14 +32,26 @@ set source [open $::env(SDC)]
 set target [open $constraints w]
 set widened {}
 set bounds [dict create]
+set values [dict create]
 foreach line [split [read $source] \n] {
   if {[string match "set_driving_cell *" [string trim $line]]} {
     continue
+  }
+  # A bound can be a variable of the SDC (clk_period, crossing_bound), so the copy keeps
+  # the value of every number or environment variable that the SDC sets.
+  if {[regexp {^set (\w+) ([0-9.]+|\$::env\(\w+\))\s*$} $line -> name value]} {
+    dict set values $name [subst $value]
   }
   if {[regexp {^(set_max_delay|set_false_path)(.*) -from \[get_ports (\w+)\] -to \$(\w+)\s*$} $line -> command options port targets]} {
     lappend widened $port $targets
     set line "$command$options -from \[get_ports $port\]"
     if {$command eq "set_max_delay" && [regexp {^ (\S+) -ignore_clock_latency$} $options -> bound]} {
+      if {[regexp {^\$(\w+)$} $bound -> name] && [dict exists $values $name]} {
+        set bound [dict get $values $name]
+      }
+      if {![string is double -strict $bound]} {
+        error "timing view: the bound of $port, $bound, is not a number"
+      }
       dict set bounds $port $bound
     }
   }

@@ -59,13 +59,25 @@ foreach clock $clocks {
 
 # HAND-OFF SDC
 # Each mode's SDC is copied line by line, with the helper's source line and calls replaced.
+# The functional SDC reads the grade's clk period from CLK_PERIOD_PS, so the variable, the
+# check after it and the comments above it give way to the period of this grade.
+set grade $::env(GRADE)
+set period $::env(CLK_PERIOD_PS)
+set period_line {(?n)^(#[^\n]*\n)*set clk_period \$::env\(CLK_PERIOD_PS\)\n(if \{\$clk_period [^\n]*\n[^\n]*\n\}\n)?}
+set grade_text "# SPEED GRADE\n# The $grade grade, at a clk period of $period ps. The layout and every\n# other hand-off file serve both grades.\nset clk_period $period\n"
 foreach {mode flow_sdc} [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] {
   set handle [open $flow_sdc]
-  set lines [split [read -nonewline $handle] \n]
+  set text [read -nonewline $handle]
   close $handle
-  set path $::env(OUT_DIR)/peacock_${level}_${mode}_$corner.sdc
+  if {![regsub $period_line $text [string map {\\ \\\\ & \\&} $grade_text] text]} {
+    if {$mode eq "func"} {
+      error "$flow_sdc: no 'set clk_period \$::env(CLK_PERIOD_PS)' to write out"
+    }
+    set text "# SPEED GRADE\n# The $grade grade. Shift mode is the same in both grades.\n\n$text"
+  }
+  set path $::env(OUT_DIR)/$::env(SDC_NAME)_${mode}_$corner.sdc
   set output [open $path w]
-  foreach line $lines {
+  foreach line [split $text \n] {
     if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} {
       puts $output "# Budgets count from the clock arrival at the register nearest the mean"
       puts $output "# arrival of its clock at $tag in the final layout, so this file serves $tag only."
@@ -75,7 +87,7 @@ foreach {mode flow_sdc} [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] {
       set reference [format {[list -clock %s -reference_pin [get_pins {%s}]]} $clock [dict get $references $clock]]
       set line [string map [list "\[at_mean_arrival $clock\]" $reference] $line]
     }
-    if {[regexp {at_mean_arrival|mean_clock_arrival|/opt/signoff} $line]} {
+    if {[regexp {at_mean_arrival|mean_clock_arrival|/opt/signoff|::env|CLK_PERIOD_PS} $line]} {
       error "$flow_sdc: cannot stand alone: $line"
     }
     puts $output $line
