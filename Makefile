@@ -102,8 +102,8 @@ OWN_CHECKS := check-layout-tile check-layout-engine check-slices check-clock-til
 # HAND-OFF CHECKS
 # Run on the build of a release, after sign-off: the SDCs against sign-off's figures, the
 # views against flat timing, the supply netlists against the DEF, each with its bad input.
-HANDOFF_CHECK_TARGETS := handoff-check handoff-check-bad view-compare view-compare-bad view-compare-1.0 \
-  handoff-pg-check handoff-pg-check-bad
+HANDOFF_CHECK_TARGETS := $(HANDOFF_GRADES:%=handoff-check-%) handoff-check-bad $(HANDOFF_GRADES:%=view-compare-%) \
+  view-compare-bad view-compare-1.0 handoff-pg-check handoff-pg-check-bad
 
 .PHONY: signoff-runs signoff-record own-checks handoff-checks
 handoff-checks: $(HANDOFF_CHECK_TARGETS)
