@@ -604,6 +604,57 @@ The chip places only the engine. The tile's files are there because the
 engine's layout contains the tile and its netlist instantiates it, so a flat
 netlist, flat timing or a hierarchical layout check needs them.
 
+Speed grades
+------------
+
+From release 1.3 one layout of each level, closed at a clk period of
+909 ps, is signed off in two speed grades: the specification's 1.0 GHz and
+1.1 GHz. The grades differ in the clk period of function mode and in the
+engine's rst_n bound, which is one clk period. The port budgets, ring_clk,
+shift mode and every other bound are the same in both. The chip team takes
+one GDS, LEF, netlist, supply netlist, SPEF and set of timing views for both
+grades, and the SDCs of the grade that it times.
+
+.. table:: Hand-off files by speed grade (``LEVEL`` is ``engine`` or ``tile``)
+
+   ============================================  =======  =============================================
+   file                                          grade    what the grade sets in it
+   ============================================  =======  =============================================
+   ``peacock_LEVEL_func_CORNER.sdc``             1.0 GHz  clk period 1,000 ps, engine's rst_n bound
+                                                          1,000 ps
+   ``peacock_LEVEL_shift_CORNER.sdc``            1.0 GHz  nothing, the same as the 1.1 GHz file
+   ``peacock_LEVEL_1p1ghz_func_CORNER.sdc``      1.1 GHz  clk period 909 ps, engine's rst_n bound
+                                                          909 ps
+   ``peacock_LEVEL_1p1ghz_shift_CORNER.sdc``     1.1 GHz  nothing, the same as the 1.0 GHz file
+   ``peacock_LEVEL_MODE_CORNER.lib``             both     nothing
+   ``peacock_LEVEL.gds``, ``peacock_LEVEL.lef``  both     nothing
+   ``peacock_LEVEL.v``, ``peacock_LEVEL_pg.v``   both     nothing
+   ``peacock_LEVEL_CORNER.spef``                 both     nothing
+   ``peacock_LEVEL_clock.rpt``                   both     nothing
+   ============================================  =======  =============================================
+
+The 1.0 GHz files keep the names of the earlier releases. Every hand-off
+SDC names its grade in a comment at its head and sets the clk period as a
+number, so it reads without the flow's environment. The two shift files of a
+corner differ only in that comment, and both are handed off so that each
+grade has a complete set.
+
+The timing views are written in the 1.0 GHz grade. A grade's period enters
+a view only through the reset setup arcs, which are moved by the period of
+the sampling clock less the bound (section Timing views). rst_n's bound in
+function mode is one clk period and every other bound is 909 ps against a
+clock that the grade leaves alone. Both grades therefore give the same arcs.
+
+``make handoff-checks`` runs the SDC check and the view comparison in each
+grade (``handoff-check-1p0ghz``, ``handoff-check-1p1ghz``,
+``view-compare-1p0ghz``, ``view-compare-1p1ghz``). The SDC check compares
+each grade's files with the sign-off runs of that grade (configurations
+``tile`` and ``engine`` at 1.0 GHz, ``tile_1p1ghz`` and ``engine_1p1ghz`` at
+1.1 GHz), and the view comparison times the one set of views with each
+grade's SDCs against flat timing. ``make handoff-check-bad`` also compares
+the tile's 1.0 GHz file in function mode at SS with the 1.1 GHz sign-off
+run, which must fail as optimistic.
+
 Constraints
 -----------
 
