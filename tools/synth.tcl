@@ -49,8 +49,9 @@ flow_source $platform/setRC.tcl
 # CELL CHOICE
 # The layout flow swaps DFFHQN for SDFH after the floorplan, so every flop
 # must be one that has a scan twin. The platform bars the small xp and x1p
-# cells as well.
-set_dont_use {DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+# cells as well. Clock gates come from the RTL alone, where each takes
+# scan_en as its test enable, so synthesis infers none.
+set_dont_use {DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # SOURCES
 set read_words [list -top $top]
@@ -102,7 +103,8 @@ set_layout_estimate -figures {derate 0.05 aim 0.94}
 
 # SYNTHESIS
 file delete -force $out/synth_stages
-synthesize -stages $out/synth_stages
+set goal [setting SYNTH_GOAL balanced]
+synthesize -goal $goal -stages $out/synth_stages
 
 write_netlist $out/synth.v
 set reports $out/reports
