@@ -55,9 +55,11 @@ proc read_stage_parasitics {stage} {
 # register, sign-off against the late one, about 50 ps later on the engine's tree at SS.
 # Each maximum output delay is therefore lowered by its reference register's spread at the
 # slow corner, after the constraints are read again so that the register is chosen on the
-# parasitics at hand. A level may lower them further by a guard for each clock
-# (output_guards).
+# parasitics at hand. A level may raise them again by a guard for each clock
+# (output_guards), which the flow then must meet beyond sign-off, and lower its minimum
+# input delays by a hold guard (input_hold_guards).
 set output_guards [dict create]
+set input_hold_guards [dict create]
 proc align_output_budgets {parasitics} {
   read_constraints
   set_propagated_clock [all_clocks]
@@ -68,6 +70,18 @@ proc align_output_budgets {parasitics} {
   set counts [dict create]
   set source [open $written]
   while {[gets $source line] >= 0} {
+    if {[string match "set_input_delay *-min *-reference_pin *" $line] && [dict size $::input_hold_guards]} {
+      if {![regexp {^set_input_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -min -add_delay -reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(.+)\}\]$} \
+          $line -> value clock pin port]} {
+        close $source
+        error "input budgets: cannot read '$line'"
+      }
+      if {[dict exists $::input_hold_guards $clock]} {
+        set_input_delay [expr {$value - [dict get $::input_hold_guards $clock]}] -clock [get_clocks $clock] -min \
+          -reference_pin [get_pins $pin] [get_ports $port]
+      }
+      continue
+    }
     if {![string match "set_output_delay *-reference_pin *" $line]} {
       continue
     }
@@ -88,7 +102,7 @@ proc align_output_budgets {parasitics} {
       dict set spreads $pin [expr {$late - $early}]
     }
     set guard [expr {[dict exists $::output_guards $clock] ? [dict get $::output_guards $clock] : 0}]
-    set_output_delay [expr {$value - [dict get $spreads $pin] - $guard}] -clock [get_clocks $clock] -max \
+    set_output_delay [expr {$value - [dict get $spreads $pin] + $guard}] -clock [get_clocks $clock] -max \
       -reference_pin [get_pins $pin] [get_ports $port]
     dict incr counts $pin
   }
