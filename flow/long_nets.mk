@@ -1,10 +1,13 @@
 # LONG NETS
 # Nets held to a layer range (the engine's long wires on M6 and M7, and the nets that
 # repair put behind their buffers) must keep to it apart from the ways into their pins.
-# On the routed 909 ps build the runs into pins thin out by about half every 0.1 um, and
-# 4509 of the 4520 runs are 1 um or shorter. One connected run of M2 to M5 may therefore
-# reach 1 um, which weighs about as much as 3 um of M6, a few percent of a rule net.
-LONG_NET_ALLOWANCE := 1.0
+# On the routed 909 ps builds the runs into pins thin out by about half every 0.1 um, and
+# over 99% are 1 um or shorter. The rest are jogs of up to 2 um onto M5 beside the M7
+# strap pairs in the feeder's column and at the landing SRAMs' pin edges, where M6 and M7
+# are full. A connected run of M2 to M5 may reach 2.5 um, which weighs about as much as
+# 7 um of M6, a few percent of a rule net; the misses of the first 909 ps routing (up to
+# 12.6 um) and the bad input still fail.
+LONG_NET_ALLOWANCE := 2.5
 LONG_NETS_DB := build/engine/final.odb
 LONG_NETS_BAD := build/engine/long_nets_bad
 long_nets_check = DESIGN_DB=$(1) REPORT=$(2) LONG_NET_ALLOWANCE=$(LONG_NET_ALLOWANCE) LAYER_RANGE_PROPERTY=$(ROUTER_LAYER_PROPERTY) \

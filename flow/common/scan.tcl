@@ -178,7 +178,9 @@ proc scan_output_net {inst index} {
 # chains: clock port and the scan port indices that its chains take
 proc scan_stitch {chains max_length avoid_last} {
   set block [ord::get_db_block]
-  set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  # A chain's last flop may stand far from its port, and in the engine a scan output
+  # runs on to a pin in the feeder's span, so the buffer after it is an x4.
+  set buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set domains [scan_flops_by_clock]
   set link 0
   foreach {clock ports} $chains {

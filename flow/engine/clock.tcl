@@ -297,6 +297,7 @@ align_output_budgets {estimate_parasitics -placement}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+long_net_trees
 detailed_placement
 check_placement -verbose
 

@@ -5,36 +5,7 @@ set_dont_use $placement_dont_use
 # LONG WIRES
 # Nets that cross a good part of the spine are kept to M6 and M7, whose resistance is a
 # third of the layers below, and repair then buffers them for those layers.
-set block [ord::get_db_block]
-set long_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend xs [$box xMin]
-    lappend ys [$box yMin]
-  }
-  if {[llength $xs] < 2} {
-    continue
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double([$block getDbUnitsPerMicron])}]
-  if {$span >= $long_net_span} {
-    lappend long_nets [$net getName]
-  }
-}
-puts "long wires: [llength $long_nets] nets of $long_net_span um or more on $long_net_layers"
-set_net_routing -layers $long_net_layers [get_nets $long_nets]
+long_net_rule
 
 # ELECTRICAL REPAIR
 # The fanout bound makes repair split the wide nets of the scan_en and reset trees, whose
@@ -47,6 +18,7 @@ repair_design
 # The spine carries many register-to-register wires of 150 to 400 um, which slew repair
 # alone leaves as chains of small buffers, so setup is repaired on the placement already.
 repair_timing -setup -setup_margin 0
+long_net_trees
 
 # LEGALIZATION
 detailed_placement

@@ -22,7 +22,9 @@ add_pdn_stripe -grid engine_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid engine_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid engine_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3
 add_pdn_stripe -grid engine_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
-add_pdn_stripe -grid engine_grid -layer M7 -width 0.544 -spacing 0.544 -pitch 8.64 -offset 1.0
+# The M7 pairs stand at least 1.7 um clear of the landing and table SRAMs' pin edges, where
+# an offset of 1.0 put them on the edges and long nets left M6 and M7 for M3 to M5 there.
+add_pdn_stripe -grid engine_grid -layer M7 -width 0.544 -spacing 0.544 -pitch 8.64 -offset 3.2
 add_pdn_stripe -grid engine_grid -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 2.0
 foreach offset {6.5 10.5 14.5 18.5} {
   add_pdn_stripe -grid engine_grid -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset $offset

@@ -12,6 +12,7 @@ global_route -congestion_report_file $results/6_congestion.rpt
 estimate_parasitics -global_routing
 align_output_budgets {estimate_parasitics -global_routing}
 repair_design
+long_net_trees
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -19,6 +20,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+long_net_trees
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

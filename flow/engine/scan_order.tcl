@@ -35,7 +35,9 @@ proc engine_scan_chains {insts count pole_x pole_y} {
 # STITCH
 proc engine_scan_stitch {chains max_length avoid_last} {
   set block [ord::get_db_block]
-  set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  # A chain's last flop may stand far from its port, and in the engine a scan output
+  # runs on to a pin in the feeder's span, so the buffer after it is an x4.
+  set buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set domains [scan_flops_by_clock]
 
   set pole_x 0

@@ -29,6 +29,155 @@ set supply_top_layer M9
 # LONG WIRES
 set long_net_span 150
 set long_net_layers M6-M7
+set long_net_stub_span 10
+set long_net_tree_sinks 8
+
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+}
+
+proc long_net_rule {} {
+  set long_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[net_span $net] >= $::long_net_span} {
+      lappend long_nets [$net getName]
+    }
+  }
+  puts "long wires: [llength $long_nets] nets of $::long_net_span um or more on $::long_net_layers"
+  set_net_routing -layers $::long_net_layers [get_nets $long_nets]
+}
+
+# Repair rebuilds the buffering of long nets, and the nets of a rebuilt chain take no
+# layers from the net that it replaced. The scan ports' chains run from the feeder's span
+# to the tiles at the corners, 150 to 300 um, and lost the rule that way, so after each
+# repair it is laid again on every net of a scan port's buffer tree. Holding every long
+# tree so crowded M6 and M7 past what the router could clear. A short last net of such a
+# tree is left free, so that the router is not held to M6 and M7 for a pin access alone.
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc tree_nets {net} {
+  set nets [list $net]
+  set ends {}
+  set ports {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set current [lindex $nets $index]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend ends [$inst getLocation]
+      }
+    }
+    foreach bterm [$current getBTerms] {
+      set box [$bterm getBBox]
+      lappend ends [list [$box xMin] [$box yMin]]
+      lappend ports [$bterm getName]
+    }
+  }
+  return [list $nets $ends $ports]
+}
+
+proc long_net_trees {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set held {}
+  set freed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set root ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set root [$iterm getInst]
+      }
+    }
+    # The buffer after an engine chain's last flop starts a tree of its own, since the
+    # flop's output also feeds its logic.
+    if {$root ne "" && [is_buffer $root] && ![string match scan_out_buffer_* [$root getName]]} {
+      continue
+    }
+    lassign [tree_nets $net] nets ends ports
+    if {[llength $nets] == 1 || [llength $ends] > $::long_net_tree_sinks
+        || ![llength [lsearch -all -regexp $ports {^scan_(in|out)\[}]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    if {$root ne ""} {
+      lassign [$root getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    foreach end $ends {
+      lappend xs [lindex $end 0]
+      lappend ys [lindex $end 1]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+    if {$span < $::long_net_span} {
+      continue
+    }
+    foreach member $nets {
+      set leaf 1
+      foreach iterm [$member getITerms] {
+        if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+          set leaf 0
+        }
+      }
+      if {$leaf && [net_span $member] < $::long_net_stub_span} {
+        lappend freed [$member getName]
+      } else {
+        lappend held [$member getName]
+      }
+    }
+  }
+  if {[llength $held]} {
+    set_net_routing -layers $::long_net_layers [get_nets $held]
+  }
+  if {[llength $freed]} {
+    set_net_routing -reset [get_nets $freed]
+  }
+  puts "long wires: [llength $held] nets of scan port trees of $::long_net_span um or more on $::long_net_layers,\
+ [llength $freed] short last nets left free"
+}
 
 # CLOCK TREE
 # Times in ps. The tile's own tree is the mean register latency of the routed tile at SS,
@@ -61,9 +210,13 @@ set route_least_slack -50
 
 # The engine's timer sees the tiles as views, so its outputs count from the mean arrival
 # of the engine's own registers, most of them behind gates. In flat timing the tiles'
-# 22,000 registers set the mean, which the first layout at 909 ps put 31 ps earlier at SS, and
-# the scan outputs missed by that. The flow lowers its clk output budgets by that much.
-set output_guards [dict create clk 35]
+# 22,000 registers set the mean, which the layouts at 909 ps put 19 to 36 ps earlier at
+# SS, and the scan outputs missed by that. The flow times its clk outputs against budgets
+# 40 ps larger. The earlier mean also takes hold margin from the inputs, about half as
+# much at FF, where a stream input's hold read -0.02 ps flat against +10 ps in the flow,
+# so the flow lowers their minimum delays by 20 ps.
+set output_guards [dict create clk 40]
+set input_hold_guards [dict create clk 20]
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
