@@ -110,3 +110,10 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# POWER
+# The layout is closed at 909 ps for the 1.1 GHz grade. At 1.0 GHz the tile keeps the
+# power of release 1.0's tile, which the engine's goal of 195 mW counts eight times.
+[[goal]]
+figure = "power_mw"
+max = 7.12

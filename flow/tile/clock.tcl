@@ -27,6 +27,13 @@ align_output_budgets {estimate_parasitics -placement}
 # TIMING REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# POWER RECOVERY
+# At 909 ps the tile closes with tens of ps to spare at SS, and synthesis sized its logic
+# for less, so cells on paths with slack beyond the margin are made smaller again. The
+# 1.0 GHz grade holds the tile's power to release 1.0's.
+repair_timing -recover_power 100 -setup_margin $power_recovery_margin
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

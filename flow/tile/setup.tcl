@@ -33,6 +33,7 @@ set macro_halo 0
 set clock_max_skew 40
 set setup_margin 10
 set hold_margin 10
+set power_recovery_margin 30
 set route_least_slack -20
 
 # CLOCK LIMITS
