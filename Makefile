@@ -91,7 +91,7 @@ ci: model bench mutants synth-tile layout-tile gates equivalence equivalence-pla
 # `make -k signoff` runs both and reports every failure. SIGNOFF_FLAGS passes options to
 # the command, such as '-j 8 --release'. A release compares its figures with
 # runs/signoff.csv and cannot write it, so `make signoff-record` renews the record first
-# in runs of their own, limited to the checks whose figures are recorded.
+# in runs of their own, the engines' limited to the checks whose figures are recorded.
 SIGNOFF_FLAGS ?=
 RECORD_FLAGS ?= -j 8
 RECORD_CHECKS := lock,design,bench,size,placement,routing,power,slack,constrained,exceptions
@@ -135,12 +135,14 @@ signoff-runs: signoff-views
 	  $(call signoff_pair,$(SIGNOFF_ENGINES),$(SIGNOFF_FLAGS),signoff-); engine_status=$$?; \
 	  test $$tile_status -eq 0 -a $$engine_status -eq 0
 
-# The record's engine runs take their tiles' power from the record's tile runs.
-record_options = --only $(RECORD_CHECKS) --record $(RECORD_FLAGS) --out build/signoff-runs/record-$$config
+# The record's engine runs take their tiles' power from the record's tile runs. A hardened
+# block counts at its own run's power only where that run passed, and otherwise at what
+# its Liberty states, nothing for the tile, so the tiles' record runs are whole runs.
+record_options = --record $(RECORD_FLAGS) --out build/signoff-runs/record-$$config
 signoff-record: signoff-views
 	@mkdir -p build/signoff-runs
 	$(call signoff_pair,$(SIGNOFF_TILES),$(record_options),record-); tile_status=$$?; \
-	  $(call signoff_pair,$(SIGNOFF_ENGINES),$(record_options) -D tile_run=build/signoff-runs/record-$${config/engine/tile},record-); \
+	  $(call signoff_pair,$(SIGNOFF_ENGINES),--only $(RECORD_CHECKS) $(record_options) -D tile_run=build/signoff-runs/record-$${config/engine/tile},record-); \
 	  engine_status=$$?; \
 	  test $$tile_status -eq 0 -a $$engine_status -eq 0
 
