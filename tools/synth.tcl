@@ -98,8 +98,10 @@ if {[llength $gates]} {
 # The estimate leaves out the constraints' 5% late derate and aims at the whole
 # period, so a netlist sized to it misses by 15 to 55 ps in the path report.
 # Aim at 94% of the period with the derate counted, to keep margin for
-# placement.
-set_layout_estimate -figures {derate 0.05 aim 0.94}
+# placement. The tile aims at the whole period (SYNTH_AIM): at 909 ps it kept
+# 48 ps of slack at 94%, and the larger netlist took its starting utilization
+# to 59.6% and its power at 1.0 GHz past release 1.0's.
+set_layout_estimate -figures [list derate 0.05 aim [setting SYNTH_AIM 0.94]]
 
 # SYNTHESIS
 file delete -force $out/synth_stages

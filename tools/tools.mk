@@ -25,6 +25,7 @@ tile_SDC ?= constraints/tile_func.sdc
 tile_CLOCKS ?= clk
 tile_VT ?= LVT
 tile_GOAL ?= power
+tile_AIM ?= 1.0
 
 # The tile is hardened apart, so the engine reads only its declaration and
 # leaves u_tile0 to u_tile7 as instances
@@ -36,6 +37,7 @@ engine_BLACKBOX ?= peacock_tile
 engine_CLOCKS ?= clk ring_clk
 engine_VT ?= LVT
 engine_GOAL ?= balanced
+engine_AIM ?= 0.94
 
 vt_libs = $(LVT_SS_LIBS) $(if $(filter SLVT,$($(1)_VT)),$(SLVT_SS_LIBS)) $(MACRO_LIBS)
 
@@ -59,7 +61,7 @@ build/%/rtl.f: tools-force
 # so an edit that leaves the netlist as it was starts no layout stage.
 build/%/synth.inputs: tools-force
 	@mkdir -p $(@D)
-	@{ echo '$($*_TOP) $($*_BLACKBOX) $($*_VT) $($*_PARAMETERS) $(SYNTH_THREADS) $(FLOW_PERIOD_PS) $($*_GOAL)'; \
+	@{ echo '$($*_TOP) $($*_BLACKBOX) $($*_VT) $($*_PARAMETERS) $(SYNTH_THREADS) $(FLOW_PERIOD_PS) $($*_GOAL) $($*_AIM)'; \
 	  md5sum $($*_RTL) $($*_SDC) tools/synth.tcl | sed 's/ .*//'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -69,7 +71,7 @@ build/%/synth.done: build/%/rtl.f build/%/synth.inputs
 	rm -rf build/$*/synth_run
 	mkdir -p build/$*/synth_run
 	SYNTH_BLACKBOX='$($*_BLACKBOX)' SYNTH_VT='$($*_VT)' SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_PARAMETERS='$($*_PARAMETERS)' CLK_PERIOD_PS=$(FLOW_PERIOD_PS) SYNTH_GOAL=$($*_GOAL) \
+	SYNTH_PARAMETERS='$($*_PARAMETERS)' CLK_PERIOD_PS=$(FLOW_PERIOD_PS) SYNTH_GOAL=$($*_GOAL) SYNTH_AIM=$($*_AIM) \
 	$(GATESYN) --run-record build/$*/synth_run/synth.run.json tools/synth.tcl \
 	  $* $($*_TOP) build/$*/rtl.f $($*_SDC) build/$*/synth_run > build/$*/synth.log 2>&1
 	rm -rf build/$*/reports
