@@ -496,3 +496,97 @@ figure itself.
        workload of 75,215.5 ns in both.
      - holds: 20,429 nJ before, 13,511 nJ with the gates, over the same
        75,215.5 ns
+
+The plan's section Speed grade of 1.1 GHz (release 1.3) was reviewed before
+closure. S1 to S4 are its faults, each with the case that showed it. S5 and
+S6 were found during closure.
+
+.. list-table:: Cases of the 1.1 GHz grade
+   :header-rows: 1
+   :widths: 5 35 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - S1
+     - The grade's crossing bound of 0.909 ns holds in every mode, so the
+       ten ``set_max_delay 1000`` of the shift SDC fail the grade's sdc
+       check. The views restate each bound as a setup arc moved by the
+       period less the bound (ring_rst_n 4,062.21 ps in the func SS view,
+       rst_n 9,091.12 ps in shift), so 1.0 GHz views used at 1.1 GHz would
+       give the chip 91 ps more than the block's bound.
+     - high
+     - rst_n in func mode is bounded to one period of its grade and every
+       other bound is 909 ps in both grades, in both modes, so the restated
+       arcs are equal and one set of views serves both grades.
+     - The sdc check of both grades' sign-off, ``make view-compare-1p0ghz``
+       and ``make view-compare-1p1ghz`` (the one set of views against flat
+       timing with each grade's SDC), ``make handoff-check-1p0ghz`` and
+       ``-1p1ghz``.
+     - passes on the development build: both view comparisons give the same
+       gaps, the reset rows 38.8 to 41.6 ps (rst_n) and 154.1 to 154.7 ps
+       (ring_rst_n) in both grades
+   * - S2
+     - The engine counts each tile at its own run's power, from the newest
+       tile report on the same GDS when the macro names none, and both tile
+       grades share one GDS: 8 x (7.85 - 7.21) = 5.1 mW, about 3% of the
+       figure, beyond the record's 2%. A tile run of some checks alone gives
+       nothing: the engine then counts its tiles at what their Liberty
+       states, none, and read 122.4 mW.
+     - high
+     - Each engine configuration names its grade's tile report
+       (``$tile_run/report.json``), its workload runs at its grade's period,
+       and the record's tile runs are whole runs.
+     - The power check's note on each engine run ("each peacock_tile counts
+       with the X mW of its own run") and the levels check, which needs that
+       run to pass.
+     - open: the order test (both tile grades run in both orders before
+       both engines' power) was started with tile runs of the power check
+       alone, which the engine does not take; it is to be repeated with whole
+       tile runs on the release build
+   * - S3
+     - Vt swaps and upsizing for setup at 909 ps shorten the short paths
+       too, while hold does not change with the period.
+     - medium
+     - Hold is repaired at SS and FF in every stage, and the engine's flow
+       lowers its minimum input delays by 20 ps, since flat timing counts
+       them from a mean arrival that the tiles' registers set earlier.
+     - Sign-off's slack at SS and FF in both modes at each level, and our
+       flat timing in both grades.
+     - passes on the development builds; the thinnest flat hold at FF fell
+       from +7.2 ps to +3.2 ps (an engine chain's last flop to scan_out[89])
+   * - S4
+     - With port budgets fixed in ps every path gains exactly 91 ps between
+       909 and 1,000 ps, so the 1.0 GHz grade's setup slack moves beyond the
+       record's 20 ps.
+     - medium
+     - The record of all four configurations is renewed from the release
+       build by ``make signoff-record`` before the release runs; release
+       1.2's figures stay in ``runs/release-1.2.rst``.
+     - The record check of the four release runs.
+     - open until the release runs
+   * - S5
+     - The engine's flow times its outputs from the mean arrival of its own
+       registers, while flat timing counts them from the mean that the
+       tiles' 22,000 registers set, 19 to 36 ps earlier at SS on the 909 ps
+       layouts. A scan output that passed the engine by 30 ps read -0.01 ps
+       flat.
+     - high
+     - The engine's flow times its clk outputs against budgets 40 ps larger
+       than sign-off's (``output_guards``). The first guard had the wrong
+       sign and relaxed the budgets, which only flat timing showed.
+     - ``make flat-timing`` in both grades.
+     - passes on build r13-dev3: flat func SS at 909 ps +14.3 ps
+   * - S6
+     - Repair rebuilt the buffer chains of the scan ports from new buffers,
+       whose nets took no layers from the nets they replaced, so chains of
+       150 to 300 um left the M6-M7 rule and ran on M4 and M5.
+     - medium
+     - The rule is laid again on the scan ports' buffer trees after every
+       repair; an M7 strap pair no longer stands on an SRAM pin edge.
+     - ``make long-nets`` and ``make long-nets-bad``.
+     - passes on build r13-dev3: 2,454 nets held, none off their layers
+       beyond 2.5 um

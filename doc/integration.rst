@@ -326,11 +326,14 @@ Resets
 
 rst_n resets the clk domain and ring_rst_n the ring_clk domain. Both are
 active low and asynchronous, and each goes to a three-flop synchronizer in
-its own domain, bounded to 1.0 ns from its pin. The chip needs no timing
-relation between either reset and its clock. The Liberty views have no hold
-arc on either pin, and their setup arc to the pin's own clock is moved so
-that it states the 1.0 ns bound (section Timing views). A chip that times
-the resets as asynchronous inputs can replace both arcs by that bound.
+its own domain. rst_n is bounded to one clk period from its pin in
+function mode (1,000 ps at 1.0 GHz, 909 ps at 1.1 GHz) and ring_rst_n to
+909 ps, and both are bounded to 909 ps in shift mode, in both grades. The
+chip needs no timing relation between either reset and its clock. The
+Liberty views have no hold arc on either pin, and their setup arc to the
+pin's own clock is moved so that it states the bound (section Timing
+views). A chip that times the resets as asynchronous inputs can replace both
+arcs by that bound.
 
 Two rules bind the chip:
 
@@ -609,8 +612,9 @@ Speed grades
 
 From release 1.3 one layout of each level, closed at a clk period of
 909 ps, is signed off in two speed grades: the specification's 1.0 GHz and
-1.1 GHz. The grades differ in the clk period of function mode and in the
-engine's rst_n bound, which is one clk period. The port budgets, ring_clk,
+1.1 GHz. The grades differ in the clk period of function mode, in the
+engine's rst_n bound, which is one clk period, and in the tile's ring output
+budget, which is the period less 300 ps. The engine's port budgets, ring_clk,
 shift mode and every other bound are the same in both. The chip team takes
 one GDS, LEF, netlist, supply netlist, SPEF and set of timing views for both
 grades, and the SDCs of the grade that it times.
@@ -621,10 +625,10 @@ grades, and the SDCs of the grade that it times.
    file                                          grade    what the grade sets in it
    ============================================  =======  =============================================
    ``peacock_LEVEL_func_CORNER.sdc``             1.0 GHz  clk period 1,000 ps, engine's rst_n bound
-                                                          1,000 ps
+                                                          1,000 ps, tile's node_out_* budget 700 ps
    ``peacock_LEVEL_shift_CORNER.sdc``            1.0 GHz  nothing, the same as the 1.1 GHz file
    ``peacock_LEVEL_1p1ghz_func_CORNER.sdc``      1.1 GHz  clk period 909 ps, engine's rst_n bound
-                                                          909 ps
+                                                          909 ps, tile's node_out_* budget 609 ps
    ``peacock_LEVEL_1p1ghz_shift_CORNER.sdc``     1.1 GHz  nothing, the same as the 1.0 GHz file
    ``peacock_LEVEL_MODE_CORNER.lib``             both     nothing
    ``peacock_LEVEL.gds``, ``peacock_LEVEL.lef``  both     nothing
@@ -791,7 +795,8 @@ crossings between clk and ring_clk lie inside the block and have no
 counterpart in the view. The reset bounds are restated from the port alone:
 rst_n and ring_rst_n have no hold arc, and each setup arc to the pin's own
 clock is moved by the latest clock arrival at the synchronizer and by the
-period less the bound, so that it states the 1,000 ps bound. The chip then
+period less the bound, so that it states the bound of section Resets, which
+gives the same arcs in both grades. The chip then
 checks that arc against the clock with its uncertainty (30 ps on clk, 150 ps
 on ring_clk) and the latest arrival at the synchronizer, where flat timing of
 the bound ignores both, so the two arcs read 32 to 41 ps and 155 to 159 ps

@@ -242,14 +242,16 @@ Clocks and modes
 clock     period  shift period  uncertainty setup / hold    reaches
 ========  ======  ============  ==========================  ===============================================
 clk       1.0 ns  10 ns         30 / 8 ps                   everything but the ring side of the ring master
+          (0.909 ns in the 1.1 GHz grade)
 ring_clk  5.0 ns  10 ns         150 / 8 ps                  the ring side of the ring master
 ========  ======  ============  ==========================  ===============================================
 
 The tile has only clk. The two clocks are asynchronous. The only crossings
 are the ring master's two 4-entry FIFOs with Gray pointers (requests and
 responses), the two reset synchronizers and the reset notifications. Paths
-between the clocks are held to 1.0 ns, one period of the faster clock, so
-that the bits of a Gray pointer change within one sampling period.
+between the clocks are held to 909 ps, one period of the faster clock in
+the faster grade, so that the bits of a Gray pointer change within one
+sampling period in both grades (section Speed grade of 1.1 GHz).
 
 The modes are ``func`` (scan_en = 0) and ``shift`` (scan_en = 1, both clocks
 at 100 MHz). Clock gating is used throughout. Each gate's enable is ORed with
@@ -516,8 +518,9 @@ The engine's port budgets (400 ps on the stream, 500 ps on the challenge
 and round ports, 2.25 ns on the ring, counted from the mean clock arrival)
 apply at the engine pins, and every engine pin is registered next to it. A
 tile port therefore sees only paths between engine registers or macros and
-tile registers, and we split the 1,000 ps period at each tile port group as
-below. The budgets count from the mean clock arrival and go into the tile's
+tile registers, and we split the period at each tile port group as
+below. The table gives the 1.0 GHz split; section Speed grade of 1.1 GHz
+derives the 909 ps one. The budgets count from the mean clock arrival and go into the tile's
 sign-off configuration. Hold across the boundary is checked on the flat
 engine.
 
@@ -548,6 +551,73 @@ every port, shift mode                 2.0 ns     2.0 ns      The engine's shift
 Minimum delays are 0 except where the table says otherwise. ``rst_n`` and
 ``node_in_*`` are the two tile inputs that reach logic before a register;
 every other tile input is registered on entry.
+
+Speed grade of 1.1 GHz
+----------------------
+
+From release 1.3 one layout of each level is closed at a clk period of
+909 ps and signed off in two grades, the specification's 1.0 GHz
+(``signoff/tile.toml``, ``signoff/engine.toml``) and 1.1 GHz
+(``signoff/tile_1p1ghz.toml``, ``signoff/engine_1p1ghz.toml``). Both grades
+read the same constraint files. The functional SDCs take the clk period from
+``CLK_PERIOD_PS``, which each configuration sets for its func mode and the
+flow sets to 909. Shift mode, ring_clk, the uncertainties, the derates and
+every port budget of the engine are the same in both grades, in ps.
+
+Reset and crossing bounds. The grade's crossing bound of 909 ps holds in
+every mode. The timing views restate each set_max_delay as a setup arc moved
+by the period less the bound, so we choose the bounds to give the same arcs
+in both grades: rst_n into its synchronizer in func mode is one period of
+its grade (1,000 or 909 ps, an arc moved by 0), and every other bound
+(ring_rst_n, the ten crossings, and all of them in shift mode) is 909 ps in
+both grades. One set of timing views then serves both grades, and
+``make view-compare`` holds it to flat timing with each grade's SDC.
+
+Tile port budgets at 909 ps. The engine's side of every tile port is a
+register's clock-to-output, wire and buffers, or a macro's clock-to-output
+or setup, none of which shrinks with the period, so these external budgets
+stay in ps and the tile's side loses the 91 ps. The tile's own paths at
+those ports are registered on entry or short, and keep at least 279 ps. The
+ring between tiles is the exception, because both sides of the hop are
+tiles:
+
+=====================  ==========  ==========  =======================================================
+ports                  1.0 GHz     1.1 GHz     reason
+=====================  ==========  ==========  =======================================================
+``node_in_*`` input    400 ps      400 ps      The sending tile's register and output stage and the
+                                               130 ps of wire between tiles.
+``node_out_*`` output  700 ps      609 ps      The wire and the next tile's decode, the period less
+                                               300 ps, so that the two budgets add up to the period
+                                               less the uncertainty and plus the wire.
+every other port       as above    as above    The engine's side, unchanged in ps.
+=====================  ==========  ==========  =======================================================
+
+Closure at 909 ps. ``runs/speed-1.rst`` times release 1.2's routed layouts
+with the grade's constraints and sorts the failing paths by class. The
+engine's scan ports into and out of the tiles missed by 25 ps, the adder
+tree's column sums to the group totals by 13 ps, the tile's multiplier
+stage by 1.4 ps and, in flat timing, the tiles' multipliers by 7 ps and the
+adder tree by 18 ps. What closed them, in that order:
+
+- The flow targets the grade: synthesis, placement, the tree, repair and
+  routing all run at 909 ps. That alone closed the adder tree and the
+  multipliers at both levels and in flat timing.
+- Output budgets in the engine's flow are lowered by 50 ps on clk and
+  minimum input delays by 20 ps. The engine's timer sees the tiles as views,
+  so its budgets count from the mean arrival of the engine's own registers,
+  while in flat timing the tiles' 22,000 registers set a mean 31 to 36 ps
+  earlier at SS, and the tiles' scan outputs read slower flat than through
+  their view at the engine's load.
+- The scan ports' buffer chains are held to M6 and M7 after every repair.
+  Repair rebuilt them from new buffers, whose nets took no layers from the
+  nets they replaced, and they ran on M4 and M5 at 1.3 ps/um.
+- Each chain's last flop drives its scan output through an x4 buffer.
+- The tile is synthesized with a price on switching and has its spare slack
+  given back to power after the tree, so that at 1.0 GHz it stays within
+  release 1.0's 7.12 mW.
+
+No RTL changed, so the round latency stays 8 cycles, and no adder-tree
+stage was added.
 
 Scan
 ----

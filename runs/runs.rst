@@ -1017,3 +1017,54 @@ sign-off figures from the sign-off command.
      - \-
      - \-
      - release-1.2.rst
+   * - speed-base
+     - d385bc4
+     - tile, engine
+     - release 1.2's routed databases (build rel-12) timed with the 1.1 GHz
+       grade's constraints: tile -1.4 ps, engine -25.3 ps, flat func SS
+       -18.5 ps
+     - -25.3 (engine)
+     - \-
+     - +9.1 (tile)
+     - \-
+     - \-
+     - \-
+     - speed-1.rst
+   * - speed-1 attempt 1
+     - d385bc4
+     - tile, engine
+     - build r13-dev, the flow at 909 ps: tile +48.0 ps, engine +27.1 ps,
+       flat func SS -0.01 ps (scan_out[94]), 11 long nets off their layers
+     - +27.1 (engine)
+     - 0
+     - +9.0 (tile)
+     - \-
+     - 0
+     - \-
+     - speed-1.rst
+   * - speed-1 attempt 2
+     - 4234e7c
+     - tile, engine
+     - build r13-dev2: tile +48 ps, engine +39.0 ps, flat +20.0 ps, tile
+       7.213 mW at 1.0 GHz (over 7.12), engine counted its tiles at 0 mW
+       after tile runs of the power check alone
+     - +39.0 (engine)
+     - 0
+     - +10.0
+     - \-
+     - 0
+     - 69,285 (engine)
+     - speed-1.rst
+   * - speed-1 attempt 3
+     - 0abb534
+     - tile, engine
+     - builds r13-dev3 and tile trials: output guard's sign mended, scan port
+       trees on M6-M7, straps moved, tile synthesis priced for switching
+       (7.099 mW at 1.0 GHz); flat +14.3 ps, long nets pass
+     - \-
+     - 0
+     - \-
+     - \-
+     - 0
+     - \-
+     - speed-1.rst

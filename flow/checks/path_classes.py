@@ -33,7 +33,7 @@ CLASSES = [
     ("output ports", lambda s, e: "/" not in e),
     ("engine to tile", lambda s, e: not s.startswith("u_tile") and re.match(r"u_tile\d/", e)),
     ("tile to engine", lambda s, e: re.match(r"u_tile\d/", s) and not e.startswith("u_tile")),
-    ("tile internal, other",
+    ("tile internal and tile to tile",
      lambda s, e: (re.match(r"u_tile\d/", s) and re.match(r"u_tile\d/", e)) or TILE_LEVEL),
     ("engine internal, other", lambda s, e: True),
 ]
