@@ -1,5 +1,14 @@
+# SPEED GRADE
+# The 1.0 GHz grade, at a clk period of 1000 ps. The layout and every
+# other hand-off file serve both grades.
+set clk_period 1000
+# Every crossing and reset bound but rst_n's in func mode is 909 ps in both grades,
+# so that the timing views, which restate a bound as a setup arc moved by the period
+# less the bound, give the same arcs in both grades.
+set crossing_bound 909
+
 # CLOCKS
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -30,8 +39,8 @@ set_timing_derate -late -cell_delay 1.10 $macros
 # PORT BUDGETS
 # Budgets count from the clock arrival at the register nearest the mean
 # arrival of its clock at SS in the final layout, so this file serves SS only.
-set compute [list -clock clk -reference_pin [get_pins {u_feeder.gen_stage[2].gen_lane[3].word[88]$_DFF_P_/CLK}]]
-set ring [list -clock ring_clk -reference_pin [get_pins {u_ring_master.u_node.pending_count[2]$_DFF_P_/CLK}]]
+set compute [list -clock clk -reference_pin [get_pins {u_ring_master.u_response_fifo.g_entry[1].entry_data[23]$_DFF_P_/CLK}]]
+set ring [list -clock ring_clk -reference_pin [get_pins {u_ring_master.u_node.epoch$_SDFFE_PP0P_/CLK}]]
 
 # Operand stream
 set stream_in [get_ports {s_axis_tvalid s_axis_tdata s_axis_tlast}]
@@ -87,14 +96,14 @@ set_input_delay {*}$compute 0 [get_ports rst_n]
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 
 set compute_reset_sync [get_pins {u_reset_sync.stage[0]*/D}]
-# rst_n into its clk synchronizer, within one clk period
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $compute_reset_sync
+# rst_n into its clk synchronizer, within one clk period of the grade
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $compute_reset_sync
 # rst_n has no launching clock
 set_false_path -hold -from [get_ports rst_n] -to $compute_reset_sync
 
 set ring_reset_sync [get_pins {u_ring_master.u_reset.u_ring_rst_sync.stage[0]*/D}]
-# ring_rst_n into its ring_clk synchronizer, within one clk period
-set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_sync
+# ring_rst_n into its ring_clk synchronizer, within the 909 ps crossing bound
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_sync
 # ring_rst_n has no launching clock
 set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_sync
 
@@ -102,7 +111,8 @@ set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_sync
 # clk and ring_clk have no phase relation. Every path between them starts at a
 # register of the ring master and ends on a synchronizer, or leaves FIFO
 # storage that is read only after its write pointer has been synchronized.
-# Each is bounded by one clk period without clock latency, so the bits of a
+# Each is bounded by 909 ps, one clk period of the faster grade, without clock
+# latency, so the bits of a
 # Gray pointer or a FIFO word arrive within one destination cycle of each
 # other, and none has a hold check.
 
@@ -110,14 +120,14 @@ set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_sync
 set clk_reset_from [get_pins {u_reset_sync.stage[2]*/CLK}]
 set clk_reset_to [get_pins {u_ring_master.u_reset.u_clk_done_sync.stage[0]*/D}]
 # Synchronized clk reset into its ring_clk notification synchronizer
-set_max_delay 1000 -ignore_clock_latency -from $clk_reset_from -to $clk_reset_to
+set_max_delay $crossing_bound -ignore_clock_latency -from $clk_reset_from -to $clk_reset_to
 # No hold check between unrelated clocks
 set_false_path -hold -from $clk_reset_from -to $clk_reset_to
 
 set ring_reset_from [get_pins {u_ring_master.u_reset.u_ring_rst_sync.stage[2]*/CLK}]
 set ring_reset_to [get_pins {u_ring_master.u_reset.u_ring_done_sync.stage[0]*/D}]
 # Synchronized ring reset into its clk notification synchronizer
-set_max_delay 1000 -ignore_clock_latency -from $ring_reset_from -to $ring_reset_to
+set_max_delay $crossing_bound -ignore_clock_latency -from $ring_reset_from -to $ring_reset_to
 # No hold check between unrelated clocks
 set_false_path -hold -from $ring_reset_from -to $ring_reset_to
 
@@ -125,20 +135,20 @@ set_false_path -hold -from $ring_reset_from -to $ring_reset_to
 set request_write_from [get_pins {u_ring_master.u_request_fifo.write_gray*/CLK}]
 set request_write_to [get_pins {u_ring_master.u_request_fifo.u_write_gray_sync.stage[0]*/D}]
 # Gray write pointer into its clk synchronizer
-set_max_delay 1000 -ignore_clock_latency -from $request_write_from -to $request_write_to
+set_max_delay $crossing_bound -ignore_clock_latency -from $request_write_from -to $request_write_to
 # No hold check between unrelated clocks
 set_false_path -hold -from $request_write_from -to $request_write_to
 
 set request_read_from [get_pins {u_ring_master.u_request_fifo.read_gray*/CLK}]
 set request_read_to [get_pins {u_ring_master.u_request_fifo.u_read_gray_sync.stage[0]*/D}]
 # Gray read pointer into its ring_clk synchronizer
-set_max_delay 1000 -ignore_clock_latency -from $request_read_from -to $request_read_to
+set_max_delay $crossing_bound -ignore_clock_latency -from $request_read_from -to $request_read_to
 # No hold check between unrelated clocks
 set_false_path -hold -from $request_read_from -to $request_read_to
 
 set request_words [get_pins {u_ring_master.u_request_fifo.g_entry*entry_data*/CLK}]
 # Request words through the read multiplexer into clk registers
-set_max_delay 1000 -ignore_clock_latency -from $request_words -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $request_words -to [get_clocks clk]
 # No hold check between unrelated clocks
 set_false_path -hold -from $request_words -to [get_clocks clk]
 
@@ -146,19 +156,19 @@ set_false_path -hold -from $request_words -to [get_clocks clk]
 set response_write_from [get_pins {u_ring_master.u_response_fifo.write_gray*/CLK}]
 set response_write_to [get_pins {u_ring_master.u_response_fifo.u_write_gray_sync.stage[0]*/D}]
 # Gray write pointer into its ring_clk synchronizer
-set_max_delay 1000 -ignore_clock_latency -from $response_write_from -to $response_write_to
+set_max_delay $crossing_bound -ignore_clock_latency -from $response_write_from -to $response_write_to
 # No hold check between unrelated clocks
 set_false_path -hold -from $response_write_from -to $response_write_to
 
 set response_read_from [get_pins {u_ring_master.u_response_fifo.read_gray*/CLK}]
 set response_read_to [get_pins {u_ring_master.u_response_fifo.u_read_gray_sync.stage[0]*/D}]
 # Gray read pointer into its clk synchronizer
-set_max_delay 1000 -ignore_clock_latency -from $response_read_from -to $response_read_to
+set_max_delay $crossing_bound -ignore_clock_latency -from $response_read_from -to $response_read_to
 # No hold check between unrelated clocks
 set_false_path -hold -from $response_read_from -to $response_read_to
 
 set response_words [get_pins {u_ring_master.u_response_fifo.g_entry*entry_data*/CLK}]
 # Response words through the read multiplexer into ring_clk registers
-set_max_delay 1000 -ignore_clock_latency -from $response_words -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $response_words -to [get_clocks ring_clk]
 # No hold check between unrelated clocks
 set_false_path -hold -from $response_words -to [get_clocks ring_clk]

@@ -1,3 +1,13 @@
+# SPEED GRADE
+# The 1.0 GHz grade. Shift mode is the same in both grades.
+
+# SPEED GRADE
+# Shift mode runs at 100 MHz in both grades. Its reset and crossing bounds are
+# 909 ps, the 1.1 GHz grade's clk period, in both grades, so that the timing views,
+# which restate a bound as a setup arc moved by the period less the bound, give the
+# same arcs in both grades.
+set crossing_bound 909
+
 # CLOCKS
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
@@ -30,8 +40,8 @@ set_timing_derate -late -cell_delay 1.10 $macros
 # PORT BUDGETS
 # Budgets count from the clock arrival at the register nearest the mean
 # arrival of its clock at SS in the final layout, so this file serves SS only.
-set compute [list -clock clk -reference_pin [get_pins {u_feeder.gen_stage[2].gen_lane[3].word[88]$_DFF_P_/CLK}]]
-set ring [list -clock ring_clk -reference_pin [get_pins {u_ring_master.u_node.pending_count[2]$_DFF_P_/CLK}]]
+set compute [list -clock clk -reference_pin [get_pins {u_ring_master.u_response_fifo.g_entry[1].entry_data[23]$_DFF_P_/CLK}]]
+set ring [list -clock ring_clk -reference_pin [get_pins {u_ring_master.u_node.epoch$_SDFFE_PP0P_/CLK}]]
 
 # Functional ports on clk
 set compute_in [get_ports {s_axis_tvalid s_axis_tdata s_axis_tlast chal_valid chal_data round_ready}]
@@ -74,14 +84,14 @@ set_input_delay {*}$compute 0 [get_ports rst_n]
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 
 set compute_reset_sync [get_pins {u_reset_sync.stage[0]*/D}]
-# rst_n into its clk synchronizer, within one clk period
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $compute_reset_sync
+# rst_n into its clk synchronizer, within the 909 ps bound
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] -to $compute_reset_sync
 # rst_n has no launching clock
 set_false_path -hold -from [get_ports rst_n] -to $compute_reset_sync
 
 set ring_reset_sync [get_pins {u_ring_master.u_reset.u_ring_rst_sync.stage[0]*/D}]
-# ring_rst_n into its ring_clk synchronizer, within one clk period
-set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_sync
+# ring_rst_n into its ring_clk synchronizer, within the 909 ps bound
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_sync
 # ring_rst_n has no launching clock
 set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_sync
 
@@ -89,7 +99,8 @@ set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_sync
 # clk and ring_clk have no phase relation. Every path between them starts at a
 # register of the ring master and ends on a synchronizer, or leaves FIFO
 # storage that is read only after its write pointer has been synchronized.
-# Each is bounded by one clk period without clock latency, so the bits of a
+# Each is bounded by 909 ps, one clk period of the faster grade, without clock
+# latency, so the bits of a
 # Gray pointer or a FIFO word arrive within one destination cycle of each
 # other, and none has a hold check.
 
@@ -97,14 +108,14 @@ set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_sync
 set clk_reset_from [get_pins {u_reset_sync.stage[2]*/CLK}]
 set clk_reset_to [get_pins {u_ring_master.u_reset.u_clk_done_sync.stage[0]*/D}]
 # Synchronized clk reset into its ring_clk notification synchronizer
-set_max_delay 1000 -ignore_clock_latency -from $clk_reset_from -to $clk_reset_to
+set_max_delay $crossing_bound -ignore_clock_latency -from $clk_reset_from -to $clk_reset_to
 # No hold check between unrelated clocks
 set_false_path -hold -from $clk_reset_from -to $clk_reset_to
 
 set ring_reset_from [get_pins {u_ring_master.u_reset.u_ring_rst_sync.stage[2]*/CLK}]
 set ring_reset_to [get_pins {u_ring_master.u_reset.u_ring_done_sync.stage[0]*/D}]
 # Synchronized ring reset into its clk notification synchronizer
-set_max_delay 1000 -ignore_clock_latency -from $ring_reset_from -to $ring_reset_to
+set_max_delay $crossing_bound -ignore_clock_latency -from $ring_reset_from -to $ring_reset_to
 # No hold check between unrelated clocks
 set_false_path -hold -from $ring_reset_from -to $ring_reset_to
 
@@ -112,20 +123,20 @@ set_false_path -hold -from $ring_reset_from -to $ring_reset_to
 set request_write_from [get_pins {u_ring_master.u_request_fifo.write_gray*/CLK}]
 set request_write_to [get_pins {u_ring_master.u_request_fifo.u_write_gray_sync.stage[0]*/D}]
 # Gray write pointer into its clk synchronizer
-set_max_delay 1000 -ignore_clock_latency -from $request_write_from -to $request_write_to
+set_max_delay $crossing_bound -ignore_clock_latency -from $request_write_from -to $request_write_to
 # No hold check between unrelated clocks
 set_false_path -hold -from $request_write_from -to $request_write_to
 
 set request_read_from [get_pins {u_ring_master.u_request_fifo.read_gray*/CLK}]
 set request_read_to [get_pins {u_ring_master.u_request_fifo.u_read_gray_sync.stage[0]*/D}]
 # Gray read pointer into its ring_clk synchronizer
-set_max_delay 1000 -ignore_clock_latency -from $request_read_from -to $request_read_to
+set_max_delay $crossing_bound -ignore_clock_latency -from $request_read_from -to $request_read_to
 # No hold check between unrelated clocks
 set_false_path -hold -from $request_read_from -to $request_read_to
 
 set request_words [get_pins {u_ring_master.u_request_fifo.g_entry*entry_data*/CLK}]
 # Request words through the read multiplexer into clk registers
-set_max_delay 1000 -ignore_clock_latency -from $request_words -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $request_words -to [get_clocks clk]
 # No hold check between unrelated clocks
 set_false_path -hold -from $request_words -to [get_clocks clk]
 
@@ -133,19 +144,19 @@ set_false_path -hold -from $request_words -to [get_clocks clk]
 set response_write_from [get_pins {u_ring_master.u_response_fifo.write_gray*/CLK}]
 set response_write_to [get_pins {u_ring_master.u_response_fifo.u_write_gray_sync.stage[0]*/D}]
 # Gray write pointer into its ring_clk synchronizer
-set_max_delay 1000 -ignore_clock_latency -from $response_write_from -to $response_write_to
+set_max_delay $crossing_bound -ignore_clock_latency -from $response_write_from -to $response_write_to
 # No hold check between unrelated clocks
 set_false_path -hold -from $response_write_from -to $response_write_to
 
 set response_read_from [get_pins {u_ring_master.u_response_fifo.read_gray*/CLK}]
 set response_read_to [get_pins {u_ring_master.u_response_fifo.u_read_gray_sync.stage[0]*/D}]
 # Gray read pointer into its clk synchronizer
-set_max_delay 1000 -ignore_clock_latency -from $response_read_from -to $response_read_to
+set_max_delay $crossing_bound -ignore_clock_latency -from $response_read_from -to $response_read_to
 # No hold check between unrelated clocks
 set_false_path -hold -from $response_read_from -to $response_read_to
 
 set response_words [get_pins {u_ring_master.u_response_fifo.g_entry*entry_data*/CLK}]
 # Response words through the read multiplexer into ring_clk registers
-set_max_delay 1000 -ignore_clock_latency -from $response_words -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $response_words -to [get_clocks ring_clk]
 # No hold check between unrelated clocks
 set_false_path -hold -from $response_words -to [get_clocks ring_clk]

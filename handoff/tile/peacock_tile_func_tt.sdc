@@ -1,5 +1,10 @@
+# SPEED GRADE
+# The 1.0 GHz grade, at a clk period of 1000 ps. The layout and every
+# other hand-off file serve both grades.
+set clk_period 1000
+
 # CLOCK
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -21,7 +26,7 @@ set_timing_derate -late -net_delay 1.05
 # PORT BUDGETS
 # Budgets count from the clock arrival at the register nearest the mean
 # arrival of its clock at TT in the final layout, so this file serves TT only.
-set outside [list -clock clk -reference_pin [get_pins {u_stage.rdata_b_odd[40]$_DFF_P_/CLK}]]
+set outside [list -clock clk -reference_pin [get_pins {g_mult2.u_mult2.product_stage1[18]$_DFF_P_/CLK}]]
 
 # Engine registers to tile input registers
 set engine_inputs [get_ports {op_* bc_data cmd_valid cmd_pass cmd_count node_id}]
@@ -40,11 +45,12 @@ set_output_delay {*}$outside -min 0 $engine_outputs
 
 # Internal ring
 # A tile decodes the incoming word before its first register, and its output
-# is a register that drives the next tile directly. The split gives the
-# decode most of the period and keeps 130 ps for the wire between tiles.
+# is a register that drives the next tile directly. The sending tile and the
+# wire between tiles keep 400 ps (130 ps of it wire) in both grades, so the
+# output budget is that wire and the next tile's decode, the period less 300 ps.
 set_input_delay {*}$outside -max 400 [get_ports node_in_*]
 set_input_delay {*}$outside -min 0 [get_ports node_in_*]
-set_output_delay {*}$outside -max 700 [get_ports node_out_*]
+set_output_delay {*}$outside -max [expr {$clk_period - 300}] [get_ports node_out_*]
 set_output_delay {*}$outside -min 0 [get_ports node_out_*]
 
 # Register file read data

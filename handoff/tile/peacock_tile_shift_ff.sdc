@@ -1,3 +1,6 @@
+# SPEED GRADE
+# The 1.0 GHz grade. Shift mode is the same in both grades.
+
 # CLOCK
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
@@ -21,7 +24,7 @@ set_timing_derate -late -net_delay 1.05
 # PORT BUDGETS
 # Budgets count from the clock arrival at the register nearest the mean
 # arrival of its clock at FF in the final layout, so this file serves FF only.
-set outside [list -clock clk -reference_pin [get_pins {u_acc0.accumulator[39]$_SDFF_PP0_/CLK}]]
+set outside [list -clock clk -reference_pin [get_pins {g_mult3.u_mult3.operand_a[8]$_SDFF_PP0_/CLK}]]
 
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 2000 $inputs
