@@ -271,7 +271,11 @@ clock_tree_synthesis -clk_nets sram_clock -root_buf $clock_root_buffer -buf_list
 set_propagated_clock [all_clocks]
 set table_pins [lmap iterm $table_gates {dict get $gate_pins [$iterm getInst]}]
 set table_clock_pins [lmap iterm $table_pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-set table_arrival [pad_branch $table_root $table_clock_pins [expr {$register_arrival - $sram_advance}] $pad_buffer]
+# The branch may come out short of its target but never past it: a pad that overshot it
+# by 12 ps, on a register tree that had overshot its own by 13 ps, left the landing
+# SRAMs 41 ps ahead of their drivers at FF, under the 45 ps that hold into them needs.
+set table_target [expr {$register_arrival - $sram_advance}]
+set table_arrival [pad_branch $table_root $table_clock_pins $table_target $pad_buffer $table_target]
 
 # The SRAM gates keep their cell and place through the repairs below.
 dict for {gate pin} $gate_pins {
