@@ -184,7 +184,7 @@ supply pins. The centres below are measured from the block's origin at R0
    =====  ==========  ==========  =======================  ==============================
    layer  direction   width (um)  pitch (um)               centre of the first strap (um)
    =====  ==========  ==========  =======================  ==============================
-   M7     vertical    0.544       8.64 a net               VSS x 2.080, VDD x 3.168
+   M7     vertical    0.544       8.64 a net               VSS x 4.280, VDD x 5.368
    M8     horizontal  1.6         6.4 a net                VSS y 3.080, VDD y 6.280
    M9     vertical    1.6         4 straps 4 um apart,     VSS x 7.580, VDD x 32.580
                                   a group every 50 um
