@@ -9,17 +9,18 @@ from the fabric router, exchanges challenges and round words with the
 transcript unit, and sits on the chip's register ring. These notes give what
 the chip team needs to place, route, power, clock, reset and test it.
 
-The notes describe release 1.2, a base-layer release of both levels. It
-recovers power at the same clock, outline, pins and bars: every SRAM clock
-pin is now gated by the macro's own enable (sections Power and Clocks). The
-FINAL flag of the round word, which release 1.1 added by ECO 1, is part of
-the RTL (section Round port), and both layouts carry spare cells for later
-metal-only ECOs (section Spare cells). Every hand-off file but the tile's
-LEF has changed, and ``handoff/MANIFEST`` marks each against release 1.1's.
-The tables call the build of release 1.2 "release build" where a figure
-comes from the flow, ``make handoff`` or our own checks. Every figure is
-given once, in the section Figures or in the table it belongs to, with the
-name of the run or build that produced it.
+The notes describe release 1.3, which adds a 1.1 GHz speed grade to the
+same block. One layout of each level is closed at a clk period of 909 ps
+and is signed off in two grades, the specification's 1.0 GHz and 1.1 GHz
+(section Speed grades). Function, pins, outline, macros, the ring clock,
+shift mode and the port budgets are those of release 1.2, in ps. Release 1.3
+is not yet signed off: its record is renewed on the release build rel-13,
+and its release runs are still to come. Every hand-off file but the tile's
+LEF has changed, and ``handoff/MANIFEST`` marks each against release 1.2's.
+The tables call the build rel-13 "release build" where a figure comes from
+the flow, ``make handoff`` or our own checks. Every figure is given once, in
+the section Figures or in the table it belongs to, with the name of the run
+or build that produced it.
 
 Outline
 -------

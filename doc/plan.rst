@@ -602,19 +602,21 @@ adder tree by 18 ps. What closed them, in that order:
 - The flow targets the grade: synthesis, placement, the tree, repair and
   routing all run at 909 ps. That alone closed the adder tree and the
   multipliers at both levels and in flat timing.
-- Output budgets in the engine's flow are lowered by 50 ps on clk and
-  minimum input delays by 20 ps. The engine's timer sees the tiles as views,
-  so its budgets count from the mean arrival of the engine's own registers,
-  while in flat timing the tiles' 22,000 registers set a mean 31 to 36 ps
-  earlier at SS, and the tiles' scan outputs read slower flat than through
-  their view at the engine's load.
+- The engine's flow times its clk outputs against budgets 40 ps larger
+  than sign-off's, and its inputs' hold against minimum delays 20 ps
+  smaller. The engine's timer sees the tiles as views, so its budgets count
+  from the mean arrival of the engine's own registers, while in flat timing
+  the tiles' 22,000 registers set a mean 19 to 36 ps earlier at SS.
 - The scan ports' buffer chains are held to M6 and M7 after every repair.
   Repair rebuilt them from new buffers, whose nets took no layers from the
   nets they replaced, and they ran on M4 and M5 at 1.3 ps/um.
 - Each chain's last flop drives its scan output through an x4 buffer.
-- The tile is synthesized with a price on switching and has its spare slack
-  given back to power after the tree, so that at 1.0 GHz it stays within
-  release 1.0's 7.12 mW.
+- The tile is synthesized at the whole period rather than 94% of it, with a
+  price on switching, and gives its spare slack beyond 30 ps back to power
+  after the tree, so that at 1.0 GHz it stays within release 1.0's 7.12 mW
+  and its starting utilization within a point of 58%.
+- The SRAM clock branch is padded up to its target and never past it, which
+  keeps the advance at FF above 45 ps.
 
 No RTL changed, so the round latency stays 8 cycles, and no adder-tree
 stage was added.
