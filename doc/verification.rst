@@ -145,6 +145,23 @@ Own checks
 - The floorplan, slice and placement-gate checks are described in the plan.
   Each is seen to fail on a damaged copy of the placed database
   (``make check-bad`` and ``make gates-bad``).
+- ``make long-nets`` counts the nets that the router holds to M6 and M7 and
+  fails on one with a connected run of lower-layer wire over 2.5 um.
+  ``make long-nets-bad`` lays a rule net's longest M6 piece again on M4 and
+  must see the check fail and name that net.
+
+Speed grades
+------------
+
+Both grades run the same locked testbench and cases. Sign-off adds
+``+period_ns`` from the design description of the configuration, so the
+1.1 GHz configurations (``designs/*_1p1ghz.json``) run every bench run,
+the workload of the power check among them, with clk at 909 ps, and the
+1.0 GHz ones at 1,000 ps. The RTL is the same in both grades, so the
+mutants, coverage and faults of the one grade stand for the other, and
+each configuration runs them all the same. Flat timing runs in func mode at
+1,000 and 909 ps and in shift mode once, since the shift SDC is the same in
+both grades.
 
 Tile bench
 ----------
