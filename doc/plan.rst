@@ -242,11 +242,11 @@ Clocks and modes
 clock     period  shift period  uncertainty setup / hold    reaches
 ========  ======  ============  ==========================  ===============================================
 clk       1.0 ns  10 ns         30 / 8 ps                   everything but the ring side of the ring master
-          (0.909 ns in the 1.1 GHz grade)
 ring_clk  5.0 ns  10 ns         150 / 8 ps                  the ring side of the ring master
 ========  ======  ============  ==========================  ===============================================
 
-The tile has only clk. The two clocks are asynchronous. The only crossings
+In the 1.1 GHz grade clk runs at 0.909 ns in func mode (section Speed grade
+of 1.1 GHz). The tile has only clk. The two clocks are asynchronous. The only crossings
 are the ring master's two 4-entry FIFOs with Gray pointers (requests and
 responses), the two reset synchronizers and the reset notifications. Paths
 between the clocks are held to 909 ps, one period of the faster clock in
