@@ -216,8 +216,11 @@ remainder is given in the section Figures and will move with the release
 run's drops. The chip team must hold the drop of its bumps, package and grid
 to it.
 
-Sign-off's power at TT on the workload fell from 271.7 mW in release 1.1
-to the figure in the section Figures, because each SRAM now sees a clock
+Each grade's power runs the workload at its own clk period, so the 1.1 GHz
+figure is the larger by the part that scales with the clock (section
+Figures, and the breakdown by cause in ``runs/release-1.3.rst``). The static
+drop grows with it. Sign-off's power at TT on the workload fell from
+271.7 mW in release 1.1 to about 180 mW in release 1.2, because each SRAM now sees a clock
 edge only in a cycle that it reads or writes (``runs/power-1.rst``). The
 macros' Liberty charges every clock edge, and the register files' ports are
 enabled for about 0.5% of the workload's cycles. A workload that keeps the
@@ -233,7 +236,7 @@ left out.
 Clocks
 ------
 
-clk (1.0 GHz) enters at the south edge and ring_clk (200 MHz) at the west
+clk (1.0 GHz, 1.1 GHz in the faster grade) enters at the south edge and ring_clk (200 MHz) at the west
 edge. The two are asynchronous to each other, and the chip's constraints
 must declare them so. Both run at 100 MHz in shift mode. Inside the block,
 clk has a balanced trunk up the feeder column to the tiles and a tree for
@@ -248,25 +251,25 @@ reference register for each clock, the one nearest the mean arrival at the
 engine's registers at its own corner. The means of the release build are
 below.
 
-.. table:: Mean clock arrival in ps (``build/handoff/engine/peacock_engine_clock.rpt``, release build)
+.. table:: Mean clock arrival in ps (``build/handoff/engine/peacock_engine_clock.rpt``, release build rel-13, both grades)
 
    =====================================  ========  ====  =====  =====  =====
    sinks                                  clock     pins  SS     TT     FF
    =====================================  ========  ====  =====  =====  =====
-   engine's registers                     clk       4906  415.5  309.0  247.6
-   reference register                     clk       1     415.4  308.9  247.6
-   ports, operand stream                  clk       515   418.6  309.6  246.3
-   ports, challenge                       clk       34    420.2  313.6  252.5
-   ports, round output                    clk       98    408.2  304.8  245.6
-   ports, scan of the clk chains          clk       40    412.2  307.2  247.1
-   tile clock pins                        clk       8     217.2  169.9  145.3
-   registers inside the tiles             clk       8     393.9  299.1  247.2
-   SRAM clock gates (clock pin)           clk       42    198.9  154.5  130.9
-   SRAM clock pins                        clk       42    259.1  196.8  162.9
-   engine's registers                     ring_clk  363   143.1  104.8  82.7
-   reference register                     ring_clk  1     143.1  104.8  82.7
-   ports, ring                            ring_clk  34    139.2  101.9  80.2
-   ports, scan of the ring_clk chain      ring_clk  2     145.0  106.5  84.3
+   engine's registers                     clk       4906  414.9  306.2  244.8
+   reference register                     clk       1     414.7  306.1  244.8
+   ports, operand stream                  clk       515   416.5  309.0  247.8
+   ports, challenge                       clk       34    422.0  311.6  249.3
+   ports, round output                    clk       98    406.1  299.9  240.1
+   ports, scan of the clk chains          clk       40    413.5  307.2  247.6
+   tile clock pins                        clk       8     217.7  169.8  145.2
+   registers inside the tiles             clk       8     397.6  302.0  250.1
+   SRAM clock gates (clock pin)           clk       42    202.7  156.9  132.8
+   SRAM clock pins                        clk       42    263.9  200.0  165.5
+   engine's registers                     ring_clk  363   122.9  89.6   70.5
+   reference register                     ring_clk  1     122.9  89.7   70.5
+   ports, ring                            ring_clk  34    121.5  88.1   69.0
+   ports, scan of the ring_clk chain      ring_clk  2     123.5  90.8   71.9
    =====================================  ========  ====  =====  =====  =====
 
 The reference registers' midway arrivals are those that the SDC writer
@@ -296,8 +299,8 @@ The chip is balanced to the reference register's arrival as follows:
   reference comes out of the port budget for setup and out of the zero
   minimum for hold.
 
-The port registers themselves sit within 7 ps of the reference at every
-corner, the challenge's 4.8 ps later at SS and the round output's 7.2 ps
+The port registers themselves sit within 9 ps of the reference at every
+corner, the challenge's 7.3 ps later at SS and the round output's 8.6 ps
 earlier. The block's timing already holds the port registers at their own
 arrivals, so a chip that balances its registers to an interface's mean
 instead of the reference gives up that difference from the budget.
@@ -317,10 +320,12 @@ adds nothing to them. The measured figures are in the section Figures.
 A chip run that times the engine flat should read the hand-off SDC of its
 corner, whose reference registers are fixed. The block's own constraints
 pick the reference at run time, and in a flat run they take the mean over
-the tiles' registers too, which moves the reference later. In run flat-3 that moved it
-by about 24 ps at FF and five round_data outputs missed hold. The flat
-check of the release build passes, with round_valid the thinnest output for
-hold (section Figures).
+the tiles' registers too, which moves the reference. In run flat-3 that moved it
+by about 24 ps later at FF and five round_data outputs missed hold; on the
+909 ps layouts the tiles' registers set a mean 19 to 36 ps earlier at SS,
+which the engine's flow now allows for (Peacock-SCE plan, section Speed
+grade of 1.1 GHz). The flat check of the release build passes in both
+grades (section Figures).
 
 Resets
 ------
@@ -885,38 +890,42 @@ No LVS run and no power-aware simulation has used these netlists yet.
 Figures
 -------
 
-Every figure comes from release 1.2, build rel-12 of commit 6218b88: the
-release sign-off runs release-tile-1.2 and release-engine-1.2, and, where
-marked "release build", the flow's own reports, ``make handoff`` and our own
-checks in that build.
+Every figure comes from release 1.3's build rel-13 at commit 9fdd8f3: the
+record runs of the four configurations (record-tile-1.3,
+record-tile_1p1ghz-1.3, record-engine-1.3, record-engine_1p1ghz-1.3), runs
+of the IR check alone beside them (ir-engine-1.3, ir-engine_1p1ghz-1.3),
+and, where marked "release build", the flow's own reports, ``make handoff``
+and our own checks on that build. The release runs, which will hold these
+figures to the record, have not run yet.
 
 .. table:: Figures of the block
 
-   ===============================================  ================================  ==================
-   figure                                           value                             run
-   ===============================================  ================================  ==================
-   engine setup slack at SS, own constraints        +65.7 ps                          release-engine-1.2
-   engine hold slack at FF, own constraints         +10.1 ps                          release-engine-1.2
-   engine setup / hold, flow's final report         +66.4 / +7.2 ps                   release build
-   tile setup slack at SS / hold slack at FF        +89.6 / +9.1 ps                   release-tile-1.2
-   flat setup / hold with the tiles, SS             +72.5 / +3.4 ps                   release build
-   flat setup / hold with the tiles, FF             +261.6 / +7.2 ps                  release build
-   latest late clk arrival, SS (limit 595 ps)       460.2 ps                          release build
-   clk skew over all registers, SS / FF             78.4 / 44.3 ps                    release build
+   ===============================================  ================================  ======================
+   figure                                           1.0 GHz / 1.1 GHz                 run
+   ===============================================  ================================  ======================
+   engine setup slack at SS, own constraints        ENGINE_SETUP                      record-engine(_1p1ghz)
+   engine hold slack at FF, own constraints         ENGINE_HOLD                       record-engine(_1p1ghz)
+   tile setup slack at SS / hold slack at FF        +116.4 / +10.2 ps,                record-tile(_1p1ghz)
+                                                    +25.4 / +10.2 ps
+   flat setup / hold with the tiles, SS             +106.1 / +31.0 ps,                release build
+                                                    +15.1 / +31.0 ps
+   flat setup / hold with the tiles, FF             +266.8 / +10.3 ps,                release build
+                                                    +175.8 / +10.3 ps
+   latest late clk arrival, SS (limit 595 ps)       459.6 ps, both                    release build
+   clk skew over all registers, SS / FF             71.2 / 41.0 ps, both              release build
    (limit 100 ps)
-   least SRAM clock advance at FF (at least 45 ps)  56.4 ps                           release build
-   largest SRAM clock-pin slew, SS / FF             54.3 / 27.6 ps                    release build
+   least SRAM clock advance at FF (at least 45 ps)  55.7 ps, both                     release build
+   largest SRAM clock-pin slew, SS / FF             54.4 / 27.6 ps, both              release build
    (limit 227 ps)
-   engine static drop, VDD (limit 2.0%)             0.51% (3.6 mV, a clock buffer)    release-engine-1.2
-   engine static drop, VSS (limit 2.0%)             0.79% (5.5 mV, a clock buffer)    release-engine-1.2
-   tile static drop, VDD / VSS (limit 1.0%)         0.22% / 0.23%                     release-tile-1.2
-   left for the chip of 3%, VDD / VSS               2.27% / 1.98%                     release-engine-1.2,
-                                                                                      release-tile-1.2
-   power at TT on the workload                      180.3 mW, 148.6 mW of it in the   release-engine-1.2
-                                                    SRAMs
-   power of one tile, counted eight times above     7.06 mW                           release-tile-1.2
+   engine static drop, VDD (limit 2.0%)             0.49% / 0.54% (a clock buffer)    ir-engine(_1p1ghz)
+   engine static drop, VSS (limit 2.0%)             0.80% / 0.86% (a clock buffer)    ir-engine(_1p1ghz)
+   tile static drop, VDD / VSS (limit 1.0%)         0.27 / 0.23%, 0.30 / 0.25%        record-tile(_1p1ghz)
+   left for the chip of 3%, VDD / VSS               2.23 / 1.97%, 2.17 / 1.89%        the two above
+   power at TT on the workload                      ENGINE_POWER                      record-engine(_1p1ghz)
+   (goals 195 / 205 mW)
+   power of one tile, counted eight times above     7.107 / 7.734 mW                  record-tile(_1p1ghz)
    spare cells, engine / tile                       600 / 96 cells, 68.5 / 11.0 um2   release build
-   ===============================================  ================================  ==================
+   ===============================================  ================================  ======================
 
 The clock arrivals are in the section Clocks. The skew, the SRAM advance
 and the slews come from our own clock check
@@ -927,7 +936,7 @@ the engine's registers in ``peacock_engine_clock.rpt``.
 The flat check reads the block's own constraints, so its reference register
 is taken from the mean over the tiles' registers too (section Clocks), and
 it lowers the output budgets by that register's spread as the flow does. Its
-thinnest hold is +3.4 ps at SS and +7.2 ps at FF.
+thinnest hold is +31.0 ps at SS and +10.3 ps at FF in both grades.
 
 Not checked
 -----------
