@@ -165,11 +165,56 @@ router had 189,000 violations left after its third pass, so that run was
 stopped. What is left are jogs of up to 2 um onto M5 beside the strap pairs
 in the feeder's column, and the check allows 2.5 um.
 
+After: the release build
+------------------------
+
+Build rel-13 at commit 9fdd8f3, with the tile synthesized at the whole
+period (commit f682302) and the SRAM branch's padding mended (9fdd8f3):
+sign-off's record runs record-tile_1p1ghz-1.3 and record-engine_1p1ghz-1.3
+(``--only`` the recorded checks for the engine, a whole run for the tile),
+and our flat timing at 909 ps.
+
+=============================================  ==========  ==========  ==========
+class, worst ps at SS in func mode, 909 ps     speed-base  attempt 1   rel-13
+=============================================  ==========  ==========  ==========
+tile alone, multiplier stage 1                 -1.4        +64.7       +45.9
+tile alone, stage 2 and accumulators           -0.5        +62.8       +40.6
+tile alone, input ports                        +9.4        +48.0       +25.4
+engine, scan_in ports into the tiles           -25.3       +33.7       +6.0
+engine, column sums to group totals            -12.7       +110.9      +78.1
+engine, spine to column sums                   -1.6        +53.1       +30.3
+engine, scan_out ports                         +15.5       +30.2       +35.3
+engine, out of / into the SRAMs                +18.6 /     +77.0 /     +55.9 /
+                                               +50.8       +104.7      +95.4
+engine, clock-gate enables, SRAM / other       +99.8 /     +184.1 /    +204.7 /
+                                               +58.5       +78.1       +99.7
+engine, tile to engine / engine to tile        +68.5 /     +83.3 /     +85.7 /
+                                               +92.0       +134.1      +117.4
+flat, tile multiplier stage 2                  -7.3        +57.1       +30.5
+flat, tile multiplier stage 1                  -7.3        +52.7       +35.5
+flat, column sums to group totals              -18.5       +98.1       over 40
+flat, scan_in ports                            +14.4       +70.5       +28.1
+flat, scan_out ports                           -5.2        -0.01       +15.1
+flat, all                                      -18.5       -0.01       +15.1
+=============================================  ==========  ==========  ==========
+
+The flat list of rel-13 holds endpoints under 40 ps, so its other classes
+have more. Sign-off gives the engine +6.0 ps at 909 ps and +97.0 ps at
+1,000 ps, the tile +25.4 and +116.4 ps, and hold +10.2 ps at FF at both
+levels in both grades and both modes. The worst engine class at the end is
+the one that was worst at the start, the scan inputs into the corner tiles.
+Flat timing's thinnest is a scan output again, u_adder_tree.column_sum[89]
+to scan_out[81] at +15.1 ps; rel-13's first engine layout, before the SRAM
+branch was mended, read +30.5 ps flat with a tile's multiplier stage the
+thinnest.
+
 Not done
 --------
 
-- The flat hold margin at FF on the final layout of attempt 3 was +3.2 ps
-  (an engine chain's last flop to scan_out[89]), thinner than release 1.2's
-  +7.2 ps, though positive.
+- The flat hold margin at FF on one layout of attempt 3 was +3.2 ps (an
+  engine chain's last flop to scan_out[89]). On rel-13 it is +10.3 ps, the
+  thinnest a scan input of the feeder's stream registers.
 - No adder-tree stage was added and no Vt was forced: the flow's own repair
-  chose SLVT where it needed it (engine 24.2%, tile 0.3%).
+  chose SLVT where it needed it (rel-13: engine 23.1%, tile 0.8%).
+- The engine's margin at 909 ps is +6.0 ps, on the scan inputs into the
+  corner tiles, and flat timing's +15.1 ps. Neither was pushed further.
