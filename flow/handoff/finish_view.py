@@ -5,7 +5,8 @@ carries the on-chip variation of its constraints in every arc, as its check arcs
 do, and move the setup arcs of the reset ports to their bounds.
 
 boundary: move each port's arcs by what the view, timed in a top of its own, reads
-optimistic against flat timing of the same ports, plus a guard. Liberty holds a lumped
+optimistic against flat timing of the same ports, plus a guard, and an output's late
+arcs also by what it reads pessimistic. Liberty holds a lumped
 pin capacitance and slew-indexed tables, so the driver outside the block sees neither
 the port's extracted net nor the exact slew at the block's first cell.
 """
@@ -94,7 +95,10 @@ def change(timing, table, pin, step):
         direction, setup, hold = step["gaps"][pin]
         if early:
             return "delay", 1.0, -max(0.0, hold) - step["guard"]
-        return "delay", 1.0, max(0.0, setup) + step["guard"]
+        # An output's late arcs are moved either way, so that a view that reads pessimistic
+        # at an output (up to 5.2 ps at the engine's scan and round outputs on the 909 ps
+        # layout) comes to the guard as well.
+        return "delay", 1.0, setup + step["guard"]
     if kind in CHECK_TYPES and table in CHECK_TABLES:
         setup = kind.startswith("setup")
         if step["name"] == "derate":
