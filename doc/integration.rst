@@ -791,8 +791,11 @@ guard of 0.5 ps:
    ======  ===========  =============
 
 The setup arcs of an input move up by the setup optimism, its hold arcs by
-the hold optimism, and an output's late arcs up and early arcs down by its
-setup and hold optimism. A driver weaker than BUFx4 at the clk pin makes
+the hold optimism, and an output's early arcs down by its hold optimism. An
+output's late arcs move by its setup gap either way, up where the view reads
+optimistic and down where it reads pessimistic, so that every output comes
+to the guard: from release 1.3, since the engine's views read up to 5.16 ps
+pessimistic at its scan and round outputs on the 909 ps layout. A driver weaker than BUFx4 at the clk pin makes
 the lumped pin later still, so a chip that drives clk with a weaker cell
 should time the pin with its own driver again.
 
@@ -818,9 +821,9 @@ corner with the budgets counted from the clock edge at the port, and
 compares each port's worst setup and hold slack class by class. A class
 fails where the view reads more optimistic than flat timing by more than
 0.005 ps, or more pessimistic by more than 5 ps (45 ps and 165 ps for the
-setup of rst_n and ring_rst_n, for the reason above). On the release build
-every class of all 12 views reads 0.50 to 3.91 ps pessimistic
-(``runs/release-1.0.1.rst``). ``make view-compare-bad`` gives the check
+setup of rst_n and ring_rst_n, for the reason above). It runs once for each
+grade (``view-compare-1p0ghz``, ``view-compare-1p1ghz``), the one set of
+views against flat timing with that grade's SDCs. ``make view-compare-bad`` gives the check
 release 1.0's engine view at SS, which it fails at the tiles' scan outputs
 (3.07 ps optimistic for hold).
 
