@@ -526,9 +526,10 @@ S6 were found during closure.
        and ``make view-compare-1p1ghz`` (the one set of views against flat
        timing with each grade's SDC), ``make handoff-check-1p0ghz`` and
        ``-1p1ghz``.
-     - passes on the development build: both view comparisons give the same
-       gaps, the reset rows 38.8 to 41.6 ps (rst_n) and 154.1 to 154.7 ps
-       (ring_rst_n) in both grades
+     - passes on the development build (both view comparisons give the same
+       gaps, the reset rows 38.8 to 41.6 ps for rst_n and 154.1 to 154.7 ps
+       for ring_rst_n in both grades) and on rel-13 after commit a0bb845;
+       the release runs' sdc check has not run
    * - S2
      - The engine counts each tile at its own run's power, from the newest
        tile report on the same GDS when the macro names none, and both tile
@@ -543,10 +544,12 @@ S6 were found during closure.
      - The power check's note on each engine run ("each peacock_tile counts
        with the X mW of its own run") and the levels check, which needs that
        run to pass.
-     - open: the order test (both tile grades run in both orders before
-       both engines' power) was started with tile runs of the power check
-       alone, which the engine does not take; it is to be repeated with whole
-       tile runs on the release build
+     - passes in the record on rel-13: record-engine_1p1ghz-1.3 counts each
+       tile at 7.734 mW and record-engine-1.3 at 7.107 mW, each from its
+       grade's whole tile run. The order test (both tile grades in both
+       orders before both engines' power) was not run with whole tile runs:
+       it was started with tile runs of the power check alone, which the
+       engine does not take
    * - S3
      - Vt swaps and upsizing for setup at 909 ps shorten the short paths
        too, while hold does not change with the period.
@@ -556,8 +559,9 @@ S6 were found during closure.
        them from a mean arrival that the tiles' registers set earlier.
      - Sign-off's slack at SS and FF in both modes at each level, and our
        flat timing in both grades.
-     - passes on the development builds; the thinnest flat hold at FF fell
-       from +7.2 ps to +3.2 ps (an engine chain's last flop to scan_out[89])
+     - passes on rel-13: hold +10.2 ps at FF at both levels in both grades
+       (record runs) and +10.3 ps flat; one development layout read +3.2 ps
+       flat at FF
    * - S4
      - With port budgets fixed in ps every path gains exactly 91 ps between
        909 and 1,000 ps, so the 1.0 GHz grade's setup slack moves beyond the
@@ -567,7 +571,9 @@ S6 were found during closure.
        build by ``make signoff-record`` before the release runs; release
        1.2's figures stay in ``runs/release-1.2.rst``.
      - The record check of the four release runs.
-     - open until the release runs
+     - record renewed on rel-13 and committed (7ec35d1): the 1.0 GHz grade's
+       setup slack moved from +65.7 to +97.0 ps at the engine and from
+       +89.6 to +116.4 ps at the tile; open until the release runs
    * - S5
      - The engine's flow times its outputs from the mean arrival of its own
        registers, while flat timing counts them from the mean that the
@@ -579,7 +585,8 @@ S6 were found during closure.
        than sign-off's (``output_guards``). The first guard had the wrong
        sign and relaxed the budgets, which only flat timing showed.
      - ``make flat-timing`` in both grades.
-     - passes on build r13-dev3: flat func SS at 909 ps +14.3 ps
+     - passes on build r13-dev3 (flat func SS at 909 ps +14.3 ps) and on
+       rel-13 (+15.1 ps)
    * - S6
      - Repair rebuilt the buffer chains of the scan ports from new buffers,
        whose nets took no layers from the nets they replaced, so chains of
@@ -588,5 +595,5 @@ S6 were found during closure.
      - The rule is laid again on the scan ports' buffer trees after every
        repair; an M7 strap pair no longer stands on an SRAM pin edge.
      - ``make long-nets`` and ``make long-nets-bad``.
-     - passes on build r13-dev3: 2,454 nets held, none off their layers
-       beyond 2.5 um
+     - passes on build r13-dev3 and on rel-13 (2,353 nets held, none off
+       their layers beyond 2.5 um)

@@ -906,8 +906,8 @@ figures to the record, have not run yet.
    ===============================================  ================================  ======================
    figure                                           1.0 GHz / 1.1 GHz                 run
    ===============================================  ================================  ======================
-   engine setup slack at SS, own constraints        ENGINE_SETUP                      record-engine(_1p1ghz)
-   engine hold slack at FF, own constraints         ENGINE_HOLD                       record-engine(_1p1ghz)
+   engine setup slack at SS, own constraints        +97.0 / +6.0 ps                   record-engine(_1p1ghz)
+   engine hold slack at FF, own constraints         +10.2 ps, both                    record-engine(_1p1ghz)
    tile setup slack at SS / hold slack at FF        +116.4 / +10.2 ps,                record-tile(_1p1ghz)
                                                     +25.4 / +10.2 ps
    flat setup / hold with the tiles, SS             +106.1 / +31.0 ps,                release build
@@ -924,8 +924,8 @@ figures to the record, have not run yet.
    engine static drop, VSS (limit 2.0%)             0.80% / 0.86% (a clock buffer)    ir-engine(_1p1ghz)
    tile static drop, VDD / VSS (limit 1.0%)         0.27 / 0.23%, 0.30 / 0.25%        record-tile(_1p1ghz)
    left for the chip of 3%, VDD / VSS               2.23 / 1.97%, 2.17 / 1.89%        the two above
-   power at TT on the workload                      ENGINE_POWER                      record-engine(_1p1ghz)
-   (goals 195 / 205 mW)
+   power at TT on the workload                      179.4 / 189.0 mW, 149.1 / 156.0   record-engine(_1p1ghz)
+   (goals 195 / 205 mW)                             mW of it in the SRAMs
    power of one tile, counted eight times above     7.107 / 7.734 mW                  record-tile(_1p1ghz)
    spare cells, engine / tile                       600 / 96 cells, 68.5 / 11.0 um2   release build
    ===============================================  ================================  ======================
