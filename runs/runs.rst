@@ -1068,3 +1068,63 @@ sign-off figures from the sign-off command.
      - 0
      - \-
      - speed-1.rst
+   * - ci-11
+     - 0b400d8
+     - tile, engine
+     - .ci/run in a fresh clone with an empty HOME: 9 of 10 steps, the tile's
+       starting utilization 59.6% failed the floorplan checks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - speed-1.rst
+   * - ci-12
+     - df6b451
+     - tile, engine
+     - .ci/run in a fresh clone with an empty HOME: 10 of 10 steps, early
+       sign-off of all four configurations, 23 min beside the record runs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - record-tile-1.3, record-tile_1p1ghz-1.3
+     - 3b6f005
+     - tile
+     - whole sign-off runs with --record on build rel-13: both SIGNOFF PASS,
+       29 checks, 7.107 and 7.734 mW
+     - +116.4, +25.4
+     - 0
+     - +10.2
+     - \-
+     - 0
+     - 3,315
+     - release-1.3.rst
+   * - record-engine-1.3, record-engine_1p1ghz-1.3
+     - 3b6f005
+     - engine
+     - sign-off's recorded checks with --record on build rel-13: 10 of 10
+       passed each, 179.42 and 189.02 mW
+     - +97.0, +6.0
+     - 0
+     - +10.2
+     - \-
+     - 0
+     - 6,899
+     - release-1.3.rst
+   * - ir-engine-1.3, ir-engine_1p1ghz-1.3
+     - 3b6f005
+     - engine
+     - sign-off's IR check alone on build rel-13: 0.49 / 0.80% and 0.54 /
+       0.86% (VDD / VSS)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release-1.3.rst
