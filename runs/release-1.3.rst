@@ -8,8 +8,8 @@ The clone took later commits by ``git pull``, and each stage was redone
 where the content of its inputs changed. The record of all four
 configurations was renewed there and committed (7ec35d1). The release runs
 have not run yet, so no configuration of release 1.3 is signed off. They
-are to run on this build, at 84ac99d or a later commit that changes no
-design source or flow::
+are to run on this build, at 185ed79 or a later commit that changes no
+design source or flow (the hand-off manifest names the last commit of each)::
 
     make -k signoff SIGNOFF_FLAGS='-j 8 --release'
     make handoff
@@ -41,6 +41,7 @@ command                                                commit      minutes     r
 ``make -k view-compare-1p0ghz view-compare-1p1ghz``    3b6f005     3           failed, 5.16 ps pessimistic
 ``make handoff``, both view comparisons                a0bb845     2           passed in both grades
 ``make handoff-refresh``, committed as 84ac99d         7ec35d1     1           the Liberty views again
+``make handoff-refresh``, committed as 185ed79         ba784be     1           the manifest's flow commit
 =====================================================  ==========  ==========  ==============================
 
 The first engine layout of rel-13 put the landing SRAMs' clock pins
