@@ -1128,3 +1128,15 @@ sign-off figures from the sign-off command.
      - \-
      - \-
      - release-1.3.rst
+   * - ci-13
+     - e51144c
+     - tile, engine
+     - .ci/run in a fresh clone with an empty HOME: 10 of 10 steps, 19 min,
+       beside two sign-off runs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
