@@ -149,3 +149,9 @@ Not run
 - The release runs, ``make handoff`` and ``make -k handoff-checks`` after
   them (the SDC check needs the release runs' figures).
 - The order test of design review S2 with whole tile runs.
+- Runs of sign-off's sdc and electrical checks on both engine grades
+  (``--only sdc,electrical``) were started at the end of the session: the
+  electrical check passed on both (13 of 13 items), and the sdc check had
+  not finished after 40 minutes and was stopped, so the engine's sdc check
+  of the 1.1 GHz grade (design review S1) has not run. The tile's passed in
+  both grades in the record's whole runs.
