@@ -7,13 +7,17 @@ flow closed the 1.1 GHz grade on the development builds (``runs/speed-1.rst``).
 The clone took later commits by ``git pull``, and each stage was redone
 where the content of its inputs changed. The record of all four
 configurations was renewed there and committed (7ec35d1). The release runs
-have not run yet, so no configuration of release 1.3 is signed off. They
-are to run on this build, at 185ed79 or a later commit that changes no
-design source or flow (the hand-off manifest names the last commit of each)::
+then ran on this build at commit c67dcaf, which changes no design source or
+flow since 185ed79 (the hand-off manifest names the last commit of each),
+as one command, followed by the hand-off and its checks::
 
     make -k signoff SIGNOFF_FLAGS='-j 8 --release'
     make handoff
     make -k -j 4 handoff-checks
+
+The first such command passed three configurations and lost the fourth to
+the machine's memory (section The release runs); the second, on the same
+build with nothing beside it, gave SIGNOFF PASS for all four.
 
 Commands and times
 ------------------
@@ -42,6 +46,16 @@ command                                                commit      minutes     r
 ``make handoff``, both view comparisons                a0bb845     2           passed in both grades
 ``make handoff-refresh``, committed as 84ac99d         7ec35d1     1           the Liberty views again
 ``make handoff-refresh``, committed as 185ed79         ba784be     1           the manifest's flow commit
+``make -k signoff SIGNOFF_FLAGS='-j 8 --release'``     c67dcaf     155         tiles and engine_1p1ghz SIGNOFF
+(first)                                                                        PASS; the engine's run killed
+                                                                               for memory in its faults check
+order test: tile and engine power runs (S2)            c67dcaf     130         each engine grade counted its
+                                                                               own grade's tile
+``make -k signoff SIGNOFF_FLAGS='-j 8 --release'``     c67dcaf     145         all four SIGNOFF PASS, our own
+                                                                               checks passed
+(second)
+``make handoff``, ``make -k -j 4 handoff-checks``      c67dcaf     5           all passed, each bad input
+                                                                               refused, manifest as committed
 =====================================================  ==========  ==========  ==============================
 
 The first engine layout of rel-13 put the landing SRAMs' clock pins
@@ -129,9 +143,51 @@ both grades, by ``flow/checks/power_breakdown.py`` on the record runs:
     ====================  ==========  ==========
 
 The engine's static drop, from runs of the IR check alone on the same
-build: 0.49% VDD and 0.80% VSS at 1.0 GHz, 0.54% and 0.86% at 1.1 GHz
+build, and the same in the release runs: 0.49% VDD and 0.80% VSS at 1.0 GHz, 0.54% and 0.86% at 1.1 GHz
 (limit 2%), the worst at a clock buffer in the feeder's column. The tile's:
 0.27% and 0.23%, 0.30% and 0.25% (limit 1%).
+
+The release runs
+----------------
+
+The first ``make -k signoff SIGNOFF_FLAGS='-j 8 --release'`` (13:15 to
+15:50) ran the two tile grades side by side (24 minutes, both SIGNOFF PASS)
+and then the two engine grades side by side. engine_1p1ghz gave SIGNOFF
+PASS after 131 minutes. The 1.0 GHz engine's run had passed 31 checks when
+the kernel's out-of-memory killer ended it in its faults check (its
+process held 10.8 GB); beside the two engine runs stood a whole tile run
+with 8 jobs and an engine power run of the order test, which were started
+there to use idle cores and took the memory. The command was run again on
+the same build with nothing beside it (16:17 on), and its runs are the
+release runs below. Every layout stage was found unchanged and nothing but
+sign-off ran again.
+
+Excerpts of the second command's runs (``build/signoff-runs/signoff-CONFIG.log``)::
+
+    release-tile-1.3: SIGNOFF PASS tile: 30 passed; not applicable: frozen, macros, antenna, levels
+    figures: synth_cells=21920 cell_area_um2=3315.5 wire_length_um=1.3428e+05 power_mw=7.1068
+      period_ns=1 setup_slack_ns=0.11645 hold_slack_ns=0.010183 timed_endpoints=11818
+    release-tile_1p1ghz-1.3: SIGNOFF PASS tile_1p1ghz: 30 passed; not applicable: frozen, macros, antenna, levels
+    figures: power_mw=7.7335 period_ns=0.909 setup_slack_ns=0.025448 hold_slack_ns=0.010183
+    release-engine-1.3: SIGNOFF PASS engine: 32 passed; not applicable: frozen, antenna
+    figures: synth_cells=23312 cell_area_um2=6899.2 wire_length_um=1.0101e+06 power_mw=179.42
+      period_ns=1 setup_slack_ns=0.097029 hold_slack_ns=0.01023 timed_endpoints=32740
+      exceptions=42 excepted_endpoints=508 max_delays_ns=1.909
+      note: each peacock_tile counts with the 7.107 mW of its own run
+    release-engine_1p1ghz-1.3: SIGNOFF PASS engine_1p1ghz: 32 passed; not applicable: frozen, antenna
+    figures: power_mw=189.02 period_ns=0.909 setup_slack_ns=0.006029 hold_slack_ns=0.01023
+      max_delays_ns=0.909
+      note: each peacock_tile counts with the 7.734 mW of its own run
+    sdc: tile 20 of 20, engine 23 of 23 items, in both grades
+    ir: engine drop/VDD 0.49 / 0.535 %, drop/VSS 0.80 / 0.859 % (at most 2)
+    record: tile 17 of 17, engine 18 of 18 items, in both grades
+    make handoff-checks: PASS handoff_sdc: 24 figures within 1.0 ps of sign-off (engine, tile),
+      and the same for (engine_1p1ghz, tile_1p1ghz); PASS view_compare: 12 views no more
+      optimistic than flat timing, and within 5.0 ps of it (each grade); PASS pg_check tile
+      and engine
+
+The figures equal the record's in every recorded figure and those of the
+first command's runs in every figure; the record check passed in each.
 
 The view comparison
 -------------------
@@ -143,15 +199,43 @@ only moved a port's arcs by what the view read optimistic. It now moves an
 output's late arcs by its setup gap either way (commit a0bb845), and both
 comparisons passed on the same build, the two grades giving the same gaps.
 
-Not run
--------
+The order test (design review S2)
+---------------------------------
 
-- The release runs, ``make handoff`` and ``make -k handoff-checks`` after
-  them (the SDC check needs the release runs' figures).
-- The order test of design review S2 with whole tile runs.
-- Runs of sign-off's sdc and electrical checks on both engine grades
-  (``--only sdc,electrical``) were started at the end of the session: the
-  electrical check passed on both (13 of 13 items), and the sdc check had
-  not finished after 40 minutes and was stopped, so the engine's sdc check
-  of the 1.1 GHz grade (design review S1) has not run. The tile's passed in
-  both grades in the record's whole runs.
+Both tile grades share one GDS, so an engine that took the newest tile
+report on it would count the other grade's tile power whenever that grade
+ran last. The test ran whole tile runs in both orders on rel-13, each
+followed by the power check of the engine grade whose tile ran first, with
+the other grade's tile run the newer:
+
+==========================================  =====  ==============================
+run, in order                               ended  result
+==========================================  =====  ==============================
+tile: the first release command's run       13:39  SIGNOFF PASS, 7.107 mW
+(build/signoff/tile)
+tile_1p1ghz: whole run (order-tile_1p1ghz)  14:48  SIGNOFF PASS, 7.734 mW
+engine: power check alone, its tile_run     15:00  "each peacock_tile counts with
+the first above (order-engine)                     the 7.107 mW of its own run",
+                                                   179.42 mW
+tile: whole run (order-tile)                15:45  SIGNOFF PASS, 7.107 mW
+engine_1p1ghz: power check alone, its       16:04  "each peacock_tile counts with
+tile_run order-tile_1p1ghz                         the 7.734 mW of its own run",
+(order-engine_1p1ghz)                              189.02 mW
+==========================================  =====  ==============================
+
+Each engine grade counted its own grade's tile, and each power figure
+equals its record. The test ran the power check alone, not the record
+check; the release runs then counted each tile at its grade's release tile
+run as well. A first power run of engine_1p1ghz named the first release
+command's tile_1p1ghz folder, which the second release command began to
+empty while it ran; it was stopped and run again on order-tile_1p1ghz.
+
+Not run or open
+---------------
+
+- No build started anew at the final commit: rel-13 began at f682302 and
+  took the later commits by ``git pull``, each stage redone where the
+  content of its inputs changed.
+- The order test ran the engines' power check alone, not their record.
+- The first release command's 1.0 GHz engine run did not finish (memory),
+  so that command did not pass as a whole; the second did.

@@ -1140,3 +1140,67 @@ sign-off figures from the sign-off command.
      - \-
      - \-
      - \-
+   * - release-1.3 first command
+     - c67dcaf
+     - tile, engine
+     - make -k signoff SIGNOFF_FLAGS='-j 8 --release' on build rel-13: tile,
+       tile_1p1ghz and engine_1p1ghz SIGNOFF PASS; the 1.0 GHz engine's run
+       was killed for memory in its faults check, with order-test runs beside
+       it
+     - +6.0 (engine_1p1ghz)
+     - 0
+     - +10.2
+     - \-
+     - 0
+     - \-
+     - release-1.3.rst
+   * - order-1.3
+     - c67dcaf
+     - tile, engine
+     - design review S2's order test on build rel-13: whole tile runs in both
+       orders, then each engine grade's power check alone; each counted its
+       own grade's tile (179.42 and 189.02 mW)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release-1.3.rst
+   * - release-tile-1.3, release-tile_1p1ghz-1.3
+     - c67dcaf
+     - tile
+     - sign-off --release on build rel-13 (make -k signoff, second command):
+       both SIGNOFF PASS, 30 checks, 7.107 and 7.734 mW
+     - +116.4, +25.4
+     - 0
+     - +10.2
+     - \-
+     - 0
+     - 3,315
+     - release-1.3.rst
+   * - release-engine-1.3, release-engine_1p1ghz-1.3
+     - c67dcaf
+     - engine
+     - sign-off --release on build rel-13 (the same command): both SIGNOFF
+       PASS, 32 checks, 179.42 and 189.02 mW
+     - +97.0, +6.0
+     - 0
+     - +10.2
+     - \-
+     - 0
+     - 6,899
+     - release-1.3.rst
+   * - handoff-checks-4
+     - c67dcaf
+     - tile, engine
+     - make handoff and make -k -j 4 handoff-checks on build rel-13 after the
+       release runs: SDCs of both grades, views, supply netlists pass, each
+       bad input refused
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release-1.3.rst
