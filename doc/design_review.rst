@@ -526,10 +526,12 @@ S6 were found during closure.
        and ``make view-compare-1p1ghz`` (the one set of views against flat
        timing with each grade's SDC), ``make handoff-check-1p0ghz`` and
        ``-1p1ghz``.
-     - passes on the development build (both view comparisons give the same
-       gaps, the reset rows 38.8 to 41.6 ps for rst_n and 154.1 to 154.7 ps
-       for ring_rst_n in both grades) and on rel-13 after commit a0bb845;
-       the release runs' sdc check has not run
+     - passes in the release runs on rel-13 (c67dcaf): the sdc check of
+       all four configurations (tile 20 of 20 items, engine 23 of 23, in
+       both grades), ``make view-compare-1p0ghz`` and ``-1p1ghz`` (both
+       giving the same gaps, the reset rows 38.8 to 41.6 ps for rst_n and
+       154.1 to 154.7 ps for ring_rst_n) and ``make handoff-check-1p0ghz``
+       and ``-1p1ghz`` on the same build
    * - S2
      - The engine counts each tile at its own run's power, from the newest
        tile report on the same GDS when the macro names none, and both tile
@@ -544,12 +546,15 @@ S6 were found during closure.
      - The power check's note on each engine run ("each peacock_tile counts
        with the X mW of its own run") and the levels check, which needs that
        run to pass.
-     - passes in the record on rel-13: record-engine_1p1ghz-1.3 counts each
-       tile at 7.734 mW and record-engine-1.3 at 7.107 mW, each from its
-       grade's whole tile run. The order test (both tile grades in both
-       orders before both engines' power) was not run with whole tile runs:
-       it was started with tile runs of the power check alone, which the
-       engine does not take
+     - passes on rel-13. The release runs count each tile at its grade's
+       release tile run (7.107 mW in release-engine-1.3, 7.734 mW in
+       release-engine_1p1ghz-1.3), as the record runs did. The order test
+       ran whole tile runs in both orders, each followed by the power check
+       of the engine grade whose tile ran first: tile, then tile_1p1ghz,
+       then the 1.0 GHz engine's power counted 7.107 mW a tile (179.42 mW);
+       tile_1p1ghz, then tile, then the 1.1 GHz engine's counted 7.734 mW
+       (189.02 mW). The order test ran the power check alone, not the
+       record
    * - S3
      - Vt swaps and upsizing for setup at 909 ps shorten the short paths
        too, while hold does not change with the period.
@@ -560,7 +565,7 @@ S6 were found during closure.
      - Sign-off's slack at SS and FF in both modes at each level, and our
        flat timing in both grades.
      - passes on rel-13: hold +10.2 ps at FF at both levels in both grades
-       (record runs) and +10.3 ps flat; one development layout read +3.2 ps
+       (release runs) and +10.3 ps flat; one development layout read +3.2 ps
        flat at FF
    * - S4
      - With port budgets fixed in ps every path gains exactly 91 ps between
@@ -571,9 +576,11 @@ S6 were found during closure.
        build by ``make signoff-record`` before the release runs; release
        1.2's figures stay in ``runs/release-1.2.rst``.
      - The record check of the four release runs.
-     - record renewed on rel-13 and committed (7ec35d1): the 1.0 GHz grade's
+     - passes: the record renewed on rel-13 and committed (7ec35d1); the
+       record check of the four release runs passed against it (tile 17 of
+       17 items, engine 18 of 18, in both grades). The 1.0 GHz grade's
        setup slack moved from +65.7 to +97.0 ps at the engine and from
-       +89.6 to +116.4 ps at the tile; open until the release runs
+       +89.6 to +116.4 ps at the tile
    * - S5
      - The engine's flow times its outputs from the mean arrival of its own
        registers, while flat timing counts them from the mean that the

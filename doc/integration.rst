@@ -14,8 +14,9 @@ same block. One layout of each level is closed at a clk period of 909 ps
 and is signed off in two grades, the specification's 1.0 GHz and 1.1 GHz
 (section Speed grades). Function, pins, outline, macros, the ring clock,
 shift mode and the port budgets are those of release 1.2, in ps. Release 1.3
-is not yet signed off: its record is renewed on the release build rel-13,
-and its release runs are still to come. Every hand-off file but the tile's
+is signed off in both grades: on the release build rel-13 all four
+configurations gave SIGNOFF PASS under ``--release`` and the hand-off
+checks passed in both grades. Every hand-off file but the tile's
 LEF has changed, and ``handoff/MANIFEST`` marks each against release 1.2's.
 The tables call the build rel-13 "release build" where a figure comes from
 the flow, ``make handoff`` or our own checks. Every figure is given once, in
@@ -893,22 +894,21 @@ No LVS run and no power-aware simulation has used these netlists yet.
 Figures
 -------
 
-Every figure comes from release 1.3's build rel-13 at commit 9fdd8f3: the
-record runs of the four configurations (record-tile-1.3,
-record-tile_1p1ghz-1.3, record-engine-1.3, record-engine_1p1ghz-1.3), runs
-of the IR check alone beside them (ir-engine-1.3, ir-engine_1p1ghz-1.3),
-and, where marked "release build", the flow's own reports, ``make handoff``
-and our own checks on that build. The release runs, which will hold these
-figures to the record, have not run yet.
+Every figure comes from release 1.3's build rel-13, whose layout was last
+made at commit 9fdd8f3: the release runs of the four configurations at
+commit c67dcaf (release-tile-1.3, release-tile_1p1ghz-1.3,
+release-engine-1.3, release-engine_1p1ghz-1.3), and, where marked "release
+build", the flow's own reports, ``make handoff`` and our own checks on that
+build at 9fdd8f3. The release runs' figures equal the record's.
 
 .. table:: Figures of the block
 
-   ===============================================  ================================  ======================
+   ===============================================  ================================  =========================
    figure                                           1.0 GHz / 1.1 GHz                 run
-   ===============================================  ================================  ======================
-   engine setup slack at SS, own constraints        +97.0 / +6.0 ps                   record-engine(_1p1ghz)
-   engine hold slack at FF, own constraints         +10.2 ps, both                    record-engine(_1p1ghz)
-   tile setup slack at SS / hold slack at FF        +116.4 / +10.2 ps,                record-tile(_1p1ghz)
+   ===============================================  ================================  =========================
+   engine setup slack at SS, own constraints        +97.0 / +6.0 ps                   release-engine(_1p1ghz)
+   engine hold slack at FF, own constraints         +10.2 ps, both                    release-engine(_1p1ghz)
+   tile setup slack at SS / hold slack at FF        +116.4 / +10.2 ps,                release-tile(_1p1ghz)
                                                     +25.4 / +10.2 ps
    flat setup / hold with the tiles, SS             +106.1 / +31.0 ps,                release build
                                                     +15.1 / +31.0 ps
@@ -920,15 +920,15 @@ figures to the record, have not run yet.
    least SRAM clock advance at FF (at least 45 ps)  55.7 ps, both                     release build
    largest SRAM clock-pin slew, SS / FF             54.4 / 27.6 ps, both              release build
    (limit 227 ps)
-   engine static drop, VDD (limit 2.0%)             0.49% / 0.54% (a clock buffer)    ir-engine(_1p1ghz)
-   engine static drop, VSS (limit 2.0%)             0.80% / 0.86% (a clock buffer)    ir-engine(_1p1ghz)
-   tile static drop, VDD / VSS (limit 1.0%)         0.27 / 0.23%, 0.30 / 0.25%        record-tile(_1p1ghz)
+   engine static drop, VDD (limit 2.0%)             0.49% / 0.54% (a clock buffer)    release-engine(_1p1ghz)
+   engine static drop, VSS (limit 2.0%)             0.80% / 0.86% (a clock buffer)    release-engine(_1p1ghz)
+   tile static drop, VDD / VSS (limit 1.0%)         0.27 / 0.23%, 0.30 / 0.25%        release-tile(_1p1ghz)
    left for the chip of 3%, VDD / VSS               2.23 / 1.97%, 2.17 / 1.89%        the two above
-   power at TT on the workload                      179.4 / 189.0 mW, 149.1 / 156.0   record-engine(_1p1ghz)
+   power at TT on the workload                      179.4 / 189.0 mW, 149.1 / 156.0   release-engine(_1p1ghz)
    (goals 195 / 205 mW)                             mW of it in the SRAMs
-   power of one tile, counted eight times above     7.107 / 7.734 mW                  record-tile(_1p1ghz)
+   power of one tile, counted eight times above     7.107 / 7.734 mW                  release-tile(_1p1ghz)
    spare cells, engine / tile                       600 / 96 cells, 68.5 / 11.0 um2   release build
-   ===============================================  ================================  ======================
+   ===============================================  ================================  =========================
 
 The clock arrivals are in the section Clocks. The skew, the SRAM advance
 and the slews come from our own clock check
