@@ -1204,3 +1204,15 @@ sign-off figures from the sign-off command.
      - \-
      - \-
      - release-1.3.rst
+   * - ci-14
+     - 3107816
+     - tile, engine
+     - .ci/run in a fresh clone with an empty HOME: 10 of 10 steps, 19 min,
+       the machine otherwise idle
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
