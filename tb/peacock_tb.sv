@@ -647,7 +647,55 @@ module peacock_tb;
         run_job(data);
       end
     end
+    abort_table_sweep(short_case, 0);
+    abort_table_sweep(short_case, 1);
+    load_tables(data);
     run_job(data);
+  endtask
+
+  // TABLE ACCESS AT A TLAST ABORT
+  // The offending beat comes early in block B, while block A's readout still
+  // reads the row table, and is held back until the access has been sent, then
+  // released in each cycle of a window around the access. The read-back after
+  // the drain shows a write that was lost.
+  task automatic abort_table_sweep(CaseData data, bit write);
+    StreamJob stream;
+    TranscriptPolicy policy;
+    RingRequest request;
+    int error_index;
+    int pauses [$];
+    logic [9:0] address;
+    for (int i = 0; i < 40; i++) begin
+      ring_send(KIND_WRITE, ADDR_EQ_COL + 10'(64 * write + i), 32'h00AB_0000 + 32'(64 * write + i));
+    end
+    ring_wait_all();
+    for (int delay = 0; delay < 40; delay++) begin
+      address = ADDR_EQ_COL + 10'(64 * write + delay);
+      error_index = (1 << (data.n + 4)) + 64;
+      stream = new(data);
+      stream.tlast_mode = TLAST_EARLY;
+      stream.error_block = 1;
+      stream.error_beat = 64;
+      stream.drain_beats = 4;
+      policy = new();
+      pauses = '{error_index};
+      start_job(data, stream, policy, pauses);
+      while (!u_stream.paused) @(posedge clk);
+      request = new(write ? KIND_WRITE : KIND_READ, address, 32'h00CD_0000 + 32'(delay));
+      ring_post(request);
+      while (request.inject_cycle < 0) @(posedge clk);
+      repeat (delay) @(posedge clk);
+      u_stream.releases = 1;
+      while (!u_stream.error_seen) @(posedge clk);
+      u_transcript.disarm();
+      while (u_stream.running) @(posedge clk);
+      ring_wait_all();
+      u_stream.end_drain_check();
+      expect_access(KIND_WRITE, ADDR_ERROR, 32'h7, STATUS_DONE, "ERROR clear after an abort");
+      u_stream.disarm();
+      ring_send(KIND_READ, address, 32'h0);
+      ring_wait_all();
+    end
   endtask
 
   task automatic refused_round(string where);
