@@ -190,6 +190,7 @@ module peacock_engine (
     .table_wdata    (table_wdata),
     .table_response (table_response),
     .table_rdata    (table_rdata),
+    .table_fold     (weight_read),
     .start          (job_start),
     .length         (job_length),
     .abort          (job_abort),

@@ -20,6 +20,7 @@ module peacock_job_control (
   output logic [31:0]         table_wdata,
   input  logic                table_response,
   input  logic [31:0]         table_rdata,
+  input  logic                table_fold,     // the fold takes the table macros this cycle
 
   // JOB
   output logic                start,
@@ -78,6 +79,7 @@ module peacock_job_control (
   logic refuse_length;
   logic unmapped;
   logic accept_start;
+  logic table_closed;
 
   assign is_table = ~request_addr[9];
   assign is_ctrl = (request_addr == ADDR_CTRL);
@@ -86,15 +88,19 @@ module peacock_job_control (
   assign start_bit = request_wdata[8];
   assign length_valid = (request_wdata[3:0] >= 4'd4) && (request_wdata[3:0] <= 4'd11);
 
-  // Table accesses and CTRL writes are refused during a job, and a start is
-  // refused while the stream is drained after a tlast error.
-  assign refuse = request & (is_table & busy | is_ctrl & request_write & (busy | start_bit & error_stream));
+  // Table accesses are refused during a job and in any cycle in which the fold
+  // takes the table macros, as in the cycle after a tlast abort, when busy has
+  // fallen and the readout has not yet stopped. CTRL writes are refused during
+  // a job, and a start is refused while the stream is drained after a tlast
+  // error.
+  assign table_closed = busy | table_fold;
+  assign refuse = request & (is_table & table_closed | is_ctrl & request_write & (busy | start_bit & error_stream));
   assign refuse_length = request & is_ctrl & request_write & ~busy & start_bit & ~error_stream & ~length_valid;
   assign unmapped = request & ~is_table & ~is_ctrl & ~is_error & ~(is_status & ~request_write);
   assign accept_start = request & is_ctrl & request_write & start_bit & ~busy & ~error_stream & length_valid;
 
   // TABLE ACCESS
-  assign table_request = request & is_table & ~busy;
+  assign table_request = request & is_table & ~table_closed;
   assign table_write = request_write;
   assign table_column = request_addr[8];
   assign table_index = request_addr[7:0];
