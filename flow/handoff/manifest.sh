@@ -41,7 +41,7 @@ echo "flow $(last_commit "$flow_sources")"
     fi
     echo "$sum  $file  $status since $baseline_name"
 done
-awk 'NF == 2 && $1 ~ /^[0-9a-f]{64}$/ {print $2}' "$baseline" | while read -r file; do
+awk 'NF >= 2 && $1 ~ /^[0-9a-f]{64}$/ {print $2}' "$baseline" | while read -r file; do
     if [ ! -e "$folder/$file" ] || ! printf '%s\n' "$@" | grep -qxF "$file"; then
         echo "gone  $file  since $baseline_name"
     fi
