@@ -39,8 +39,8 @@ set_timing_derate -late -cell_delay 1.10 $macros
 # PORT BUDGETS
 # Budgets count from the clock arrival at the register nearest the mean
 # arrival of its clock at SS in the final layout, so this file serves SS only.
-set compute [list -clock clk -reference_pin [get_pins {u_feeder.tdata_q[151]$_DFF_P_/CLK}]]
-set ring [list -clock ring_clk -reference_pin [get_pins {u_ring_master.u_request_fifo.g_entry[1].entry_data[33]$_SDFF_PP0_/CLK}]]
+set compute [list -clock clk -reference_pin [get_pins {u_eq_broadcast.bc_group[41]$_SDFF_PP0_/CLK}]]
+set ring [list -clock ring_clk -reference_pin [get_pins {u_ring_master.u_request_fifo.g_entry[0].entry_data[29]$_SDFF_PP0_/CLK}]]
 
 # Operand stream
 set stream_in [get_ports {s_axis_tvalid s_axis_tdata s_axis_tlast}]

@@ -40,8 +40,8 @@ set_timing_derate -late -cell_delay 1.10 $macros
 # PORT BUDGETS
 # Budgets count from the clock arrival at the register nearest the mean
 # arrival of its clock at TT in the final layout, so this file serves TT only.
-set compute [list -clock clk -reference_pin [get_pins {u_feeder.gen_stage[3].gen_lane[0].word[1]$_DFF_P_/CLK}]]
-set ring [list -clock ring_clk -reference_pin [get_pins {u_ring_master.u_request_fifo.g_entry[1].entry_data[9]$_SDFF_PP0_/CLK}]]
+set compute [list -clock clk -reference_pin [get_pins {u_feeder.gen_stage[0].gen_lane[1].word[42]$_DFFE_PP_/CLK}]]
+set ring [list -clock ring_clk -reference_pin [get_pins {u_ring_master.u_request_fifo.g_entry[2].entry_data[17]$_SDFF_PP0_/CLK}]]
 
 # Functional ports on clk
 set compute_in [get_ports {s_axis_tvalid s_axis_tdata s_axis_tlast chal_valid chal_data round_ready}]
