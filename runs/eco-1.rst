@@ -22,6 +22,15 @@ change is:
 The ECO is metal-only: no cell was added, removed, resized or moved, fill
 included, and three nets were routed again.
 
+The ECO's files are kept in ``runs/eco-1/`` at the paths they have in
+commit 68ed673 (release 1.1): the four patches under ``eco/eco1/``, the stage
+``flow/engine/eco1.tcl``, its make include ``flow/eco.mk`` with
+``flow/eco/design_json.py``, the configuration ``signoff/engine_eco1.toml``
+and its planted faults under ``tests/faults/eco1/``. They run only in a
+checkout of that commit, where the Makefile includes ``flow/eco.mk``. No
+build, check or CI step of later commits reads them, since the flag has been
+in the mainline sources since release 1.2.
+
 Reading the netlist
 -------------------
 
