@@ -342,19 +342,28 @@ pin's own clock is moved so that it states the bound (section Timing
 views). A chip that times the resets as asynchronous inputs can replace both
 arcs by that bound.
 
-Two rules bind the chip:
+Three rules bind the chip:
 
 - The fabric router's stream port to an engine and the transcript unit's
   port to that engine must be reset by the same rst_n as the engine. A
   transfer pending at a reset is then withdrawn by its sender, and the
-  engine keeps s_axis_tready and chal_ready low until the next start, so the
-  next job starts on its own operand A and its own round 0. No order is
-  needed between the engine and its neighbours leaving reset, because the
-  engine accepts nothing on these ports until the next start.
+  engine keeps s_axis_tready and chal_ready low from the fourth clk edge
+  after rst_n falls on (one edge more in silicon) until the next start, so
+  the next job starts on its own operand A and its own round 0. A transfer
+  at one of the first four edges still takes place and belongs to the job
+  that the reset ends. No order is needed between the engine and its
+  neighbours leaving reset, because the engine accepts nothing on these
+  ports until the next start.
 - rst_n must be low for at least 32 clk cycles and ring_rst_n for at least
   12 ring_clk cycles, each with the other clock running. The same counts
   hold in shift mode. The derivation is in the Peacock-SCE plan, section
   Resets.
+- No frame may reach ring_in_data before the fourth ring_clk edge after
+  ring_rst_n rises, the fifth in silicon, where the synchronizer can take
+  one edge more. Until that edge the ring node is held by the synchronized
+  ring reset and drops what arrives: a request to this engine gets no
+  response and no retry, and a frame for another node is not forwarded,
+  its slot leaving as idle words.
 
 The Peacock-SCE interface specification (section Stream rules) adds a rule
 for the host, which must stop the fabric router's stream to an engine before
@@ -386,8 +395,9 @@ Register ring
 
 The ring ports carry 16 data bits and a frame bit each way on ring_clk at
 200 MHz, asynchronous to clk. A frame is three words with ring_in_frame high
-on the first. The engine forwards every frame that it does not take three
-cycles after it arrives, and fills gaps with idle words (frame low, data 0).
+on the first. Outside a ring reset, the engine forwards every frame that it
+does not take three cycles after it arrives, and fills gaps with idle words
+(frame low, data 0).
 An engine is one node of the chip's ring, taking ring_in from the node
 before it and driving the node after it from ring_out. The crossing to clk
 is inside the ring master, through two 4-entry FIFOs with Gray pointers, and
@@ -397,7 +407,10 @@ Register ring.
 
 During a ring reset ring_out_frame is low and ring_out_data is 0 from the
 fourth ring_clk edge after ring_rst_n falls, so a frame that was leaving can
-be cut short. The next engine on the ring sees idle words.
+be cut short. The next engine on the ring sees idle words. The ring port
+takes frames again from the fourth ring_clk edge after ring_rst_n rises,
+and a frame that arrives before then is dropped, as during the reset
+(section Resets).
 
 Scan
 ----

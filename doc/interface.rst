@@ -249,15 +249,19 @@ Stream rules
   the last beat of block B) and a landing bank is free for the beat, or
   while the engine drains the stream after a tlast error. At the full
   stream rate no bank is ever full, so one block takes 2^(n+4) cycles.
-  Near the end of block B, s_axis_tready can fall for single cycles while
-  the sender pauses with two beats or fewer left, because the engine counts
-  a beat as soon as it offers tready for it.
+  Once only the last beat of block B is due, s_axis_tready is low for one
+  cycle after each cycle in which it was high and s_axis_tvalid was low,
+  and high in the remaining cycles until that beat is transferred, because
+  the engine counts a beat as soon as it offers tready for it.
 - s_axis_tlast must be high on beat 2^(n+4) - 1 of each block and low on
   every other beat. A beat that breaks this rule (tlast early, or missing on
   the last beat) sets ERROR.STREAM and aborts the job: the engine stops the
   fold and the rounds, drops round_valid and chal_ready, and accepts and
   drops every beat from the offending beat on, whatever its tlast, until the
-  host clears ERROR.STREAM. The host must stop the fabric router's stream for
+  host clears ERROR.STREAM. s_axis_tready can be low in the cycle after the
+  offending beat (after a missing tlast on the last beat of block B, for
+  instance) and is high in every cycle from the next one until ERROR.STREAM
+  is cleared. The host must stop the fabric router's stream for
   this engine before it clears the bit. While ERROR.STREAM is set a start is
   refused. So the next job always folds its own operand A.
 - Beats outside a job and outside the drain are not accepted.
@@ -277,8 +281,13 @@ Round and challenge rules
 - With MULTIPLIERS = 4 (the value set for this design), the word of round r
   (1 to n-4) follows the acceptance of rho_(r-1) by at most 2G + 40 cycles,
   where G = 2^(n-4-r) is the number of bind-and-evaluate groups in each
-  tile. A round of G groups (G at least 8) takes at most G + 2 cycles more
-  than a round of G/2 groups, since the schedule starts one group every two
+  tile. The cycles are counted from the clk edge that takes rho_(r-1) to the
+  clk edge at which round_valid rises. In this count the design takes
+  exactly 2G + 22 cycles, 408 for rounds 1 to 7 at n = 11. The testbench
+  figure round_cycles counts to the next edge, the first that sees
+  round_valid high, and gives 2G + 23 a round and 415 for those rounds. A
+  round of G groups (G at least 8) takes at most G + 2 cycles more than a
+  round of G/2 groups, since the schedule starts one group every two
   cycles. With MULTIPLIERS = 3 the bounds are ceil(7G/3) + 40 and
   ceil(7G/6) + 2.
 
@@ -286,9 +295,10 @@ Register ring
 -------------
 
 The chip ring carries frames of three 16-bit words on ring_clk, one word a
-cycle, with ring_in_frame high on the first. The engine forwards every frame
-it does not take, three cycles after it arrives, and fills every gap between
-frames with idle words (frame low, data 0).
+cycle, with ring_in_frame high on the first. Outside a ring reset (section
+Resets), the engine forwards every frame it does not take, three cycles after
+it arrives, and fills every gap between frames with idle words (frame low,
+data 0).
 
 .. list-table:: Frame words
    :header-rows: 1
@@ -333,7 +343,8 @@ frames with idle words (frame low, data 0).
 - A request whose hop count is zero is taken. If the engine already holds
   four requests without a response, the request is answered at once with a
   retry response in its own slot. Otherwise it is queued, and the slot leaves
-  the engine as a free slot (or carries a waiting response).
+  the engine as a free slot of three zero words, with the frame bit on the
+  first (or carries a waiting response).
 - A response or a free slot is forwarded unchanged, except that the engine
   puts each of its waiting responses, oldest first, into the first free slot
   that passes. A response carries the request's address, and the data
@@ -368,8 +379,10 @@ Register map
      - STATUS
      - read
      - bit 0 BUSY (a job runs), bit 1 DRAIN, bits 7:4 ROUND (round being
-       evaluated or waited for), bits 11:8 PHASE (0 idle, 1 fold A, 2 fold B,
-       3 round, 4 gather, 5 final)
+       evaluated or waited for; 0 from the start through the fold, n in the
+       final phase, and while idle the last value, 0 after a reset of clk),
+       bits 11:8 PHASE (0 idle, 1 fold A, 2 fold B, 3 round, 4 gather,
+       5 final)
    * - 0x202
      - ERROR
      - read, write 1 to clear
@@ -378,14 +391,18 @@ Register map
    * - 0x300 + 16t + 0
      - TILE_STATUS[t]
      - read
-     - bit 0 busy, bits 3:1 pass code of the running or last pass
+     - bit 0 busy, bits 3:1 pass code of the running or last pass (0 after
+       a reset; after ABORT the code of the pass that ABORT ended, or of the
+       last pass if none was running)
    * - 0x300 + 16t + 1
      - TILE_PRODUCTS[t]
      - read
      - multiplier products issued since reset, modulo 2^32
 
-Any other address, a write to a read-only register, and a register access
-that the rules below refuse gives the error response and changes nothing.
+Any other address and a write to a read-only register give the error
+response and change nothing, ERROR included; refused accesses are answered
+as below. Bits of CTRL, STATUS, ERROR and TILE_STATUS that the table does not
+name read 0 and are ignored on write.
 
 Where accesses meet
 ~~~~~~~~~~~~~~~~~~~
@@ -396,8 +413,8 @@ Where accesses meet
 - CTRL write with START and LENGTH outside 4 to 11, while idle: refused,
   ERROR.LENGTH is set. A CTRL write without START is accepted and only sets
   LENGTH.
-- CTRL write with START while ERROR.STREAM is set: refused, ERROR.REFUSED
-  is set.
+- CTRL write with START while ERROR.STREAM is set, whatever LENGTH holds:
+  refused, and ERROR.REFUSED alone is set.
 - EQ_ROW or EQ_COL read or write during a job (from the accepted start until
   the final word is accepted, or the abort): refused, ERROR.REFUSED is set,
   and the job goes on unchanged, since the fold reads a table every cycle and
@@ -430,7 +447,9 @@ rst_n.
        tile pass, ERROR, CTRL.LENGTH (to 11), both ring FIFOs on both sides
      - the tables' contents
      - s_axis_tready, chal_ready and round_valid low from the synchronized
-       assertion until the next start; every ring request queued or being
+       assertion until the next start; a new ring request is answered with a
+       retry in its own slot from the ring side's closing until the
+       handshake has completed, and every ring request queued or being
        executed is answered with the error status
    * - ring_rst_n alone
      - the ring node's pipeline, the outstanding request list, both ring
@@ -439,20 +458,29 @@ rst_n.
      - ring_out_frame low and ring_out_data 0 from the fourth ring_clk edge
        after ring_rst_n falls (the synchronizer's three stages) until the
        reset ends, so a frame that was leaving can be cut short; a request
-       being executed is completed, and its response is discarded
+       being executed is completed, and its response is discarded; the ring
+       port takes frames again from the fourth ring_clk edge after
+       ring_rst_n rises (the synchronizer's three stages, one edge more in
+       silicon), and a frame that arrives before then is dropped, as during
+       the reset
    * - both
      - both of the above
      - the tables' contents
      - as above
 
-- No port accepts a transfer while the logic behind it is in reset: with
-  rst_n low, s_axis_tready and chal_ready are low, round_valid is low, and
-  no ring request is taken while either reset acts on the ring node.
+- No port accepts a transfer while the logic behind it is in reset.
+  s_axis_tready, chal_ready and round_valid are low after the fourth clk
+  edge after rst_n falls (the synchronizer's three stages, one edge more in
+  silicon); a transfer before then belongs to the job that the reset ends.
+  No new ring request is queued while either reset acts on the ring node:
+  during a ring reset every frame is dropped, and while a reset of clk
+  keeps the ring side closed a new request is answered with a retry.
 - The fabric router's stream output and the transcript unit's port to this
   engine are reset by the same rst_n. A transfer that was pending at the
   reset is therefore withdrawn by its sender, and the next job starts on its
   own operand A and its own round 0. The engine keeps s_axis_tready and
-  chal_ready low until the next start, so it never takes such a transfer.
+  chal_ready low from then until the next start, so it never takes such a
+  transfer for the next job.
 - Each reset's clearing of the ring FIFOs is sent to the other domain through
   a synchronizer, and each side keeps its FIFO ports closed until the other
   side's reset-done has come back through its synchronizer. Requests carry
@@ -461,10 +489,11 @@ rst_n.
 
 Minimum lengths are 32 clk cycles for rst_n and 12 ring_clk cycles for
 ring_rst_n, with the other clock running. The derivation is in the plan. An
-access may be made in the first cycle after the reset has ended: on the
-stream and challenge ports it is simply not accepted until the next start,
-and on the ring it is answered normally once the handshake has completed,
-or with a retry before that.
+access may be made once the reset has ended, which for rst_n is its rise and
+for ring_rst_n the fourth ring_clk edge after its rise (one edge more in
+silicon): on the stream and challenge ports it is simply not accepted until
+the next start, and on the ring it is answered normally once the handshake
+has completed, or with a retry before that.
 
 Tile interface
 --------------
@@ -483,7 +512,9 @@ use, unless a row below says otherwise.
    * - clk, rst_n
      - in
      - 1
-     - clock and synchronous active-low reset
+     - clock and synchronous active-low reset; rst_n is low for at least 31
+       cycles, the engine's 32-cycle minimum less the edge that its
+       synchronizer can lose
    * - op_valid
      - in
      - 1
@@ -564,7 +595,8 @@ Passes
 - FOLD, count R = 2^(n-4): the tile folds R rows a lane of block A into RF_A
   and then R rows a lane of block B into RF_B. A row arrives as 256
   consecutive cycles with op_valid, op_first on the first and op_last on the
-  last; rows may be separated by any gap. Lane l's row number q goes to
+  last. The first row may start in the cycle after cmd_valid, and rows may
+  be separated by any gap. Lane l's row number q goes to
   entry 2q + l, so both lanes' results of row q are written together as word
   q, with both mask bits set. cmd_done follows the last write to RF_B.
 - EVAL, count W: for m = 0 to W-1 the tile reads word m of both files and
@@ -577,10 +609,13 @@ Passes
 - BIND_LAST, challenge rho: the tile reads word 0 of both files and returns
   a = a0 + rho (a1 - a0) on sum_g0 and b on sum_g1, with sum_g2 = 0.
 - GATHER (tile 0 only): the engine then sends eight op_valid beats, beat t
-  carrying a_t and b_t. The tile writes a_t into RF_A word t/2, half t mod 2,
+  carrying a_t and b_t, from the cycle after cmd_valid on and with any gaps
+  between them. The tile writes a_t into RF_A word t/2, half t mod 2,
   and b_t into RF_B likewise. cmd_done follows the eighth write.
 - ABORT: the tile ends any pass within two cycles, writes nothing more and
-  raises neither cmd_done nor sum_valid for it.
+  raises neither cmd_done nor sum_valid for it, unless they were already due
+  in the cycle after the ABORT, where they come as for a pass that has
+  ended. The tile takes a new command in any cycle after the ABORT.
 - The engine sends a command only while the tile is idle (ABORT aside),
   and FOLD, EVAL and BIND_EVAL always with a count of at least one. The
   tile has no logic for a command during a pass or a count of zero.
@@ -601,4 +636,6 @@ The ring master sends one request at a time around tiles 0 to 7 on clk, in
 the chip ring's frame format with hop count 0, and waits for the frame to
 come back. A tile forwards every word one cycle after it arrives. A request
 whose address is 0x300 + 16 node_id + r comes back from that tile as a
-response in the same slot.
+response in the same slot: with the register's value for a read of r = 0
+(TILE_STATUS) or r = 1 (TILE_PRODUCTS), and with status 3 and data 0 for a
+read of any other r and for every write.

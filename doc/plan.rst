@@ -171,28 +171,38 @@ most five more cycles, so round_data follows in eight cycles (nine are
 allowed).
 
 With four multipliers the word of round r (1 to n - 4) follows the
-acceptance of its challenge by exactly 2G + 23 cycles, where G = 2^(n-4-r):
+acceptance of its challenge by exactly 2G + 22 cycles, where G = 2^(n-4-r),
+counted as the interface specification counts them: from the clk edge that
+takes the challenge to the clk edge at which round_valid rises.
 
 =====================================================  ==========
 segment                                                cycles
 =====================================================  ==========
-challenge register to the tiles' command registers     4
+challenge register to the first group's launch         4
 launches of groups 2 to G                              2(G - 1)
 last group's launch to its final accumulator update    13
-final update to sum_valid in the tile                  3
+final update to sum_valid in the tile                  2
 sum_valid to round_valid in the engine                 5
 =====================================================  ==========
 
-The first four cycles are the challenge input register, SETTLE, the
-sequencer's command register and the tile's input register. The last group
-selects its bound products at offsets 8 and 9, accumulates them three
-cycles later and takes one more cycle because each action is registered,
-which gives the 13.
+The challenge input register takes the challenge at the first edge. SETTLE,
+the sequencer's command register, the tile's input register and the first
+group's launch follow at the next four. The last group selects its bound
+products at offsets 8 and 9, accumulates them three cycles later and takes
+one more cycle because each action is registered, which gives the 13. The
+tile registers sum_valid with the sums two edges after its final
+accumulator update, so the engine sees them at the third, within the three
+cycles above.
 
-The testbench allows the nine cycles of the last two rows, so it bounds
-each round at 2G + 24 cycles and the step from a round of G/2 groups to one
-of G groups at G + 2 cycles, as the specification does. Rounds 1 to 7 of
-the workload take 254 + 7 x 23 = 415 cycles.
+The testbench counts to the edge after the rise, the first that sees
+round_valid high, one cycle more than the table. It allows nine cycles from
+the final accumulator update to that edge, where the design takes eight
+(the last two rows and that edge), so it bounds each round at 2G + 24
+cycles in its count, 2G + 23 in the table's, and the step from a round of
+G/2 groups to one of G groups at G + 2 cycles, as the specification does.
+Rounds 1 to 7 of the workload take 254 + 7 x 22 = 408 cycles in the
+table's count, and the testbench figure round_cycles gives them as
+254 + 7 x 23 = 415.
 
 After the challenge of round n - 4 every tile runs BIND_LAST and returns
 (a_t, b_t). The engine gathers the eight pairs into tile 0 (about 20
@@ -344,17 +354,21 @@ rst_n and ring_rst_n are synchronized in their own domains by three flops.
 Every flop is reset synchronously, because the kit's scan flops have no
 asynchronous reset. In the clk domain the engine's logic and the clk side
 of the ring master take the synchronizer's output. Two register stages later
-it reaches the tiles' rst_n pins, and each tile registers it once more.
+it reaches the tiles' rst_n pins, and every flop of the tile takes it from
+the pin.
 
 Each domain sends its synchronized reset to the other through a 3-stage
 synchronizer. A side closes its FIFO ports while either its own reset or the
 other side's notification is asserted, and the other side's reset-done must
-come back through its synchronizer before the ports open again. A ring
-request in that time gets a retry. Requests carry an epoch bit that toggles
-on every ring reset, and a response of an old epoch is dropped. The clk
-side's pointer clear is held back by eight clk cycles, because that clear is
-not Gray coded and the ring side, whose notification can arrive one ring
-cycle late, must have closed its port before it happens.
+come back through its synchronizer before the ports open again. While a clk
+reset keeps the ring side closed, a new ring request gets a retry and every
+queued one the error status; during a ring reset the ring node drops every
+frame (interface specification, section Resets). Requests carry an epoch
+bit that toggles on every ring reset, and a response of an old epoch is
+dropped. The clk side's pointer clear is held back by eight clk cycles,
+because that clear is not Gray coded and the ring side, whose notification
+can arrive one ring cycle late, must have closed its port before it
+happens.
 
 The stage counts below are those of the RTL, in edges of each clock; each
 synchronizer can take one destination edge more in silicon.
@@ -364,22 +378,43 @@ synchronizer can take one destination edge more in silicon.
    ======================  =====================================  ===========================================
    event                   ring side (ring_clk edges)              clk side (clk edges)
    ======================  =====================================  ===========================================
-   rst_n falls             closed, answering errors, after 3;      closed at once; pointers cleared 8 later
-                           pointers cleared at the 4th
+   rst_n falls             closed after 3, with a retry for a      closed at once; pointers cleared 8 later
+                           new request and errors for queued
+                           ones; pointers cleared at the 4th
    rst_n rises             open after 3                            open after 8
    ring_rst_n falls        in reset after 3; cleared, outputs      closed 3 after the ring side; cleared at
                            idle at the 4th                         the next edge
    ring_rst_n rises        open after 3                            open 3 after the ring side
    ======================  =====================================  ===========================================
 
-A clk reset must last until the ring side has seen it and the delayed clk
-pointer clear has happened inside it. With the clk synchronizer (3 cycles,
-4 worst case), the 8-cycle delayed clear and the ring side's notification
-(up to 4 ring edges, 20 ns, which runs at the same time) this needs 17 clk
-cycles. The clk domain's own pipeline is shorter and runs at the same time:
-the synchronizer, two engine stages, the tile's input register, the
-clock-gate latch and the first gated edge make 9 cycles. rst_n must be low
-for at least 32 clk cycles, which leaves 15 cycles of margin.
+A clk reset must last until the ring side has seen it, the delayed clk
+pointer clear has happened inside it, and the ring side's own pointer clear
+has happened and reached the clk side while the clk side's synchronizers
+are still held clear. The last takes longest. Counted from the fall of
+rst_n, rst_n reaches the ring side's synchronizer within the crossing bound
+of 0.909 ns, the notification takes up to 4 ring edges with the metastable
+one (20 ns), the ring side clears its pointers one ring edge later (5 ns),
+and the cleared pointer reaches the clk side's synchronizer within
+0.909 ns more, 26.8 ns in all. The clk side's synchronizers are released by
+the eight-stage delayed copy of rst_n and first sample 8 clk periods after
+rst_n rises at the earliest, so a reset of length L needs L + 8 clk periods
+above 26.8 ns:
+
+=======  ==========  =========  ===========  ==========  ====================
+grade    clk period  8 periods  L above      L at least  margin against 32
+=======  ==========  =========  ===========  ==========  ====================
+1.0 GHz  1.0 ns      8.0 ns     18.8 ns      19 cycles   13 cycles
+1.1 GHz  0.909 ns    7.3 ns     19.5 ns      22 cycles   10 cycles
+=======  ==========  =========  ===========  ==========  ====================
+
+The other needs are shorter and run at the same time. The ring side sees a
+reset that spans one ring edge, 5.9 ns with the bound, and the delayed clk
+pointer clear comes 8 clk edges after rst_n falls (9 with the metastable
+one). The clk domain's own pipeline, the synchronizer (4 edges worst case),
+the two engine stages to the tiles' rst_n pins and the first edge at the
+tiles' flops, gated ones included since every clock gate is open in reset,
+makes 7 cycles. rst_n must be low for at least 32 clk cycles, which leaves
+13 cycles of margin at 1.0 GHz and 10 at 1.1 GHz.
 
 A ring reset needs its synchronizer to see it on one edge, and the clk side
 then sees the notification for at least one ring period, five clk cycles,
@@ -387,8 +422,11 @@ which is enough for its 3-stage synchronizer. This needs 2 ring_clk cycles.
 ring_rst_n must be low for at least 12 ring_clk cycles (60 ns), so the
 margin is 10 cycles, and the whole assertion half of the handshake (3 ring
 edges, 3 clk edges and the ring side's reset-done back, about 44 ns) lies
-inside the reset. In shift mode, with both clocks at 10 ns, the 32 and 12
-cycles keep the same margins in cycles.
+inside the reset. In shift mode, with both clocks at 10 ns, the ring side's
+clear reaches the clk side by 0.909 + 40 + 10 + 0.909 = 51.8 ns, before the
+delayed copy can release the clk side's synchronizers at any length, so
+rst_n needs the 9 cycles of the delayed clear and the 32 cycles leave 23.
+The 12 ring_clk cycles keep their margin of 10.
 
 Power
 -----
