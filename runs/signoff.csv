@@ -2,35 +2,35 @@ name,figure,value
 engine,bench_fold_cycles,32768
 engine,bench_job_cycles,66518
 engine,bench_round_cycles,415
-engine,cell_area_um2,6899.18
+engine,cell_area_um2,6886.22
 engine,core_area_um2,126158
 engine,die_area_um2,127739
 engine,excepted_endpoints,508
 engine,exceptions,42
-engine,hold_slack_ns,0.01023
+engine,hold_slack_ns,0.010041
 engine,max_delays_ns,1.909
 engine,period_ns,1
-engine,power_mw,179.424
-engine,setup_slack_ns,0.097029
-engine,synth_cells,23312
+engine,power_mw,179.637
+engine,setup_slack_ns,0.107094
+engine,synth_cells,23273
 engine,timed_endpoints,32740
-engine,wire_length_um,1.01007e+06
+engine,wire_length_um,1.00839e+06
 engine_1p1ghz,bench_fold_cycles,32768
 engine_1p1ghz,bench_job_cycles,66518
 engine_1p1ghz,bench_round_cycles,415
-engine_1p1ghz,cell_area_um2,6899.18
+engine_1p1ghz,cell_area_um2,6886.22
 engine_1p1ghz,core_area_um2,126158
 engine_1p1ghz,die_area_um2,127739
 engine_1p1ghz,excepted_endpoints,508
 engine_1p1ghz,exceptions,42
-engine_1p1ghz,hold_slack_ns,0.01023
+engine_1p1ghz,hold_slack_ns,0.010041
 engine_1p1ghz,max_delays_ns,0.909
 engine_1p1ghz,period_ns,0.909
-engine_1p1ghz,power_mw,189.017
-engine_1p1ghz,setup_slack_ns,0.006029
-engine_1p1ghz,synth_cells,23312
+engine_1p1ghz,power_mw,189.246
+engine_1p1ghz,setup_slack_ns,0.016094
+engine_1p1ghz,synth_cells,23273
 engine_1p1ghz,timed_endpoints,32740
-engine_1p1ghz,wire_length_um,1.01007e+06
+engine_1p1ghz,wire_length_um,1.00839e+06
 tile,bench_fold_cycles,32768
 tile,bench_job_cycles,66518
 tile,bench_round_cycles,415
