@@ -1216,3 +1216,125 @@ sign-off figures from the sign-off command.
      - \-
      - \-
      - \-
+   * - tlast-old-1.3.1, tlast-fix-1.3.1
+     - 420435e, 569642d
+     - engine
+     - sign-off --only design,bench with the locked testbench on release
+       1.3's RTL: tlast run fails (EQ_COL[0x15] read answered
+       0x00AB0014); on the fixed RTL 16 of 16 bench runs pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release-1.3.1.rst
+   * - layout-engine-1.3.1
+     - 569642d
+     - engine
+     - synthesis to GDS, views and hand-off files on build r14 (8
+       minutes); the flow's own report at 909 ps with its output guards
+     - -3.64
+     - -3.64
+     - +10.47
+     - 15 gcells over by one track at global route
+     - 0
+     - 6,886
+     - release-1.3.1.rst
+   * - slack-engine_1p1ghz-1.3.1
+     - 569642d
+     - engine
+     - sign-off --only slack,electrical at 1.1 GHz: both passed
+     - +16.1
+     - 0
+     - +10.0
+     - \-
+     - \-
+     - \-
+     - release-1.3.1.rst
+   * - own-checks-1.3.1
+     - 1e3ee28
+     - tile, engine
+     - make -k -j 3 own-checks on build r14: all passed, each bad input
+       refused; flat func SS +106.95 / +15.95 ps
+     - +15.95 (flat, 1.1 GHz)
+     - 0
+     - +10.47 (flat)
+     - \-
+     - \-
+     - \-
+     - release-1.3.1.rst
+   * - release-tile-1.3.1, release-tile_1p1ghz-1.3.1
+     - 1e3ee28
+     - tile
+     - sign-off --release on build r14, side by side: both SIGNOFF PASS,
+       30 checks, 7.107 and 7.734 mW, every figure release 1.3's
+     - +116.4, +25.4
+     - 0
+     - +10.2
+     - \-
+     - 0
+     - 3,316
+     - release-1.3.1.rst
+   * - func-engine-1.3.1
+     - 499b6ff
+     - engine
+     - sign-off --only lock,design,bench,coverage,mutants,gatesim: all
+       six passed, mutants 27 of 30 and 15 of 20, coverage 99.44% and
+       98.30%
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release-1.3.1.rst
+   * - record-engine-1.3.1, record-engine_1p1ghz-1.3.1
+     - 4def192
+     - engine
+     - sign-off --only of the recorded checks with --record, each
+       counting its grade's release tile run: 10 of 10 passed, 179.64 and
+       189.25 mW
+     - +107.1, +16.1
+     - 0
+     - +10.0
+     - \-
+     - \-
+     - 6,886
+     - release-1.3.1.rst
+   * - ci-15
+     - 4def192
+     - tile, engine
+     - .ci/run in a fresh clone with an empty HOME: 10 of 10 steps, 12
+       min, beside the engine's record runs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - release-engine-1.3.1, release-engine_1p1ghz-1.3.1
+     - d5befed
+     - engine
+     - sign-off --release on build r14, side by side: both SIGNOFF PASS,
+       32 checks, 179.64 and 189.25 mW, every recorded figure as the record
+     - +107.1, +16.1
+     - 0
+     - +10.0
+     - \-
+     - 0
+     - 6,886
+     - release-1.3.1.rst
+   * - handoff-checks-5
+     - d5befed
+     - tile, engine
+     - make -k -j 4 handoff-checks on build r14 after the release runs: SDCs
+       of both grades, views, supply netlists pass, each bad input refused
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release-1.3.1.rst
