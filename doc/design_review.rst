@@ -531,7 +531,9 @@ S6 were found during closure.
        both grades), ``make view-compare-1p0ghz`` and ``-1p1ghz`` (both
        giving the same gaps, the reset rows 38.8 to 41.6 ps for rst_n and
        154.1 to 154.7 ps for ring_rst_n) and ``make handoff-check-1p0ghz``
-       and ``-1p1ghz`` on the same build
+       and ``-1p1ghz`` on the same build; again on build r14 (release 1.3.1):
+       the sdc check of all four release runs, both view comparisons and
+       both SDC checks
    * - S2
      - The engine counts each tile at its own run's power, from the newest
        tile report on the same GDS when the macro names none, and both tile
@@ -554,7 +556,10 @@ S6 were found during closure.
        then the 1.0 GHz engine's power counted 7.107 mW a tile (179.42 mW);
        tile_1p1ghz, then tile, then the 1.1 GHz engine's counted 7.734 mW
        (189.02 mW). The order test ran the power check alone, not the
-       record
+       record. On build r14 (release 1.3.1) each engine grade's record and
+       release runs named their grade's tile run and counted 7.107 and
+       7.734 mW a tile (179.64 and 189.25 mW); the order test was not run
+       again
    * - S3
      - Vt swaps and upsizing for setup at 909 ps shorten the short paths
        too, while hold does not change with the period.
@@ -566,7 +571,8 @@ S6 were found during closure.
        flat timing in both grades.
      - passes on rel-13: hold +10.2 ps at FF at both levels in both grades
        (release runs) and +10.3 ps flat; one development layout read +3.2 ps
-       flat at FF
+       flat at FF; on r14 (release 1.3.1) +10.0 ps at the engine, +10.2 ps at
+       the tile and +10.47 ps flat
    * - S4
      - With port budgets fixed in ps every path gains exactly 91 ps between
        909 and 1,000 ps, so the 1.0 GHz grade's setup slack moves beyond the
@@ -580,7 +586,9 @@ S6 were found during closure.
        record check of the four release runs passed against it (tile 17 of
        17 items, engine 18 of 18, in both grades). The 1.0 GHz grade's
        setup slack moved from +65.7 to +97.0 ps at the engine and from
-       +89.6 to +116.4 ps at the tile
+       +89.6 to +116.4 ps at the tile. On r14 (release 1.3.1) the engine's
+       record was renewed (d5befed) and the record check of all four
+       release runs passed against it
    * - S5
      - The engine's flow times its outputs from the mean arrival of its own
        registers, while flat timing counts them from the mean that the
@@ -592,8 +600,8 @@ S6 were found during closure.
        than sign-off's (``output_guards``). The first guard had the wrong
        sign and relaxed the budgets, which only flat timing showed.
      - ``make flat-timing`` in both grades.
-     - passes on build r13-dev3 (flat func SS at 909 ps +14.3 ps) and on
-       rel-13 (+15.1 ps)
+     - passes on build r13-dev3 (flat func SS at 909 ps +14.3 ps), on
+       rel-13 (+15.1 ps) and on r14 (+15.95 ps)
    * - S6
      - Repair rebuilt the buffer chains of the scan ports from new buffers,
        whose nets took no layers from the nets they replaced, so chains of
@@ -602,5 +610,5 @@ S6 were found during closure.
      - The rule is laid again on the scan ports' buffer trees after every
        repair; an M7 strap pair no longer stands on an SRAM pin edge.
      - ``make long-nets`` and ``make long-nets-bad``.
-     - passes on build r13-dev3 and on rel-13 (2,353 nets held, none off
-       their layers beyond 2.5 um)
+     - passes on build r13-dev3, on rel-13 (2,353 nets held, none off
+       their layers beyond 2.5 um) and on r14 (2,575 nets, none off)

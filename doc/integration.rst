@@ -9,19 +9,31 @@ from the fabric router, exchanges challenges and round words with the
 transcript unit, and sits on the chip's register ring. These notes give what
 the chip team needs to place, route, power, clock, reset and test it.
 
-The notes describe release 1.3, which adds a 1.1 GHz speed grade to the
-same block. One layout of each level is closed at a clk period of 909 ps
-and is signed off in two grades, the specification's 1.0 GHz and 1.1 GHz
-(section Speed grades). Function, pins, outline, macros, the ring clock,
-shift mode and the port budgets are those of release 1.2, in ps. Release 1.3
-is signed off in both grades: on the release build rel-13 all four
-configurations gave SIGNOFF PASS under ``--release`` and the hand-off
-checks passed in both grades. Every hand-off file but the tile's
-LEF has changed, and ``handoff/MANIFEST`` marks each against release 1.2's.
-The tables call the build rel-13 "release build" where a figure comes from
-the flow, ``make handoff`` or our own checks. Every figure is given once, in
-the section Figures or in the table it belongs to, with the name of the run
-or build that produced it.
+The notes describe release 1.3.1. Release 1.3 added a 1.1 GHz speed grade
+to the same block. One layout of each level is closed at a clk period of
+909 ps and is signed off in two grades, the specification's 1.0 GHz and
+1.1 GHz (section Speed grades).
+
+Release 1.3.1 is release 1.3 with one RTL change in the engine's job
+control. ``peacock_job_control`` now refuses an EQ_ROW or EQ_COL access,
+with the error status and ERROR.REFUSED, in any cycle in which the feeder's
+readout takes the table macros, as in the cycle after a tlast abort.
+Function, ports, outline, macros, grades, port budgets and
+bounds are those of release 1.3. Every pin keeps its edge and layer, but the
+new engine layout moved 701 of the 880 signal pins along their edges, so
+the chip must take the positions from release 1.3.1's LEF (section Pins).
+
+The engine was synthesized and laid out again on build r14 at design commit
+569642d (flow 16b9817). The tile was rebuilt there too and is byte-identical
+to release 1.3's, so ``handoff/MANIFEST`` marks every tile file the same and
+every engine file changed against release 1.3's manifest. All four
+configurations gave SIGNOFF PASS under ``--release`` on that build, the
+tile's with release 1.3's figures, and the hand-off checks passed in both
+grades.
+The tables call build r14 "release build" where a figure comes from the
+flow, ``make handoff`` or our own checks. Every figure is given once, in the
+section Figures or in the table it belongs to, with the name of the run or
+build that produced it.
 
 Outline
 -------
@@ -69,31 +81,34 @@ Pins
 Every signal pin stands on the outline, and all but clk reach 0.084 um into
 it. The pins on the south and north edges are on M5 and those on the east
 and west edges are on M4, each 0.024 um wide. Neighbouring pins are at least
-0.096 um (two tracks) apart, except clk. The bits of a bus do not follow
-their index along the edge, so the chip's router must take each position
-from ``peacock_engine.lef``.
+0.096 um (two tracks) apart. The bits of a bus do not follow their index
+along the edge, so the chip's router must take each position from
+``peacock_engine.lef``.
 
 .. table:: Pin sides in the release build (``build/handoff/engine/peacock_engine.lef``)
 
    =====  =====  ===============================================  ======================
    edge   layer  ports                                            span along the edge
    =====  =====  ===============================================  ======================
-   south  M5     s_axis_tdata[511:0], s_axis_tvalid,              x 193.212 to 250.236
-                 s_axis_tlast, s_axis_tready, rst_n (x 214.620),
-                 clk (x 225.420), scan_en (x 250.236)
+   south  M5     s_axis_tdata[511:0], s_axis_tvalid,              x 191.004 to 252.924
+                 s_axis_tlast, s_axis_tready, rst_n (x 211.836),
+                 scan_en (x 222.492), clk (x 225.420)
    south  M5     scan_in[39:0], scan_out[39:0]                    x 173.820 to 277.020
-   east   M4     chal_valid, chal_ready, chal_data[31:0],         y 118.620 to 122.556
-                 round_ready, round_valid
-   east   M4     round_data[95:0]                                 y 154.332 to 180.732
-   west   M4     ring_in_data[15:0], ring_in_frame,               y 117.372 to 126.492
+   east   M4     chal_valid, chal_ready, chal_data[31:0],         y 118.140 to 126.588
+                 round_ready, round_valid, round_data[95]
+                 (y 119.196)
+   east   M4     round_data[94:0], except round_data[31] and      y 159.804 to 174.300
+                 round_data[63] (y 131.580 and 131.676)
+   west   M4     ring_in_data[15:0], ring_in_frame,               y 116.508 to 129.084
                  ring_out_data[15:0], ring_out_frame,
-                 ring_clk (y 124.860), ring_rst_n (y 120.444)
+                 ring_clk (y 126.012), ring_rst_n (y 120.348)
    north  M5     scan_in[96:40], scan_out[96:40]                  x 173.820 to 277.020
    =====  =====  ===============================================  ======================
 
-The clk pin is 0.192 um long and stands one track (0.048 um) from
-s_axis_tdata[334] on one side and s_axis_tdata[450] on the other. The chip's
-clock wire therefore cannot be widened or shielded at the pin.
+The clk pin is 0.192 um long. Its nearest neighbours are s_axis_tdata[63],
+0.240 um (five tracks) to the east, and scan_en, 2.928 um to the west. The
+tracks on either side of clk are free, so the chip's clock wire can be
+shielded up to the pin.
 
 The chains of the south row's tiles (0 to 39) enter on the south edge and
 all others on the north edge, so that no tile chain crosses the spine. Each
@@ -209,13 +224,13 @@ has them (section Outline), or the analysis does not hold.
 The specification allows a static drop of 3% of the supply on each rail. The
 Peacock-SCE plan (section Power) gives 1.0% of it to the tile and 2.0% to
 the engine, counted from the feed points, so the limits leave nothing for
-the chip's own supply network to the bumps. What the block measured is less.
-We take the chip's share as 3% less the engine's drop and the tile's drop on
-the same rail. The sum overstates the block's worst drop, since the engine's
-worst point is a register file at the west or east edge and not a tile. That
-remainder is given in the section Figures and will move with the release
-run's drops. The chip team must hold the drop of its bumps, package and grid
-to it.
+the chip's own supply network to the bumps. Release 1.3's drops, and the
+tile's in release 1.3.1, are well inside both limits. We take the chip's
+share as 3% less the engine's drop and the tile's drop on the same rail. The
+sum bounds the block's worst drop from above, because the engine's drop at a
+tile's supply pins cannot exceed the engine's worst. That remainder is given
+in the section Figures and will move with the release runs' drops. The chip
+team must hold the drop of its bumps, package and grid to it.
 
 Each grade's power runs the workload at its own clk period, so the 1.1 GHz
 figure is the larger by the part that scales with the clock (section
@@ -252,25 +267,25 @@ reference register for each clock, the one nearest the mean arrival at the
 engine's registers at its own corner. The means of the release build are
 below.
 
-.. table:: Mean clock arrival in ps (``build/handoff/engine/peacock_engine_clock.rpt``, release build rel-13, both grades)
+.. table:: Mean clock arrival in ps (``build/handoff/engine/peacock_engine_clock.rpt``, release build, both grades)
 
    =====================================  ========  ====  =====  =====  =====
    sinks                                  clock     pins  SS     TT     FF
    =====================================  ========  ====  =====  =====  =====
-   engine's registers                     clk       4906  414.9  306.2  244.8
-   reference register                     clk       1     414.7  306.1  244.8
-   ports, operand stream                  clk       515   416.5  309.0  247.8
-   ports, challenge                       clk       34    422.0  311.6  249.3
-   ports, round output                    clk       98    406.1  299.9  240.1
-   ports, scan of the clk chains          clk       40    413.5  307.2  247.6
-   tile clock pins                        clk       8     217.7  169.8  145.2
-   registers inside the tiles             clk       8     397.6  302.0  250.1
-   SRAM clock gates (clock pin)           clk       42    202.7  156.9  132.8
-   SRAM clock pins                        clk       42    263.9  200.0  165.5
-   engine's registers                     ring_clk  363   122.9  89.6   70.5
-   reference register                     ring_clk  1     122.9  89.7   70.5
-   ports, ring                            ring_clk  34    121.5  88.1   69.0
-   ports, scan of the ring_clk chain      ring_clk  2     123.5  90.8   71.9
+   engine's registers                     clk       4906  423.0  312.6  249.8
+   reference register                     clk       1     423.1  312.6  249.7
+   ports, operand stream                  clk       515   429.0  315.1  250.4
+   ports, challenge                       clk       34    415.3  307.1  245.2
+   ports, round output                    clk       98    417.2  308.6  246.5
+   ports, scan of the clk chains          clk       40    419.2  310.9  249.5
+   tile clock pins                        clk       8     218.0  170.1  145.5
+   registers inside the tiles             clk       8     397.9  302.3  250.4
+   SRAM clock gates (clock pin)           clk       42    203.3  157.3  133.0
+   SRAM clock pins                        clk       42    264.0  200.1  165.4
+   engine's registers                     ring_clk  363   135.3  99.3   78.5
+   reference register                     ring_clk  1     135.3  99.3   78.5
+   ports, ring                            ring_clk  34    134.5  98.6   77.8
+   ports, scan of the ring_clk chain      ring_clk  2     136.0  99.7   78.6
    =====================================  ========  ====  =====  =====  =====
 
 The reference registers' midway arrivals are those that the SDC writer
@@ -300,8 +315,8 @@ The chip is balanced to the reference register's arrival as follows:
   reference comes out of the port budget for setup and out of the zero
   minimum for hold.
 
-The port registers themselves sit within 9 ps of the reference at every
-corner, the challenge's 7.3 ps later at SS and the round output's 8.6 ps
+The port registers themselves sit within 8 ps of the reference at every
+corner, the operand stream's 5.9 ps later at SS and the challenge's 7.8 ps
 earlier. The block's timing already holds the port registers at their own
 arrivals, so a chip that balances its registers to an interface's mean
 instead of the reference gives up that difference from the budget.
@@ -423,7 +438,7 @@ test enable of every clock gate. In function scan_en must be held low, and
 scan_out is then not defined. Capture runs with scan_en low, as in function,
 and has no constraints of its own.
 
-.. table:: Scan chains of the release build (scan flush on the routed netlist)
+.. table:: Scan chains of the release build (scan flush on the final netlist)
 
    =============================  ========  ===================  ==================
    chains                         clock     flops                scan_out
@@ -436,12 +451,12 @@ and has no constraints of its own.
    =============================  ========  ===================  ==================
 
 Our own scan flush on the release build shifted 16 bits beyond each chain's
-length through all 97 chains in simulation of the routed netlist, with no
-bit wrong. That netlist is the routed one before the ECO, which added 97
-buffers on the round outputs only.
-No test patterns were generated and no fault coverage is known. The SRAMs
-have no built-in self-test and no test access other than through the
-functional logic.
+length through all 97 chains in simulation of the netlist written from the
+final DEF, with no bit wrong. That netlist includes the ECO's 97 buffers on
+the round outputs, and the 110 spare flip-flops are off the chains. No test
+patterns were generated and no fault coverage is known. The SRAMs have no
+built-in self-test and no test access other than through the functional
+logic.
 
 Spare cells
 -----------
@@ -502,14 +517,14 @@ in run spares-1).
                                         TT (nW)       nearest cluster (um)
    ======  ========  =====  ==========  ============  ====================
    tile    4         96     10.96       123.8         median 18.8, max 40.0
-   engine  25        600    68.53       773.8         median 26.5, max 130.1
+   engine  23        552    63.04       711.9         median 26.5, max 130.1
    ======  ========  =====  ==========  ============  ====================
 
 The distances are along x and y, from each logic cell's origin in the final
 DEF. The engine's farthest logic cells are in the sparse squares without a
 cluster. Each copy of the tile brings its own four clusters. The engine's
 count follows its placement: in run spares-1, placed against the tile views
-with spares, it took 24 clusters, and the release build took 25.
+with spares, it took 24 clusters, and the release build took 23.
 
 A metal ECO takes a spare in three steps:
 
@@ -590,7 +605,7 @@ names the release, the last commit that changed the design's sources
 last that changed the flow (``flow/``, ``tools/``), each followed by
 ``dirty`` where those paths had uncommitted changes. It gives the SHA-256 of
 every file and marks each as ``same``, ``changed`` or ``new`` against
-release 1.1's manifest (``handoff/releases/MANIFEST-1.1``), and lists
+release 1.3's manifest (``handoff/releases/MANIFEST-1.3``), and lists
 that release's files that are gone. ``make handoff-refresh`` copies
 the text views and the manifest into ``handoff/`` of this repository, and
 sign-off holds those copies equal to the rebuilt ones. GDS, netlists and
@@ -702,23 +717,24 @@ register that the sign-off helper returns, which is the register whose
 midway between early and late arrival lies nearest the mean over the level's
 registers (clock gates and macros apart). Both modes take the functional
 choice, because the kit's clock-gate view stops the clock at every gate in
-shift mode. Each register below is the one that sign-off named at that
-corner in both modes of the release runs.
+shift mode. The registers below are those that the sign-off runs of
+release 1.3.1 named at each corner in both modes, at both levels in both
+grades.
 
-.. table:: Reference registers of the release build, clock arrivals in ps (``build/handoff/work/LEVEL_sdc_CORNER.log``, run sdc-check-3)
+.. table:: Reference registers of the release build, clock arrivals in ps (``build/handoff/work/LEVEL_sdc_CORNER.log``, both grades)
 
    ======  ========  ======  =========================================================================  ===============
    level   clock     corner  reference pin                                                              early / late
    ======  ========  ======  =========================================================================  ===============
-   engine  clk       SS      ``u_adder_tree.spine_sum[269]$_DFF_P_/CLK``                                368.0 / 419.6
-   engine  clk       TT      ``u_feeder.gen_stage[3].gen_lane[0].word[5]$_DFF_P_/CLK``                  272.0 / 312.7
-   engine  clk       FF      ``u_feeder.gen_stage[0].gen_lane[1].word[105]$_DFFE_PP_/CLK``              218.6 / 250.2
-   engine  ring_clk  SS      ``u_ring_master.u_request_fifo.g_entry[2].entry_data[33]$_SDFF_PP0_/CLK``  103.0 / 122.1
-   engine  ring_clk  TT      ``u_ring_master.u_request_fifo.g_entry[3].entry_data[15]$_SDFF_PP0_/CLK``  75.6 / 89.1
-   engine  ring_clk  FF      ``u_ring_master.u_node.pending_address[0][1]$_DFFE_PP_/CLK``               60.1 / 70.4
-   tile    clk       SS      ``u_stage.bound_b_even[16]$_DFF_P_/CLK``                                   167.2 / 195.2
-   tile    clk       TT      ``u_stage.base_b_stage0[6]$_DFF_P_/CLK``                                   122.3 / 142.5
-   tile    clk       FF      ``u_stage.bound_b_even[9]$_DFF_P_/CLK``                                    96.6 / 111.6
+   engine  clk       SS      ``u_eq_broadcast.bc_group[41]$_SDFF_PP0_/CLK``                             395.0 / 451.2
+   engine  clk       TT      ``u_feeder.gen_stage[0].gen_lane[1].word[42]$_DFFE_PP_/CLK``               291.6 / 333.5
+   engine  clk       FF      ``u_feeder.gen_stage[3].gen_lane[2].word[97]$_DFFE_PP_/CLK``               233.1 / 266.4
+   engine  ring_clk  SS      ``u_ring_master.u_request_fifo.g_entry[0].entry_data[29]$_SDFF_PP0_/CLK``  125.0 / 145.6
+   engine  ring_clk  TT      ``u_ring_master.u_request_fifo.g_entry[2].entry_data[17]$_SDFF_PP0_/CLK``  91.8 / 106.7
+   engine  ring_clk  FF      ``u_ring_master.u_request_fifo.g_entry[0].entry_data[11]$_SDFF_PP0_/CLK``  72.9 / 84.1
+   tile    clk       SS      ``u_reduce1.reduced[8]$_SDFF_PP0_/CLK``                                    166.2 / 193.6
+   tile    clk       TT      ``g_mult2.u_mult2.product_stage1[18]$_DFF_P_/CLK``                         121.6 / 142.7
+   tile    clk       FF      ``g_mult3.u_mult3.operand_a[8]$_SDFF_PP0_/CLK``                            96.8 / 113.1
    ======  ========  ======  =========================================================================  ===============
 
 Before, one register for each clock served all three corners. It was
@@ -739,8 +755,8 @@ fails where it is more than 1 ps off sign-off's, or more than 0.05 ps above
 it, which allows for rounding only. In run sdc-check-3 all 24 figures (two
 levels, two modes, three corners) equal sign-off's to 0.001 ps.
 ``make handoff-check-bad`` reads the engine's SS file in shift mode at TT.
-Its setup reads 0.95 ps above sign-off's, inside 1 ps, and the check fails
-it as optimistic.
+In release 1.0.1 its setup read 0.95 ps above sign-off's, inside 1 ps, and
+the check failed it as optimistic.
 
 The kit's clock-gate view (``ICGx*``) turns its CLK to GCLK arc off while SE
 is held at 1. In shift mode every gated register is then unclocked, so a
@@ -786,32 +802,34 @@ as given.
 Liberty gives a pin one lumped capacitance, so a driver outside the block
 sees neither the RC of the port's net nor the slew that reaches the block's
 first cell, and the table between its transition points is linear. For the
-clk pin (18.8 fF at SS), a BUFx4 driver gave 24.90 ps into the lumped pin
-against 23.13 ps into the extracted net, and the view's arc behind the pin
-was within 0.15 ps of flat timing. To keep the view from ever reading
-optimistic, the finishing step times each view in a top of its own against
-flat timing of the level, both with the hand-off SDC's driving cell
+clk pin of release 1.0.1's view (18.8 fF at SS, 18.4 fF in the release
+build's), a BUFx4 driver gave 24.90 ps into the lumped pin against 23.13 ps
+into the extracted net, and the view's arc behind the pin was within 0.15 ps
+of flat timing. To keep the view from ever reading optimistic, the
+finishing step times each view in a top of its own against flat timing of
+the level, both with the hand-off SDC's driving cell
 (BUFx4_ASAP7_75t_L at every input) and load (5 fF at every output), and
 moves the arcs of each port by what the view reads optimistic there, plus a
 guard of 0.5 ps:
 
-.. table:: Boundary corrections of release 1.0.1 (largest optimism before the step, ps)
+.. table:: Boundary corrections of the release build (largest optimism before the step over the three corners, ps)
 
    ======  ===========  =============
    level   func         shift
    ======  ===========  =============
-   tile    0.91 - 1.14  0.91 - 1.14
-   engine  2.10 - 2.31  2.10 - 2.31
+   tile    0.25 - 0.36  0.25 - 0.36
+   engine  3.24 - 3.62  3.24 - 3.62
    ======  ===========  =============
 
 The setup arcs of an input move up by the setup optimism, its hold arcs by
 the hold optimism, and an output's early arcs down by its hold optimism. An
 output's late arcs move by its setup gap either way, up where the view reads
 optimistic and down where it reads pessimistic, so that every output comes
-to the guard: from release 1.3, since the engine's views read up to 5.16 ps
-pessimistic at its scan and round outputs on the 909 ps layout. A driver weaker than BUFx4 at the clk pin makes
-the lumped pin later still, so a chip that drives clk with a weaker cell
-should time the pin with its own driver again.
+to the guard. Before the step the release build's engine views read up to
+4.83 ps pessimistic at the scan outputs and 4.71 ps at the round outputs,
+close to the 5 ps that the comparison below allows. A driver weaker than
+BUFx4 at the clk pin makes the lumped pin later still, so a chip that drives
+clk with a weaker cell should time the pin with its own driver again.
 
 The writer leaves out every exception with ``-through`` or ``-to``. The
 crossings between clk and ring_clk lie inside the block and have no
@@ -822,7 +840,7 @@ period less the bound, so that it states the bound of section Resets, which
 gives the same arcs in both grades. The chip then
 checks that arc against the clock with its uncertainty (30 ps on clk, 150 ps
 on ring_clk) and the latest arrival at the synchronizer, where flat timing of
-the bound ignores both, so the two arcs read 32 to 41 ps and 155 to 159 ps
+the bound ignores both, so the two arcs read 40 to 42 ps and 156 to 159 ps
 stricter than flat timing. A chip that times the resets as asynchronous
 inputs can replace both arcs by the bound above. The view carries no
 common-path credit for the block's clock tree. Port paths have one end
@@ -837,9 +855,12 @@ fails where the view reads more optimistic than flat timing by more than
 0.005 ps, or more pessimistic by more than 5 ps (45 ps and 165 ps for the
 setup of rst_n and ring_rst_n, for the reason above). It runs once for each
 grade (``view-compare-1p0ghz``, ``view-compare-1p1ghz``), the one set of
-views against flat timing with that grade's SDCs. ``make view-compare-bad`` gives the check
-release 1.0's engine view at SS, which it fails at the tiles' scan outputs
-(3.07 ps optimistic for hold).
+views against flat timing with that grade's SDCs. Both grades passed on the
+release build. ``make view-compare-bad`` gives the check release 1.0's
+engine view at SS, which describes another layout. On the release build the
+check fails it in 12 of the 15 port classes, the resets and scan_en apart,
+and at the tiles' scan outputs by 84.86 ps optimistic for hold
+(scan_out[39]).
 
 Supply netlist
 --------------
@@ -859,20 +880,20 @@ SHA-256.
    ============  ==========================================  =======  =========
    class         masters                                     tile     engine
    ============  ==========================================  =======  =========
-   CORE          logic cells, 114 in the tile and 154 in     22,772   58,596
+   CORE          logic cells, 124 in the tile and 157 in     23,418   59,959
                  the engine
-   CORE TIEHIGH  TIEHIx1_ASAP7_75t_L                         0        12
-   CORE TIELOW   TIELOx1_ASAP7_75t_L                         0        31
-   CORE SPACER   FILLER_ASAP7_75t_L                          68,232   1,500,557
-   CORE SPACER   FILLER_ASAP7_75t_SL                         84       262,737
-   CORE SPACER   FILLERxp5_ASAP7_75t_L                       6,641    17,946
-   CORE SPACER   FILLERxp5_ASAP7_75t_SL                      21       3,955
+   CORE TIEHIGH  TIEHIx1_ASAP7_75t_L                         4        35
+   CORE TIELOW   TIELOx1_ASAP7_75t_L                         4        53
+   CORE SPACER   FILLER_ASAP7_75t_L                          65,854   1,405,299
+   CORE SPACER   FILLER_ASAP7_75t_SL                         250      353,189
+   CORE SPACER   FILLERxp5_ASAP7_75t_L                       6,739    16,770
+   CORE SPACER   FILLERxp5_ASAP7_75t_SL                      57       4,990
    CORE WELLTAP  TAPCELL_ASAP7_75t_L                         885      17,330
    BLOCK         fakeram_256x128                             0        8
    BLOCK         fakeregfile_128x64                          0        16
    BLOCK         fakeram7_256x32                             0        2
    BLOCK         peacock_tile                                0        8
-   all                                                       98,635   1,861,198
+   all                                                       97,211   1,857,659
    ============  ==========================================  =======  =========
 
 The physical-only cells are the four fill masters and the tap cell. Neither
@@ -907,41 +928,40 @@ No LVS run and no power-aware simulation has used these netlists yet.
 Figures
 -------
 
-Every figure comes from release 1.3's build rel-13, whose layout was last
-made at commit 9fdd8f3: the release runs of the four configurations at
-commit c67dcaf (release-tile-1.3, release-tile_1p1ghz-1.3,
-release-engine-1.3, release-engine_1p1ghz-1.3), and, where marked "release
-build", the flow's own reports, ``make handoff`` and our own checks on that
-build at 9fdd8f3. The release runs' figures equal the record's.
+Every figure comes from release 1.3.1's build r14, whose engine was laid
+out at design commit 569642d (flow 16b9817): the release runs of the four
+configurations (release-tile-1.3.1 and release-tile_1p1ghz-1.3.1 at commit
+1e3ee28, release-engine-1.3.1 and release-engine_1p1ghz-1.3.1 at d5befed,
+all SIGNOFF PASS under ``--release``), and, where marked "release build",
+the flow's own reports, ``make handoff`` and our own checks on that build.
+The tile's figures equal release 1.3's, and the engine's equal its renewed
+record.
 
 .. table:: Figures of the block
 
-   ===============================================  ================================  =========================
-   figure                                           1.0 GHz / 1.1 GHz                 run
-   ===============================================  ================================  =========================
-   engine setup slack at SS, own constraints        +97.0 / +6.0 ps                   release-engine(_1p1ghz)
-   engine hold slack at FF, own constraints         +10.2 ps, both                    release-engine(_1p1ghz)
-   tile setup slack at SS / hold slack at FF        +116.4 / +10.2 ps,                release-tile(_1p1ghz)
-                                                    +25.4 / +10.2 ps
-   flat setup / hold with the tiles, SS             +106.1 / +31.0 ps,                release build
-                                                    +15.1 / +31.0 ps
-   flat setup / hold with the tiles, FF             +266.8 / +10.3 ps,                release build
-                                                    +175.8 / +10.3 ps
-   latest late clk arrival, SS (limit 595 ps)       459.6 ps, both                    release build
-   clk skew over all registers, SS / FF             71.2 / 41.0 ps, both              release build
+   ===============================================  ============================================  ======================
+   figure                                           1.0 GHz / 1.1 GHz                             run
+   ===============================================  ============================================  ======================
+   engine setup slack at SS, own constraints        +107.1 / +16.1 ps                             release-engine(_1p1ghz)
+   engine hold slack at FF, own constraints         +10.0 ps, both                                release-engine(_1p1ghz)
+   tile setup slack at SS / hold slack at FF        +116.4 / +10.2 ps, +25.4 / +10.2 ps           release-tile(_1p1ghz)
+   flat setup / hold with the tiles, SS             +106.95 / +31.00 ps, +15.95 / +31.00 ps       release build
+   flat setup / hold with the tiles, FF             +243.74 / +10.47 ps, +152.74 / +10.47 ps      release build
+   latest late clk arrival, SS (limit 595 ps)       465.6 ps, both                                release build
+   clk skew over all registers, SS / FF             68.6 / 38.7 ps, both                          release build
    (limit 100 ps)
-   least SRAM clock advance at FF (at least 45 ps)  55.7 ps, both                     release build
-   largest SRAM clock-pin slew, SS / FF             54.4 / 27.6 ps, both              release build
+   least SRAM clock advance at FF (at least 45 ps)  59.2 ps, both                                 release build
+   largest SRAM clock-pin slew, SS / FF             55.1 / 28.2 ps, both                          release build
    (limit 227 ps)
-   engine static drop, VDD (limit 2.0%)             0.49% / 0.54% (a clock buffer)    release-engine(_1p1ghz)
-   engine static drop, VSS (limit 2.0%)             0.80% / 0.86% (a clock buffer)    release-engine(_1p1ghz)
-   tile static drop, VDD / VSS (limit 1.0%)         0.27 / 0.23%, 0.30 / 0.25%        release-tile(_1p1ghz)
-   left for the chip of 3%, VDD / VSS               2.23 / 1.97%, 2.17 / 1.89%        the two above
-   power at TT on the workload                      179.4 / 189.0 mW, 149.1 / 156.0   release-engine(_1p1ghz)
+   engine static drop, VDD (limit 2.0%)             0.49% / 0.53% (u_tile2's supply pins)         release-engine(_1p1ghz)
+   engine static drop, VSS (limit 2.0%)             0.84% / 0.90% (a clock buffer)                release-engine(_1p1ghz)
+   tile static drop, VDD / VSS (limit 1.0%)         0.27 / 0.23%, 0.30 / 0.25%                    release-tile(_1p1ghz)
+   left for the chip of 3%, VDD / VSS               2.24 / 1.93%, 2.17 / 1.85%                    the two above
+   power at TT on the workload                      179.6 / 189.2 mW, 149.0 / 155.9               release-engine(_1p1ghz)
    (goals 195 / 205 mW)                             mW of it in the SRAMs
-   power of one tile, counted eight times above     7.107 / 7.734 mW                  release-tile(_1p1ghz)
-   spare cells, engine / tile                       600 / 96 cells, 68.5 / 11.0 um2   release build
-   ===============================================  ================================  =========================
+   power of one tile, counted eight times above     7.107 / 7.734 mW                              release-tile(_1p1ghz)
+   spare cells, engine / tile                       552 / 96 cells, 63.0 / 11.0 um2               release build
+   ===============================================  ============================================  ======================
 
 The clock arrivals are in the section Clocks. The skew, the SRAM advance
 and the slews come from our own clock check
@@ -951,8 +971,9 @@ the engine's registers in ``peacock_engine_clock.rpt``.
 
 The flat check reads the block's own constraints, so its reference register
 is taken from the mean over the tiles' registers too (section Clocks), and
-it lowers the output budgets by that register's spread as the flow does. Its
-thinnest hold is +31.0 ps at SS and +10.3 ps at FF in both grades.
+it lowers the output budgets by that register's spread as the flow does. In
+shift mode it gives the same holds as in function mode, with setup at
++408.43 ps at SS and +612.33 ps at FF.
 
 Not checked
 -----------
@@ -975,8 +996,8 @@ Not checked
   driving cell and load only, and the views were compared with flat timing
   in the router's timer only (``runs/release-1.0.1.rst``).
 - The shift SDCs take the reference registers that the functional SDC gives.
-  Sign-off named the same registers in shift mode on the release build, but
-  the SDC writer does not check this for a new layout.
+  Sign-off named the same registers in shift mode on the release build,
+  but the SDC writer does not check this for a new layout.
 - No scan patterns, fault coverage or memory test exist.
 - The spare cells' trial connection (``make spare-trial``) was checked for
   routing and DRC only, with no timing of the new loads.

@@ -42,7 +42,9 @@ run                 content                                                     
 ``gaps``            stream gaps at every phase of a group and a row             R1, R2
 ``backpressure``    round_ready low, challenges early and late, random tvalid
 ``tlast``           early and missing tlast on A and B, the drain, refused      R4, S1
-                    start, recovery, a length mismatch
+                    start, recovery, a length mismatch, a table read and a
+                    table write in each cycle of a window around an abort
+                    early in block B
 ``refused``         CTRL during a job, start during a job, bad length, table    R4, R6, S3
                     reads and writes in each fold and in the rounds, unmapped
                     and read-only addresses
@@ -235,7 +237,8 @@ no.    mutant                                              why no input at the p
                                                            reset, and the accumulators are reset themselves
 =====  ==================================================  ==================================================
 
-Engine survivors (mutants-engine-1 and mutants-engine-2):
+Engine survivors (run func-engine-1.3.1 of release 1.3.1; the runs of releases 1.0
+to 1.3 drew the same mutants, numbered one lower from 97 on):
 
 =====  ==================================================  ==================================================
 no.    mutant                                              why no input at the ports can show it
@@ -249,17 +252,17 @@ no.    mutant                                              why no input at the p
 92     tile 6's RF_B write mask bit 1 cleared between      the mask register is loaded in every write cycle,
        writes                                              and the macro reads it only under its write
                                                            enable
-96     tile 3's staging base-A clock-gate enable stuck     power only
+97     tile 3's staging base-A clock-gate enable stuck     power only
        at 1
-99     the select count's bit 3 taken as set for           see below
+100    the select count's bit 3 taken as set for           see below
        cmd_pass in GATHER
-102    a tile multiplier's clock gate held open by its     power only: the gate passes every edge
+103    a tile multiplier's clock gate held open by its     power only: the gate passes every edge
        reset term
-108    tile 2's finish term at token position 12 stuck     see below
+109    tile 2's finish term at token position 12 stuck     see below
        at 1 in the capture
 =====  ==================================================  ==================================================
 
-Mutant 99 lets GATHER load PASS_EVAL into cmd_pass as soon as tile 0 has
+Mutant 100 lets GATHER load PASS_EVAL into cmd_pass as soon as tile 0 has
 no pass pending, where the design waits until the eight gather beats have
 been selected. The two differ only while the count is below 8, and then
 tile 0 still has its GATHER pass pending, because that pass ends with the
@@ -268,7 +271,7 @@ and every branch of the sequencer that raises cmd_valid sets cmd_pass in
 the same cycle. Neither a longer gather nor a length where the count
 reaches 8 can show it.
 
-Mutant 108 captures the sums whenever the last token of a pass reaches
+Mutant 109 captures the sums whenever the last token of a pass reaches
 position 12. For BIND_EVAL with four multipliers the finish is at
 position 12 already. EVAL finishes at position 6 and BIND_LAST at
 position 7, and the publish two cycles later clears the token pipeline,
@@ -535,7 +538,7 @@ The following were not run, or are not checked:
 - No mutant of either draw falls in an SRAM gate. At the engine a mutant
   that changes only a RAM's idle pins is set aside by sign-off's own rule,
   and a gate held open would be such a mutant. The power-only survivors
-  that hold a register group's gate open (engine 96 and 102, tile 10 and
+  that hold a register group's gate open (engine 97 and 103, tile 10 and
   21) are outside these checks, which watch the macro pins only.
 - The shift half of ``open_in_reset_and_scan`` is never exercised by the
   testbench. Shift is checked by the reset check alone, on the RTL. ``make
