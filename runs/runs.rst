@@ -1338,3 +1338,15 @@ sign-off figures from the sign-off command.
      - \-
      - \-
      - release-1.3.1.rst
+   * - ci-16
+     - bbeaef4
+     - tile, engine
+     - .ci/run in a fresh clone with an empty HOME: 10 of 10 steps, 12 min,
+       the machine otherwise idle
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
