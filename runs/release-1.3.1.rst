@@ -48,6 +48,8 @@ CI, run ci-15 (10)                          4def192     12        10 of 10 steps
 engine release runs (11)                    d5befed     80        both SIGNOFF PASS, 32 checks
 hand-off checks (12)                        d5befed     3         all passed, each bad input
                                                                   refused
+one release command (13)                    e27b773     97        all four SIGNOFF PASS, our own
+                                                                  checks passed
 ==========================================  ==========  ========  ===============================
 
 The commands, by step number::
@@ -66,6 +68,7 @@ The commands, by step number::
     (10) bash .ci/run, in a fresh clone with HOME an empty folder
     (11) signoff run signoff/engine.toml -j 8 --release, and the same for engine_1p1ghz, side by side
     (12) make -k -j 4 handoff-checks
+    (13) make -k signoff SIGNOFF_FLAGS='-j 8 --release'
 
 RECORD stands for the recorded checks of ``make signoff-record``
 (``lock,design,bench,size,placement,routing,power,slack,constrained,exceptions``),
@@ -177,7 +180,12 @@ two grades side by side from 03:09 to 04:29, with nothing beside them. Excerpts
       and engine
 
 Every figure of the tile's runs equals release 1.3's record, and every
-recorded figure of the engine's equals its renewed record. The engine's
+recorded figure of the engine's equals its renewed record. ``make -k signoff
+SIGNOFF_FLAGS='-j 8 --release'`` then ran as one command on the same build
+at commit e27b773 (04:48 to 06:25): nothing was rebuilt, the four
+configurations gave SIGNOFF PASS again with every figure above and the same
+drops, and our own checks passed. Its logs replaced those of the separate
+runs in ``build/signoff-runs/``. The engine's
 power by cause, by ``flow/checks/power_breakdown.py`` on the release runs,
 against release 1.3's record runs:
 
@@ -202,10 +210,10 @@ Not run or open
   as this checkout's empty build folder at 0778c28 and took the commits of
   the fix as they were made, each stage redone where the content of its
   inputs changed.
-- The release runs ran as four ``signoff run`` commands, in the order and
-  pairing of ``make signoff``, not as that one command; the tile's runs
+- The release runs named in the README ran as four ``signoff run``
+  commands, in the order and pairing of ``make signoff``; the tile's runs
   served as the engine's ``tile_run`` in the record runs and the release
-  runs alike.
+  runs alike. The one command repeated them afterwards.
 - Design review S2's order test was not run again; each engine grade's
   power check named its grade's tile run explicitly.
 - The locked testbench sweeps the access around one abort point; other

@@ -1350,3 +1350,16 @@ sign-off figures from the sign-off command.
      - \-
      - \-
      - \-
+   * - release-1.3.1-command
+     - e27b773
+     - tile, engine
+     - make -k signoff SIGNOFF_FLAGS='-j 8 --release' as one command on
+       build r14 (97 min): all four SIGNOFF PASS with the release runs'
+       figures, our own checks passed
+     - +107.1, +16.1 (engine)
+     - 0
+     - +10.0 (engine)
+     - \-
+     - 0
+     - 6,886
+     - release-1.3.1.rst
