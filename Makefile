@@ -82,7 +82,7 @@ build/signoff-runs/early-%.done: signoff/%.toml
 checks: check-layout-tile check-slices check-bad reset-xcheck reset-xcheck-bad scan-flush-tile scan-flush-bad
 
 # CONTINUOUS INTEGRATION
-ci: model bench mutants synth-tile layout-tile gates equivalence equivalence-placed checks early
+ci: model bench mutants tile-multipliers tile-multipliers-bad synth-tile layout-tile gates equivalence equivalence-placed checks early
 
 # FULL RUN
 # Every level from a clean checkout to GDS and hand-off views, our own scripts, then the
@@ -97,7 +97,7 @@ RECORD_FLAGS ?= -j 8
 RECORD_CHECKS := lock,design,bench,size,placement,routing,power,slack,constrained,exceptions
 OWN_CHECKS := check-layout-tile check-layout-engine check-slices check-clock-tile check-engine-clock \
   reset-xcheck reset-xcheck-bad reset-xcheck-netlist scan-flush-tile scan-flush-engine vt-mix flat-timing \
-  equivalence-final equivalence-final-bad long-nets long-nets-bad
+  equivalence-final equivalence-final-bad long-nets long-nets-bad tile-multipliers tile-multipliers-bad
 
 # HAND-OFF CHECKS
 # Run on the build of a release, after sign-off: the SDCs against sign-off's figures, the

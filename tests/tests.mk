@@ -261,3 +261,56 @@ $(macro_clock_dir)/verilator/checks.pass: $(macro_clock_files) designs/engine.js
 	@$(call macro_clock_shares,$(@D),macro-clock-checks-verilator)
 	@echo "macro-clock-checks-verilator: PASS"
 	@touch $@
+
+# TILE AT EACH MULTIPLIERS VALUE
+# The plan allows MULTIPLIERS from 2 to 4. Sign-off runs the tile's bench on the tile as
+# built, with 4; here the same bench runs on the tile set to 2 and to 3, at two seeds each,
+# so that the schedules, phases and launch gaps of those values are driven and their sums
+# and register-file words checked. A run passes on exit 0, one BENCH PASS, no ERROR line
+# and the line that shows the value reaching the tile.
+TILE_MULTIPLIERS ?= 2 3
+TILE_MULTIPLIERS_SEEDS ?= 1 2
+tile_rtl_files := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tile.json"))["files"]))')
+tile_multipliers_files := $(tile_rtl_files) $(wildcard models/cells/*.sv) tb/peacock_tile_tb.sv tests/tile_multipliers.sv
+
+.PHONY: tile-multipliers tile-multipliers-bad
+tile-multipliers: $(foreach value,$(TILE_MULTIPLIERS),$(TILE_MULTIPLIERS_SEEDS:%=$(CHECK_DIR)/multipliers/m$(value)_s%.pass))
+
+# $(call tile_multipliers_judge,VALUE,LOG) passes a finished run's log, as above
+tile_multipliers_judge = { grep -q -x 'tile_multipliers: the tile is built with MULTIPLIERS = $(1)' $(2) \
+  && [ "$$(grep -c -x 'BENCH PASS' $(2))" -eq 1 ] && ! grep -q 'ERROR\|BENCH FAIL' $(2); }
+
+$(CHECK_DIR)/multipliers/m%.pass: $(tile_multipliers_files) designs/tile.json
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(eval value := $(word 1,$(subst _s, ,$*)))
+	$(eval seed := $(word 2,$(subst _s, ,$*)))
+	@printf '%s\n' $(tile_multipliers_files) > $(@D)/m$*.f
+	@$(call simulate_two_tops,$(@D)/m$*.f,peacock_tile_tb,tile_multipliers,VALUE=$(value),$(seed),$(@D)/m$*.log); \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && $(call tile_multipliers_judge,$(value),$(@D)/m$*.log); then \
+	    echo "tile-multipliers: PASS with MULTIPLIERS = $(value) at seed $(seed)"; \
+	  else grep -m 10 'ERROR\|BENCH\|error' $(@D)/m$*.log; \
+	    echo "tile-multipliers: FAIL with MULTIPLIERS = $(value) at seed $(seed), exit $$status (log $(@D)/m$*.log)"; exit 1; fi
+	@touch $@
+
+# A copy of the tile control whose bind-and-evaluate phase steps back instead of forward
+# (phase 3 in place of phase 1, which no schedule entry answers) must fail with two
+# multipliers, where the tile as built, with four, has a single phase and cannot show it.
+tile-multipliers-bad: $(CHECK_DIR)/bad/multipliers/phase_back.caught
+
+$(CHECK_DIR)/bad/multipliers/phase_back.caught: $(tile_multipliers_files) designs/tile.json
+	@mkdir -p $(@D)
+	@rm -f $@
+	sed "s/< BIND_EVAL_PHASES ? phase + 2'd1 : 2'd0;$$/< BIND_EVAL_PHASES ? phase - 2'd1 : 2'd0;/" \
+	  rtl/tile/peacock_tile_control.sv > $(@D)/peacock_tile_control.sv
+	! cmp -s rtl/tile/peacock_tile_control.sv $(@D)/peacock_tile_control.sv
+	@printf '%s\n' $(subst rtl/tile/peacock_tile_control.sv,$(@D)/peacock_tile_control.sv,$(tile_multipliers_files)) > $(@D)/m2.f
+	@$(call simulate_two_tops,$(@D)/m2.f,peacock_tile_tb,tile_multipliers,VALUE=2,1,$(@D)/m2.log); \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && ! $(call tile_multipliers_judge,2,$(@D)/m2.log) \
+	    && grep -q -x 'tile_multipliers: the tile is built with MULTIPLIERS = 2' $(@D)/m2.log; then \
+	    grep -m 1 'ERROR BIND_EVAL' $(@D)/m2.log; \
+	  else echo "tile-multipliers-bad: the damaged tile control passed, exit $$status (log $(@D)/m2.log)"; exit 1; fi
+	@echo "tile-multipliers-bad: PASS, the damaged tile control was caught"
+	@touch $@
