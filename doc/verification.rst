@@ -147,6 +147,9 @@ Own checks
 - The floorplan, slice and placement-gate checks are described in the plan.
   Each is seen to fail on a damaged copy of the placed database
   (``make check-bad`` and ``make gates-bad``).
+- ``make tile-multipliers`` runs the tile's bench on the tile set to 2 and
+  3 multipliers (section Tile bench), and ``make tile-multipliers-bad`` must
+  see it fail on a damaged tile control.
 - ``make long-nets`` counts the nets that the router holds to M6 and M7 and
   fails on one with a connected run of lower-layer wire over 2.5 um.
   ``make long-nets-bad`` lays a rule net's longest M6 piece again on M4 and
@@ -174,6 +177,34 @@ coverage and mutants as an extra bench. It was written with the tile RTL,
 not from the specification alone, so it stands beside the top-level
 testbench and does not replace it. It covers aborts at random points of
 every pass and each pass at every length. It does not count at a release.
+
+The plan allows MULTIPLIERS from 2 to 4, and each value has schedules,
+phases and launch gaps of its own in ``rtl/tile/peacock_tile_pkg.sv`` and
+``rtl/tile/peacock_tile_control.sv``. Sign-off builds the tile with 4, where
+each pass has a single phase, so the code of 2 and 3 is driven by no sign-off
+bench and no mutant in it can show at the tile as built. ``make
+tile-multipliers`` runs the tile's bench unchanged on the tile set to 2 and to
+3, at seeds 1 and 2: ``tests/tile_multipliers.sv``, a second top, sets the
+tile's parameter and prints the value that reached the tile, since the
+bench's own RESULT lines state a fixed 4. A run passes only on exit 0, one
+BENCH PASS, no ERROR line and that value line, because the bench ends a
+failed run with BENCH FAIL and $finish, which can exit 0. The bench checks the
+sums and every register-file word of each pass at those values. It does not
+bound their latency, and the top-level testbench runs at 4 only, since its
+round bounds are those of four multipliers. ``make tile-multipliers-bad``
+steps the bind-and-evaluate phase back on line 148 of the tile control (phase
+3, which no schedule entry answers, in place of 1) and must see the bench
+fail with two multipliers. It fails on the sums of BIND_EVAL G=64. Both run
+in CI as a step of their own and among the own checks of ``make signoff``.
+
+A probe outside the tree (not committed, not in CI) put eleven one-line
+faults into the code of 2 and 3 multipliers, run at seed 1 with each value:
+the EVAL phase stepped back; five launch gaps of 2 and 3 multipliers
+changed by one cycle (three shortened, two lengthened); the offsets of two
+evaluate entries of 2 multipliers, of one bound entry each of 2 and 3
+multipliers, and of the late odd-B bind entry of 3 multipliers. Each failed the bench at the
+value that it belongs to. For one of them the simulator exited 0 with 42
+ERROR lines, which the log check above refuses.
 
 Mutants and coverage
 --------------------

@@ -1363,3 +1363,17 @@ sign-off figures from the sign-off command.
      - 0
      - 6,886
      - release-1.3.1.rst
+   * - tile-multipliers-1
+     - 5f9aa52
+     - tile, M = 2, 3
+     - make tile-multipliers tile-multipliers-bad on build r15 (this
+       checkout with an empty build folder): the tile's bench passed with
+       2 and 3 multipliers at seeds 1 and 2, and failed with 2 on the
+       damaged tile control (BIND_EVAL G=64 sums), as it must
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
