@@ -1377,3 +1377,15 @@ sign-off figures from the sign-off command.
      - \-
      - \-
      - \-
+   * - ci-17
+     - 5f9aa52
+     - tile, engine
+     - .ci/run in a fresh clone with an empty HOME: 11 of 11 steps, 12 min,
+       the tile's bench at 2 and 3 multipliers and its bad input among them
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
