@@ -1389,3 +1389,15 @@ sign-off figures from the sign-off command.
      - \-
      - \-
      - \-
+   * - ci-18
+     - 592a071
+     - tile, engine
+     - .ci/run in a fresh clone with an empty HOME: 11 of 11 steps, 11 min,
+       the machine otherwise idle
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
